@@ -1,0 +1,173 @@
+Mansoura-AE interface
+=====================
+
+The block has two header links in AXI4-Stream form, the payload pass-through,
+a register port on its own clock, and the clock, reset and scan pins. All that
+a verification engineer needs to predict the ports is below or in
+:doc:`specification`.
+
+Ports
+-----
+
+=====================  =====  ======  ==========  ==================================================
+port                   dir    width   clock       function
+=====================  =====  ======  ==========  ==================================================
+``hdr_in_tdata``       in     512     clk         header input data
+``hdr_in_tkeep``       in     64      clk         byte enables; the first beat's give the length
+``hdr_in_tuser``       in     20      clk         9:0 action-list pointer, 19:10 action-data index
+``hdr_in_tlast``       in     1       clk         last beat of a packet
+``hdr_in_tvalid``      in     1       clk         beat valid
+``hdr_in_tready``      out    1       clk         beat accepted (a register output)
+``hdr_out_tdata``      out    512     clk         header output data
+``hdr_out_tkeep``      out    64      clk         output byte enables
+``hdr_out_tuser``      out    20      clk         the input header's TUSER
+``hdr_out_tlast``      out    1       clk         second beat of a header
+``hdr_out_tvalid``     out    1       clk         beat valid
+``hdr_out_tready``     in     1       clk         beat accepted by the deparser
+``pay_in_data``        in     512     clk         payload bus from the parser
+``pay_in_side``        in     16      clk         payload sideband
+``pay_out_data``       out    512     clk         payload bus to the deparser, two cycles later
+``pay_out_side``       out    16      clk         payload sideband, two cycles later
+``reg_req``            in     1       mgmt_clk    request level
+``reg_we``             in     1       mgmt_clk    1 write, 0 read
+``reg_addr``           in     16      mgmt_clk    word address
+``reg_wdata``          in     32      mgmt_clk    write data
+``reg_ack``            out    1       mgmt_clk    acknowledge level
+``reg_rdata``          out    32      mgmt_clk    read data, valid while ``reg_ack`` is high
+``clk``                in     1                   core clock, 1,111 ps
+``rst_n``              in     1                   core reset, active low, asynchronous
+``mgmt_clk``           in     1                   management clock, 4.0 ns
+``mgmt_rst_n``         in     1                   management reset, active low, asynchronous
+``scan_en``            in     1                   scan shift enable, 0 in functional mode
+``scan_in``            in     32                  scan chain inputs
+``scan_out``           out    32                  scan chain outputs
+=====================  =====  ======  ==========  ==================================================
+
+The header and payload inputs enter on the west edge, their outputs leave on
+the east edge, and the register port, clocks, resets and scan pins are on the
+north edge.
+
+Header links
+------------
+
+Both links follow the AXI4-Stream rules: a beat moves on a rising edge of
+``clk`` at which TVALID and TREADY are both high, and a source that raises
+TVALID holds it and the beat's signals until the beat moves.
+
+On the input link the block
+
+* takes a first beat only at the edges that the issue rules of
+  :doc:`specification` allow, so ``hdr_in_tready`` may be low between headers
+  and also between the two beats of one header when no credit is free,
+* holds ``hdr_in_tready`` low in every cycle in which the core reset acts,
+* never needs TVALID to stay high between the two beats of a header. A gap
+  between beats only delays the list start.
+
+On the output link the block
+
+* sends headers in the order in which their packets arrived, each as two
+  beats with TLAST on the second,
+* keeps ``hdr_out_tvalid`` high from the first beat until the second beat
+  moves,
+* holds ``hdr_out_tvalid`` low in every cycle in which the core reset acts.
+
+The output TKEEP, TDATA zeroing and the error header are defined in
+:doc:`specification`. With ``hdr_out_tready`` held high, a six-bundle header
+leaves its first beat exactly 13 cycles after its first input beat moved.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on ``mgmt_clk``:
+
+1. The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. It holds all four until ``reg_ack`` is high.
+2. The block raises ``reg_ack`` when the access is done. For a read,
+   ``reg_rdata`` is valid from the same edge and stays valid while
+   ``reg_ack`` is high.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. The host raises the next request only after
+   it sees ``reg_ack`` low.
+
+An access to a free memory raises ``reg_ack`` within 16 ``mgmt_clk`` cycles
+of the request. ``reg_ack`` stays low while the management reset acts.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses count 32-bit words. A row word ``k`` holds bits ``32k+31:32k`` of
+the row.
+
+===============  =======================  ===========================================
+address          target                   access
+===============  =======================  ===========================================
+0x0000-0x1FFF    bundle memory            row = addr[12:3], word = addr[2:0];
+                                          words 0 to 5 (word 5 commits), 6 and 7
+                                          are reserved
+0x2000-0x2FFF    action-data memory       row = addr[11:2], word = addr[1:0];
+                                          word 3 commits
+0x3000-0x3FFF    template memory          row = addr[11:4], word = addr[3:0];
+                                          word 15 commits
+0x4000           identification           read only, 0x4D414531
+0x4001           ``N_SLOTS``              read only
+0x4002           headers sent             read only, 16 bits, wraps
+0x4003           malformed packets        read only, 16 bits, wraps
+0x4004           list-length errors       read only, 16 bits, wraps
+all others       reserved                 writes are ignored, reads return 0
+===============  =======================  ===========================================
+
+A write to a memory word below the commit word stores it in the staging
+buffer at position ``word``. A write to the commit word writes the row from
+staging words 0 to ``word - 1`` and the written word. A read of any memory
+word, reserved bundle words included, reads the row from the macros and
+returns that word, or 0 for a reserved word. Writes to read-only and
+reserved addresses are acknowledged and have no effect. Bits above the
+counter width read as 0.
+
+The headers-sent counter counts every header, error headers included, whose
+second output beat has moved. The malformed counter counts every malformed
+packet when its last beat moves. The list-length counter counts every list
+whose head bundle holds a length of 0 or 7, when the bundle is read.
+
+Requests that meet
+------------------
+
+==============================================  ==============================================================
+case                                            outcome
+==============================================  ==============================================================
+commit and list read of the same memory in      the list read goes first and the commit waits for a cycle
+one cycle                                       with no list read of that memory
+commit of row R and a list that reads R         the list sees the bundle wholly old or wholly new: new if the
+                                                commit's cycle came before the read's edge, old otherwise
+commit to a template row while a header waits   the template is read at the edge given in the pipeline table,
+to push it                                      and a commit done before that edge is seen
+read-back during traffic                        waits for a free memory cycle like a commit, and returns the
+                                                row as it stood at that cycle
+staged words from different memories            one staging buffer serves all three memories, so a word
+                                                keeps whatever was last staged at its position; the host
+                                                writes every word of a row before its commit word
+two slots of one bundle write one word          the higher slot's result is written
+a slot writes a word that another slot of the   the reader sees the word as it stood before the bundle
+same bundle reads
+a counter read while the counter increments     the order is free: the value read may or may not include
+                                                an increment in the same cycle
+management reset during an access               the access is done or not done as a whole; the host repeats
+                                                it after the reset
+core reset during an access                     the core repeats the access after its reset and the host
+                                                sees one acknowledge; staged words survive
+==============================================  ==============================================================
+
+Payload pass-through
+--------------------
+
+``pay_out_data`` and ``pay_out_side`` equal ``pay_in_data`` and
+``pay_in_side`` of two ``clk`` edges earlier, in every cycle and through
+either reset.
+
+Scan
+----
+
+In functional mode ``scan_en`` is 0 and ``scan_in`` has no effect. In the
+RTL ``scan_out`` is tied low. The layout flow stitches the 32 chains and
+connects ``scan_in[i]`` and ``scan_out[i]`` to chain ``i``. The chain order
+is written by the flow for the scan shift simulation.

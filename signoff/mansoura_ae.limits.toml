@@ -1,0 +1,68 @@
+# Mansoura-AE sign-off limits, from the specification
+
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# core and management clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "mgmt_clk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.030]
+
+# scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# header links
+[[timing.port]]
+name = "hdr_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.500]
+
+# payload bus
+[[timing.port]]
+name = "pay_*"
+modes = ["func"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.500]
+
+# register port
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 1.600]
+output_ns = [0.0, 1.600]
+
+# macro power estimates
+[power]
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram7_256x256 = 4.0
+
+# throughput and latency of the six-bundle workload
+[[goal]]
+figure = "bench_mpps"
+min = 148.8
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 15
