@@ -212,7 +212,9 @@ second beat only when the first beat is full. The deparser drops the error
 header together with its payload, so one bad header costs one packet (see
 :doc:`integration`). The malformed-header counter counts each one. An error
 header runs no action list and reads no memory. It takes the timing of a
-one-bundle list, starting at the edge that accepts the packet's last beat.
+one-bundle list that starts at the edge that accepts the packet's last beat,
+or at the first later edge that the issue rules allow. A one-beat packet
+taken at the earliest edge for a first beat therefore waits one edge.
 
 Pipeline and timing
 -------------------
@@ -314,13 +316,17 @@ The register port is a four-phase request and acknowledge port on
 ``mgmt_clk``. All three memories are loaded and read back through it, and
 the register map is in :doc:`interface`. Each memory row is a group of
 32-bit words. A write to any word but the row's highest stores the word in a
-512-bit staging buffer in the core domain, at the word's position. A write to
+staging buffer of 15 words in the core domain, at the word's position. (The
+longest row has 16 words, and its highest word is never staged.) A write to
 the row's highest word commits the row: the staged words below it and the
 written word go to every macro of the row's bank in one cycle. A list
 therefore sees a bundle either wholly old or wholly new.
 
 A commit or a read-back takes a memory cycle only when no list reads that
-memory in that cycle. List reads keep priority, and the access waits.
+memory in that cycle. List reads keep priority, and the access waits. A
+header that waits for its second beat also holds off accesses to the bundle
+and action-data memories, because its list may start on the edge of that
+beat.
 ``reg_ack`` rises only when the access is done. Under sustained back-to-back
 six-bundle lists the bundle memory is read in every cycle, so a bundle access
 waits for the first cycle without a list read. At the line rate of 148.8 Mpps

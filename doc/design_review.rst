@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each worked concrete cases through it and reported
+only faults that a case could show. A second reading of the plan later added
+two cases (D1 and D2). The table keeps each finding with its fix and the test
+or run that covers it. Bench runs are named as in :doc:`verification`.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Six-bundle header A is taken at edge 0 and B's first beat at edge 2.
+       B's first read waits for A's last read at edge 6, so B's first output
+       beat leaves at edge 19, 17 cycles after its first beat.
+     - high
+     - The receiver takes a first beat only at or after ``s + max(n-1, 2)``
+       of the running list, so no header waits inside the block and every
+       six-bundle header leaves in 13 cycles.
+     - Bench run ``workload`` (worst latency over every header, goal at 15).
+   * - R2
+     - With one header buffer, two-bundle lists start every three cycles,
+       and a list holds its credit for 8 to 13 cycles, so a stream of one
+       header per two cycles would need seven credits.
+     - medium
+     - Lists start at most every three cycles (300 Mpps for one to three
+       bundles), and six credits match the six header slots from the realign
+       input register to the skid buffer.
+     - Bench runs ``short`` (header interval) and ``stalls`` (no loss or
+       reordering under long output stalls).
+   * - R3
+     - A slot writes word 20 of a 40-byte header. No output byte can ever
+       show it.
+     - medium
+     - None to the structure. Bytes beyond the header length are scratch that
+       later bundles read and write and that never leaves the block.
+     - Bench run ``conflicts`` (a value computed into word 20 and copied into
+       the header by a later bundle).
+   * - R4
+     - tready is high at the edge where the synchronized reset first acts, so
+       beat 1 of a header is taken and cleared. Its second beat is then taken
+       as a first beat, and every later header is out of step.
+     - high
+     - ``hdr_in_tready``, ``hdr_out_tvalid`` and ``reg_ack`` are low in every
+       cycle in which their domain's reset acts. The receiver frames on TLAST,
+       and a malformed packet becomes an error header (see D1). The match
+       stage and the deparser share ``rst_n``.
+     - Bench runs ``core_reset`` (reset at each beat of an input and an output
+       header) and ``malformed``.
+   * - R5
+     - The host writes words 0 to 4 of bundle row R. A core reset clears the
+       staging buffer, and word 5 then commits R with five zero words.
+     - medium
+     - The staging buffer and the read-data register have no reset. An access
+       that the core repeats after its reset is harmless.
+     - Bench run ``core_reset`` (reset between staged words and during a
+       read-back, then a read-back of the row).
+   * - R6
+     - The management reset clears address and data while the core still sees
+       the request level, so a waiting commit takes its row from a changing
+       bus, or a stale access answers the next request.
+     - medium
+     - The request registers have no reset and stay stable while the request
+       level is high. The core copies them on the request's rise, drops a
+       pending access when the request falls, and raises done only while it
+       sees the request. Minimum reset lengths are derived in
+       :doc:`specification`.
+     - Bench run ``mgmt_reset`` (reset in each cycle of a transfer, alone and
+       with ``rst_n``, and an access in the first cycle after it ends).
+   * - R7
+     - A register with a synchronous reset loads through a clock gate whose
+       enable is low during reset, so it never sees an edge. Output TKEEP,
+       TLAST and TUSER stay unknown after reset.
+     - medium
+     - Each gate in front of flops with a reset is enabled by the load
+       condition or the reset.
+     - Four-state simulation (``make xcheck``) and bench run ``core_reset``.
+   * - R8
+     - An ICGx1 reaches the 60 ps clock-slew limit at about 12 flop clock
+       pins. A 32-bit word under one gate gives 185 ps of transition and puts
+       gated leaves about 45 ps deeper than free ones.
+     - medium
+     - ``mae_clock_gate`` is an ICGx4 that drives at most about 32 flops as the
+       leaf driver, so gated and free leaves sit at the same depth.
+     - Clock report (insertion and skew for flops and macro pins, gated and
+       free leaves apart) and sign-off's clock slew. Not yet run.
+   * - R9
+     - The registers of the plan add up to about 9,550 flops, not 8,000, so
+       the cells take about 7,600 um2 and the core about 282 by 188 um.
+     - low
+     - The plan states these figures and the first synthesis fixes them.
+     - First-synthesis cell count in the run records, and the floorplan check.
+   * - D1
+     - Packets A, B and C arrive and header A has a gap in its TKEEP. The
+       block drops A, but A's payload still crosses on the payload bus, so
+       the deparser pairs header B with payload A, and every later packet is
+       wrong until a reset.
+     - high
+     - A malformed packet is never dropped silently. An error header (first
+       beat TKEEP all zero, second beat TKEEP all ones) takes its place in
+       order, and the deparser drops it with its payload.
+     - Bench run ``malformed`` (error headers in order with the others).
+   * - D2
+     - A 40-byte header arrives and bundle 0 copies word 20 to word 0 before
+       any bundle has written word 20. The plan does not say what scratch
+       holds at the start, so old data from the previous header could leave.
+     - medium
+     - When the working vector loads, every byte at or beyond the header
+       length becomes zero. The reference model and the RTL follow this rule.
+     - Bench run ``conflicts`` (a bundle copies scratch and unused header
+       bytes into the header before anything writes them).
+
+Suspected, not shown
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Case
+     - Fix
+     - Covered by
+   * - The forwarding loop estimates at about 1,130 ps in RVT and 830 ps in
+       LVT.
+     - Synthesis maps to LVT first, with SLVT on critical paths within the
+       25% share.
+     - Placed timing at SS and the SLVT share script.
+   * - Static IR drop may near 3% where the bundle macros draw 18 mW over
+       their row.
+     - The M8 and M9 mesh is sized for the bundle row, and the sign-off feed
+       points model each bump as the strap points under a 16 um pad on a
+       50 um pitch.
+     - Sign-off's ir check. Not yet run.
+   * - A pop longer than the header could wrap the length.
+     - The specification clamps it to the header's last whole 2-byte unit.
+     - Bench run ``realign``.
+   * - Scan shift would write random rows.
+     - The SRAM wrappers gate ``ce_in`` and ``we_in`` with ``scan_en``.
+     - Scan shift simulation. Not yet written.
+   * - The kit's fakeram models OR each write into the old row.
+     - The project simulates with its own models of the three macros, named
+       in the sign-off configuration.
+     - Bench run ``registers`` (rewrite of a row, then read-back).
