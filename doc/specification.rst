@@ -422,5 +422,8 @@ a macro. The clock gates take ``scan_en`` as their test enable.
 Sizing parameter
 ----------------
 
-``N_SLOTS`` (3 to 6) sets the ALU slots per bundle. It is planned at 4 and
-set from the cell count of the first synthesis, which the run records keep.
+``N_SLOTS`` (3 to 6) sets the ALU slots per bundle. It was planned at 4 and
+is 5, the value whose first synthesis came nearest the estimate of 50,000
+cells (48,769 cells, against 45,996 at 4 and 51,794 at 6). The run records
+keep the counts. At 5 each slot field is 32 bits wide and the immediate has
+16 bits.

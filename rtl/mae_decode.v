@@ -6,7 +6,7 @@
 // zeros, and such a slot writes nothing. The realign fields are kept only for
 // the last bundle of a list.
 module mae_decode #(
-    parameter N_SLOTS = 4
+    parameter N_SLOTS = 5
 ) (
     input  wire                   clk,
     input  wire                   rst,

@@ -5,7 +5,7 @@
 // The last bundle's result leaves on done_vector without passing the vector
 // flops, so the next header can load at the same edge.
 module mae_execute #(
-    parameter N_SLOTS = 4
+    parameter N_SLOTS = 5
 ) (
     input  wire                   clk,
     input  wire                   rst,

@@ -5,7 +5,7 @@
 // access when the memory is free, and holds a done level until the request
 // falls. The management side then answers the host on reg_ack.
 module mae_reg_port #(
-    parameter N_SLOTS = 4
+    parameter N_SLOTS = 5
 ) (
     input  wire         clk,
     input  wire         rst,

@@ -1,6 +1,6 @@
 // Mansoura-AE header action engine, top level
 module mansoura_ae #(
-    parameter N_SLOTS = 4
+    parameter N_SLOTS = 5
 ) (
     input  wire         clk,
     input  wire         rst_n,
