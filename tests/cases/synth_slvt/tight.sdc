@@ -1,0 +1,4 @@
+# A clock that the multiplier cannot meet in LVT
+create_clock -name clk -period 150 [get_ports clk]
+set_input_delay -clock clk 0 [get_ports {a[*] b[*]}]
+set_output_delay -clock clk 0 [get_ports {product[*]}]
