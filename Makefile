@@ -1,0 +1,76 @@
+SHELL := bash
+.DELETE_ON_ERROR:
+
+BUILD := build
+SYNTH_BUILD ?= $(BUILD)/synth
+FLOW_BUILD ?= $(BUILD)/flow
+NETLIST ?= $(SYNTH_BUILD)/mansoura_ae.v
+SDC_FUNC ?= constraints/mansoura_ae_func.sdc
+SDC_COMMON ?= constraints/mansoura_ae_common.sdc
+
+# Content stamps. A stamp is rewritten only when the sum of its file
+# changes, so stages rerun on new content and not on a new date.
+SUMS = $(FLOW_BUILD)/sums
+sum = $(addprefix $(SUMS)/,$(addsuffix .sum,$(1)))
+
+$(SUMS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@new=$$(sha1sum < $<); [ -f $@ ] && [ "$$(cat $@)" = "$$new" ] || echo "$$new" > $@
+
+FORCE:
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_COMMON)
+
+include tools/tools.mk
+
+.PHONY: synth floorplan scan place cts route final gds views clock-report clock-report-case routed-picture ci-flow picture check-floorplan check-floorplan-case bump-sources clean
+
+synth: $(NETLIST)
+
+floorplan: $(FLOW_BUILD)/4_pdn.odb
+
+scan: $(FLOW_BUILD)/7_stitch.odb
+
+place: $(FLOW_BUILD)/8_place.odb
+
+cts: $(FLOW_BUILD)/9_cts.odb
+
+route: $(FLOW_BUILD)/11_route.odb
+
+final: $(FLOW_BUILD)/mansoura_ae.def
+
+gds: $(FLOW_BUILD)/mansoura_ae.gds
+
+# Synthesis, floorplan and global placement with its gate, and the DEF
+# that the early sign-off run reads
+ci-flow: $(FLOW_BUILD)/7_stitch.def
+	$(CHECK_FLOORPLAN) --def $< --unlegalized
+
+picture: runs/placed.png
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --floorplan-report $(FLOW_BUILD)/reports/floorplan.txt \
+  --chains $(FLOW_BUILD)/scan_chains.txt
+
+check-floorplan: $(FLOW_BUILD)/8_place.def
+	$(CHECK_FLOORPLAN) --def $<
+
+# The check must fail on the hand-made bad floorplan.
+check-floorplan-case:
+	@! python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --def tests/cases/floorplan_bad/placed.def \
+	  --chains tests/cases/floorplan_bad/scan_chains.txt
+
+# GDS merge in KLayout, with the kit's cell layouts
+PYTHON_EXE ?= python3
+
+$(FLOW_BUILD)/mansoura_ae.gds: $(call sum,flow/gds.py $(FLOW_BUILD)/mansoura_ae.def)
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/mansoura_ae.def $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_BUILD)/logs/gds.log
+
+bump-sources: $(FLOW_BUILD)/bump_sources.toml
+	@cat $<
+
+clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,246 @@
+Floorplan
+=========
+
+.. image:: ../runs/placed.png
+   :width: 600
+   :alt: The placed block, with the bundle row along the north edge and
+         the action-data and template macros along the south edge
+
+The header flows west to east through the block. It enters on the west
+edge, waits in the input buffer, meets its bundles in the sequencer and
+decoder, is rewritten in the execute stage, is pushed or popped in the
+realign network and leaves from the output skid buffer on the east edge.
+We give that flow a corridor across the middle of the die and put the
+memories above and below it: the bundle memory along the north edge, since
+every stage of a list reads it, and the action-data and template memories
+along the south edge, under the execute stage and the realign network that
+read them. The payload bus crosses the south row from its west end to its
+east end. The figures on this page come from the flow's scripts
+(``flow/floorplan.tcl`` prints the outline, ``flow/macros.tcl`` the rows),
+so a new netlist moves them and this page must follow.
+
+Outline
+-------
+
+The outline is a rectangle 1.5 times as wide as it is tall, sized for 52%
+utilization of standard cells and macros together. The floorplan stage takes
+the cell area from the synthesized netlist, counting every flop at the size
+of the scan flop that replaces it, and adds the macros.
+
+============================== ==============
+Cells (10,951 flops at SDFH)   7,753.2 um2
+Macros (18)                    19,630.8 um2
+Core area at 52%               52,661 um2
+Die                            282.690 x 188.460 um
+Core (1.08 um margin)          280.530 x 186.300 um
+Starting utilization           52.40%
+============================== ==============
+
+The die height *d* solves (1.5 *d* - 2 *m*)(*d* - 2 *m*) = *A* for the core
+area *A* and the core margin *m*. We round it up to an even number of
+0.27 um rows (698 here), because 1.5 times an even number of rows is a whole
+number of 0.054 um sites, and the die width then lands on the site grid
+without losing the ratio. Rounding up is why the utilization starts a little
+above 52% rather than below: the flops grow a few percent at placement
+anyway, and a smaller core would only make that worse.
+
+Macro rows
+----------
+
+The fakeram pins all sit on the left edge, on M4. Every macro is placed R0
+or MY, and the macros go in pairs, MY on the west and R0 on the east, so
+that both macros of a pair turn their pins towards the channel between them.
+Neighbouring pairs stand back to back with no gap. Each macro's y is a
+multiple of the 0.048 um M4 pitch, which puts its pins on M4 tracks, so a
+row sits within one pitch of its core edge.
+
+==================== ============================ ==========================
+Row                  Order, west to east          Position
+==================== ============================ ==========================
+Bundle, north        slice 0 banks 0 to 3, then   y 145.344 to 187.344,
+                     slice 1, then slice 2        x 21.080 to 261.610
+Action data, south   banks 0 to 3                 x 47.655 to 136.135
+Templates, south     halves 0 and 1               x 157.735 to 235.035
+==================== ============================ ==========================
+
+The bundle row is ordered by slice, so the 64-bit bank select of each slice
+sits under its own four macros. The row spans the core less 20 um at each
+end, which leaves six channels of 6.648 um. Each channel carries the pins of
+two macros (278 signals), and M3, M5 and M7 give it about 420 tracks out
+of the channel.
+
+The south row is centred. Its channels are 10.8 um wide, because each
+action-data channel carries 534 pins and the template channel 1,046. The
+21.6 um gap between the two groups holds the payload repeaters. The 528
+payload wires run over the macros on M6 from the payload stage at the west
+end of the row (x below 47) to the one at the east end (x above 235), so
+they are cut about halfway. The west and east ends of both rows stay at
+least 20 um clear of the core edge, where the port registers stand.
+
+Keep-outs and channels
+----------------------
+
+Rows are cut 2 um around every macro, and row pieces under 3 um wide are
+dropped, since they could hold a tap and hardly a cell. The bundle channels
+then carry no rows and keep all of their width for pin access, while the
+south channels keep 6.8 um of rows. The macros stand flush with the core
+edge, so no short row is left between a macro and the edge, where a row
+would get no tap.
+
+During global placement a 50% density blockage covers each channel and
+8 um in front of its mouth. The fakeram inputs need about 50 ps of hold at
+every corner, which takes a few buffers on each of about 2,000 inputs after
+clock tree synthesis, and those buffers go in front of the channels. The
+blockages are removed after global placement, so later steps may use the
+room that they kept.
+
+Pins
+----
+
+Pins are placed one by one at computed positions, never by the pin placer.
+West and east pins alternate between M4 and M6, each on a track of its
+layer. Lists run from north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Stretch of edge
+   * - West
+     - ``hdr_in_tvalid``, ``hdr_in_tready``, ``hdr_in_tlast``,
+       ``hdr_in_tuser[0:19]``, ``hdr_in_tkeep[0:63]``, ``hdr_in_tdata[0:511]``
+     - y 87.104 to 185.460
+   * - West
+     - ``pay_in_side[0:15]``, ``pay_in_data[0:511]``
+     - y 3.000 to 87.104, beside the south row
+   * - East
+     - the same order for ``hdr_out_*`` and ``pay_out_*``
+     - mirrors the west edge
+   * - North
+     - ``mgmt_clk``, ``mgmt_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - x 4.080 to 21.080 on M5, over the west clearance
+   * - North
+     - ``scan_in[i]`` and ``scan_out[i]``
+     - on M7, 0.4 um either side of the middle of strip i
+   * - North
+     - ``clk``, with ``rst_n`` 1.5 um west and ``scan_en`` 1.5 um east
+     - on M7, at the middle of the edge
+
+Each output sits at the same height as its input, so the match stage and
+the deparser see the same pin order on the block's two sides. The clock pin
+is at the middle of the north edge, so the tree starts on the centre line
+of the die.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 and M6 straps cross the whole core, over the
+macros too, and the M7 to M9 mesh sits above them. The M9 straps are the
+block's supply pins.
+
+===== ======= =========== ========= =============================
+Layer Width   VDD to VSS  Pitch     Joined to
+              spacing
+===== ======= =========== ========= =============================
+M1    0.018   rails       0.54      M2
+M2    0.018   rails       0.54      M5
+M5    0.12    0.072       5.4       M6, and the macros' M4 bars
+M6    0.288   0.096       5.4       M7 (cut pitch 0.078)
+M7    0.544   4.856       10.8      M8
+M8    1.6     3.8         10.8      M9 (cut pitch 0.114)
+M9    1.6     3.8         10.8      block pins
+===== ======= =========== ========= =============================
+
+All figures are in um.
+
+The default via arrays between M6 and M7 and between M8 and M9 break the
+kit's cut spacing rules, so those connections get the cut pitches in the
+table. The platform gives M8 and M9 no resistance, so the flow sets them to
+8.4 and 8.9 mohm/um, the extraction rules' figures.
+
+The mesh is sized for the bundle row, which draws 18 mW over about 10,000
+um2 (1.8 W/mm2, or 2.6 mA per 1,000 um2 at 0.7 V). Each rail's M9 straps
+repeat every 10.8 um, so a 16 um bump pad always covers one or two of them.
+With M8 and M9 at about 0.36 ohm a square, each rail's two mesh layers
+spread current like a sheet of about 1.2 ohm a square, and a bump on a
+50 um pitch feeds about 6.4 mA. The drop across the mesh then comes to
+roughly 2 mV a rail, against 3% of the supply (21 mV at 0.7 V). That is an estimate; the
+sign-off IR check judges the real grid.
+
+``make bump-sources`` prints the feed points for that check. It models each
+rail's bumps on a 50 um pitch, the VSS array offset by half a pitch in both
+directions, and each bump as the points of its rail's M9 straps under a
+16 um pad, every 4 um along each strap.
+
+Scan
+----
+
+After the floorplan, every DFFHQN flop is replaced by the SDFH of the same
+drive and threshold voltage. SE comes from ``scan_en``, and SI is tied to
+the flop's own D until stitching, which keeps the flop's function and adds
+no net of ten thousand loads to the first placement. The clock gates
+already take their test enable from ``scan_en``.
+
+After global placement the flops are stitched into 32 chains by location.
+The core flops are sorted west to east and dealt out in equal shares, so
+chain *i* covers the *i*-th strip of the die, and runs down one half of its
+strip and up the other, starting and ending beside its scan pins. The 87
+management flops lead chain 0 and enter the core domain through a DLLx1
+lockup latch clocked by the last management flop's clock. The latch is
+open while that clock is low, so it holds the bit through the edge at which
+the core flop takes it.
+
+A synchronizer's first stage is recognised by its logic rather than its
+name: it takes its data from the other clock domain or from a reset pin,
+and its output reaches one register of its own domain and nothing else.
+That register, the second stage, follows it in the chain, so the first
+stage never ends a chain and its output reaches no other flop. The flow
+writes ``build/flow/scan_chains.txt`` with one line for each element
+(chain, position, instance, and whether it holds the complement of the bit
+shifted in, since SDFH has only QN) for the scan shift simulation.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed DEF and the flow's settings
+to these rules: outline ratio and starting utilization, macro count,
+orientation, flush edges, pairs, order and clearance, rows and cells out of
+the keep-outs, pins on their edges and layers in bit order with the payload
+south of the header, signal layers up to M7 and supply pins on M9, and
+once stitched, 32 chains balanced within 10% with every scan flop on a
+chain and each link traced through the nets. ``make check-floorplan-case``
+runs it on a bad floorplan kept in ``tests/cases/floorplan_bad`` and passes
+only when the check fails there.
+
+``make ci-flow`` runs synthesis, the floorplan and global placement with
+stitching, then stops on a constraint that matches nothing, an
+unconstrained endpoint, an illegal macro or a supply pin off its net, and
+writes the DEF that the early sign-off run reads.
+
+First placement
+---------------
+
+The first run on the full netlist (``make place``) gave the figures below,
+with ideal clocks and placement parasitics. The fakeram views are
+typical-only, so every figure on a macro path is an estimate.
+
+=================================== ===========================
+Cells, without taps                 54,714, 8,419.5 um2
+Utilization after repair            53.67%
+SLVT share                          7.9% of cells
+Worst setup slack at SS             -68.9 ps (TNS -68.9 ps)
+Worst setup slack of core logic     +51.3 ps, decode to execute
+Worst hold slack at FF              -11.6 ps (TNS -511.3 ps)
+Trial global route                  routes; 7% of the die over
+                                    100% of easy capacity, worst
+                                    gcell 122% beside action bank 2
+=================================== ===========================
+
+The one setup miss is a scan path. ``scan_in[0]`` feeds the first
+management flop, and the constraints time it against ``clk`` in the
+functional mode, so it is a crossing from ``clk`` to ``mgmt_clk``. The hold
+misses are scan inputs and staging flops into the template macros, which
+hold repair after clock tree synthesis is meant to fix. Clock tree
+synthesis, routing and the sign-off checks have not been run yet.

@@ -1,0 +1,72 @@
+# Flow settings by stage; lengths in um, times in ps
+
+# run
+set threads 8
+set seed 7
+
+# floorplan
+set target_utilization 0.52
+set aspect_ratio 1.5
+set core_margin 1.08
+set signal_layers M2-M7
+set clock_layers M4-M7
+set row_site asap7sc7p5t
+
+# macros
+set macro_edge_clearance 20.0
+set bundle_channel_min 5.0
+set south_channel 10.8
+set repeater_gap 21.6
+set macro_halo 2.0
+set channel_mouth_depth 8.0
+set channel_mouth_density 50
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_keepout 3.0
+
+# power grid
+set tap_distance 25
+set row_min_width 3.0
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m8_width 1.6
+set m9_width 1.6
+set mesh_pitch 10.8
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_chains 32
+set scan_balance 0.10
+set lockup_cell DLLx1_ASAP7_75t_R
+
+# placement
+set place_density 0.60
+set setup_margin 0
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx1_* ICGx2_* ICGx3_*}
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_tree_skew 40
+set hold_margin 5
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+
+# global route
+set routing_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+
+# detailed route and fill
+set bottom_routing_layer M2
+set top_routing_layer M7
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
