@@ -9,7 +9,7 @@ model predicts the output header byte for byte, and the bench compares every
 output beat against that prediction, in order.
 
 The same bench runs in Verilator, which the sign-off command uses, and in
-Poppy, our four-state simulator. A second, short bench checks in four states
+the project's four-state simulator (see the tool notes in ``tools/``). A second, short bench checks in four states
 that no control output is unknown once the resets have acted.
 
 Testbench structure
@@ -98,21 +98,33 @@ run              what it does                                                   
                  and ``FIGURE latency_cycles``, and the window of traffic as
                  ``FIGURE traffic_start_ns`` and ``traffic_end_ns``.
 ``random``       Lists with every length field from 0 to 7, random slots,         action semantics,
-                 operands, pushes and pops, random gaps before and between the    backpressure
-                 two input beats, and random output backpressure.
+                 operands, pushes and pops, random gaps before and between the    backpressure,
+                 two input beats, and random output backpressure. Six more        R3
+                 lists alternate bundles that write only scratch words with
+                 bundles that copy them into the low header words. Over the six
+                 lists each slot has each scratch word as its destination at
+                 least once, so a result lost in any slot and scratch word
+                 shows at the output.
 ``short``        Back-to-back lists of one to three bundles, then of four, of     R2, issue rules
                  five, then any mix. Checks that each first beat follows the
                  previous one by ``max(n, 3)`` cycles and that no header takes
                  fewer cycles than the pipeline or more than 15.
-``stalls``       Output stalls of 150 to 400 cycles with traffic queued behind    R2, credits
-                 them. Checks that exactly six headers wait inside during a
-                 stall, and that none is lost, duplicated or reordered.
+``stalls``       Output stalls of 150 to 400 cycles with traffic queued behind    R2, credits,
+                 them. Checks that exactly six headers wait inside during a       skid buffer
+                 stall, and that none is lost, duplicated or reordered. About a
+                 third of the headers are 60 to 64 bytes long and run lists
+                 whose last bundle pushes 64 bytes, so the headers held in the
+                 skid buffer carry data up to byte 127.
 ``conflicts``    Directed lists: all slots writing one word, a swap, a read of    slot semantics,
                  a word that a lower slot writes, six-bundle forwarding chains,   R3
                  a scratch value built in word 20 and copied into the header
                  later, copies of scratch and unused header bytes before any
                  write (zeroing at load), opcodes 10 to 15, shifts, masked sets
                  and sign extension. Random lists crowded onto four words.
+                 Thirteen operand lists, in which each slot XORs one word
+                 after another into its own header word, so that every slot
+                 reads every vector word as operand A and as operand B. Each
+                 also runs on three 64-byte headers.
 ``realign``      Push and pop at offsets 0, 1, 9 and 31 with sizes 0, 1, 7, 32,   push and pop
                  33 and 63, on headers of 0 to 64 bytes (odd lengths, offsets     clamps
                  beyond the header, pops longer than the header, outputs of 128
@@ -125,10 +137,13 @@ run              what it does                                                   
                  counters twice.
 ``registers``    Identification and ``N_SLOTS`` registers, reserved and           register map,
                  read-only addresses, reserved bundle words, the shared staging   commits during
-                 buffer, read-back of every loaded row, then commits and          traffic
-                 read-backs of all three memories while lists run. A header
+                 buffer, read-back of every loaded row, then commits and          traffic, bank
+                 read-backs of all three memories while lists run. A header       select
                  accepted around a commit may match either the old or the new
-                 row, never a mix.
+                 row, never a mix. Before the traffic, one row address in each
+                 of the four banks of the bundle and action-data memories is
+                 written in rising and then in falling bank order and read
+                 back, so a write that also lands in another bank is seen.
 ``core_reset``   ``rst_n`` for 4 cycles right after each beat of an input and     R4, R5, R7
                  an output header (0 to 2 cycles later) and at random times,
                  then a header in the first cycle after the reset ends. A core
@@ -158,7 +173,7 @@ target                 action
 =====================  ============================================================
 ``make bench``         builds the bench in Verilator and runs every run of
                        ``design.json``, printing one line per run
-``make bench-poppy``   the same runs in Poppy, in four states
+``make bench-4state``  the same runs in the four-state simulator
 ``make xcheck``        the four-state reset check
 ``make xcheck-fault``  the reset check on a copy of the RTL patched with the
                        fault case, which must fail
@@ -167,13 +182,104 @@ target                 action
 Results
 -------
 
-With ``N_SLOTS`` = 4, all twelve entries pass in both simulators. The
+With ``N_SLOTS`` = 5, all twelve entries pass in both simulators. The
 workload run reports 150.02 Mpps (one header every 6 cycles at 1,111 ps) and a
 worst latency of 13 cycles, against 148.8 Mpps and 15 cycles. All runs
-together take about 2 s in Verilator and 7 s in Poppy, plus about 80 s to
-build the Verilator model. Seeds 2 to 4 also pass
-in Poppy, and so do copies of the RTL with ``N_SLOTS`` set to 3, 5 and 6 for the
-random, conflicts, realign and registers runs.
+together take about 2 s in Verilator and 5 s in the four-state simulator, plus about 100 s to
+build the Verilator model. Copies of the RTL with ``N_SLOTS`` set to 3, 4 and
+6 also pass all twelve entries in Verilator.
+
+The sign-off command's function checks give the figures below, each from
+``signoff run signoff/mansoura_ae.toml --only CHECK -j 4`` on the current RTL
+and bench. The mutant check was also run with ``--seed 2`` and ``--seed 3``,
+which draw other mutants, as a review of the bench.
+
+====================  ===========================================  ==============  =========
+check                 result                                       bar             wall time
+====================  ===========================================  ==============  =========
+mutants               30 of 30 over all modules, 20 of 20 in       26 of 30,       2.0 min
+                      control logic                                14 of 20
+mutants, seed 2       30 of 30, 20 of 20                           same            2.2 min
+mutants, seed 3       29 of 30, 20 of 20                           same            1.9 min
+coverage              lines 377 of 377, branches 224 of 224        90% each        1.0 min
+gatesim               24 of 24, the twelve runs on two netlists,   every run       6.0 min
+                      each from three random starts and all ones
+====================  ===========================================  ==============  =========
+
+In CI the mutant check takes about 2 minutes of the budget of 20, and the
+coverage check about 1.
+
+Mutants
+~~~~~~~
+
+The first draw, on the bench as it stood before the tests below and the RTL
+with ``N_SLOTS`` = 4, caught 27 of 30 over all modules and 20 of 20 in control
+logic. The two review draws found two more weaknesses. Each survivor got a
+test, listed here with the run that now fails on it:
+
+==================================================  ==================================  ====================  ============
+mutant                                              why the bench missed it             test added            caught by
+==================================================  ==================================  ====================  ============
+``mae_hdr_out``: the clock gate of skid entry 0,    no header held in the skid buffer   128-byte outputs in   stalls,
+bits 992 to 1023, always enabled while entry 0 is   was longer than 124 bytes, so the   ``stalls``            random
+the next to be written. A header waiting there      overwritten bytes were zero in
+takes bytes 124 to 127 of a later one.              both headers
+``mae_bundle_mem``: bank 0, slice 0 also enabled    every bundle row the bench used     bank test in          registers
+for rows of bank 2, so a write to bank 2 also       was in bank 0 or 3                  ``registers``
+writes bank 0.
+``mae_execute``: bit 24 of slot 0's result lost     a scratch word leaves only by a     scratch lists in      random
+in scratch word 25.                                 later copy, and no list copied      ``random``
+                                                    word 25 after slot 0 wrote it
+``mae_alu_slot``: bit 22 of word 13 stuck at 1 in   random lists seldom give one slot   operand lists in      conflicts
+slot 2's operand B (seed 2).                        one word as operand B               ``conflicts``
+``mae_realign``: unit 2 of the merge takes the      the realign run had no push of one  offset sweep in       realign
+tail together with the template (seed 3).           or two units at offset 1 or 2       ``realign``
+==================================================  ==================================  ====================  ============
+
+Because the draw moved when ``N_SLOTS`` became 5, the first and the third are
+no longer drawn. We planted them, and the last two, by hand in a copy of the
+RTL. The runs named above fail on each of the four at ``N_SLOTS`` = 5, and
+on the skid and scratch mutants also at 4, where the bench as it stood before
+passes on both. The bank mutant is still drawn and caught.
+
+One survivor of the seed 3 draw stays: the reset of ``issue_count`` in
+``mae_sequencer`` is lost. The counter only counts down, and within a reset
+it can be reloaded only at the first edge, so a reset of the minimum length
+leaves it at zero whenever it held 4 or less before. That covers every reset
+after the first. Only a power-up value of 5 to 7 can leave 1 or 2 after the
+first reset, and then a one-beat packet taken in the first two cycles after
+that reset waits one more cycle in the receiver. The bench cannot set the
+power-up state, and from the all-ones start of the mutant check the counter
+is reloaded with 2 before the reset acts.
+
+Mutants that the command set aside by its rule (a macro's enable in scan mode,
+one address bit inverted at every access) or proved equivalent (unit 63 of the
+merge, which no push or pop can put in the template window) are not counted.
+
+Coverage
+~~~~~~~~
+
+The bench as it stood before reached 375 of 377 lines and 222 of 224
+branches. The bank select of the bundle memory never took banks 1 and 2,
+because every list and every read-back used rows in banks 0 and 3. The bank
+test of the registers run covers both, and no exclusion is needed.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The gate-level check runs every entry on the synthesized netlist and on the
+netlist of the layout named in the sign-off configuration. So far that layout
+is a routed trial of the flow with its scan chains stitched, not the final
+database, so the check must be repeated on the final one. Both pass from three
+random starts and from all ones, with ``scan_en`` held at 0.
+
+Such starts fill every flop and macro with unknown values, so the bench judges
+no output before the resets have acted and loads every memory row that a list
+can reach, including the row after each list that the sequencer reads ahead.
+The core and management reset runs hold the resets at exactly their minimum
+lengths from time 0 (4 ``clk`` and 8 ``mgmt_clk`` cycles), so the gate-level
+runs show that those lengths clear every start state. The other runs keep 6 and
+10 cycles.
 
 Interpretations
 ---------------
@@ -207,4 +313,97 @@ Not covered
 * The bench judges the register port's acknowledge bound only for accesses
   with no reset near them. Accesses after a reset are only held to the
   watchdog.
-* Gate-level runs and the mutation check are made by the sign-off command.
+* The two assertions in the RTL (``mae_execute`` and ``mae_realign``) are not
+  held off until the core reset has acted. From some random start states they
+  fail at the first edge, in 4 of 40 Verilator runs with random initial
+  values and in every run from all ones. The sign-off command's mutant and
+  gate-level runs do not contain them, so only our own runs from a random
+  start see this.
+* The seed 3 mutant survivor in ``issue_count`` described above.
+
+Scan shift simulation
+---------------------
+
+The layout flow replaces every flop with a scan flop after the floorplan and
+stitches the 32 chains after global placement, so the chains exist only in the
+layout database. We write a netlist from the placed database (from the routed
+one once it exists) and shift patterns through it in the four-state simulator,
+with the kit's cell models and with path delays and timing checks off. Both
+clock pins take the tester's 10 ns clock in phase, and ``scan_en`` is held at 1
+from time 0. Every other input takes new random values each cycle, the resets
+included, because shifting must not depend on them.
+
+The flow writes a chain list beside the database, one line per element: the
+chain, the position, the instance, and whether the element's output is the
+complement of the bit shifted in. The scan flop (SDFH) has only an inverted
+output, so this flag alternates along a chain. The lockup latch behind the
+management flops of chain 0 keeps the flag of the flop before it and adds no
+cycle, so the length of a chain is its number of flops.
+
+The kit models only its RVT cells. The build writes a copy outside the
+repository in which every module also appears under its LVT and SLVT name, and
+every flop and latch output has a delay of 10 ps. The clock buffers and gates
+have no delay in this simulation, so without it the new output of one flop
+could reach the next flop of its chain before a clock edge that comes through
+more gates.
+
+Every chain sees four phases, each eight cycles longer than the longest chain:
+a 0011 pattern, zeros with a single one in the middle of the phase, random
+bits, and ones. The bench checks the following:
+
+=====================================================  ===================  ==================================
+check                                                  when                 catches
+=====================================================  ===================  ==================================
+``scan_out[i]`` equals the bit on ``scan_in[i]`` as     every cycle once     a wrong length or inversion, a
+many cycles before as the chain has flops,             the first bit can    broken or crossed chain, an
+complemented where the list says                       have arrived         unknown value
+the single one leaves after exactly the listed length  once per chain       a length that differs from the
+                                                                            list
+the output pin of every listed element carries the     every cycle          an order that differs from the
+bit expected at its position                                                netlist's
+``ce_in`` and ``we_in`` of all 18 macros are 0         on every change      an enable that ``scan_en`` does
+                                                                            not gate, or an unknown one
+=====================================================  ===================  ==================================
+
+The run passes only when no check fails and each kind of check was made at
+least once.
+
+=========================  ==========================================================
+target                     action
+=========================  ==========================================================
+``make scan-sim``          writes the netlist from the placed database, builds the
+                           cell models and the chain map, and runs the simulation
+``make scan-sim-case``     the same run on damaged copies of the chain list and the
+                           netlist, which must fail with each of the three faults
+=========================  ==========================================================
+
+Another database is given as ``SCAN_ODB=FILE SCAN_CHAINS=FILE``.
+
+On the placed design of the current flow (``N_SLOTS`` = 5) the run passes:
+
+==============================  ========================================
+figure                          value
+==============================  ========================================
+chains                          32, of 347 to 348 flops, 1 lockup latch
+cycles shifted                  1,780
+checks at ``scan_out``          45,868
+checks of chain elements        17,874,482
+faults                          0
+time                            about 12 s, 10 s of it in simulation
+==============================  ========================================
+
+The damaged copies are made by ``tests/cases/scan_shift/damage_chains.awk``,
+which swaps elements 100 and 101 of chain 3 and removes element 50 of chain 9
+in the list, and ``tests/cases/scan_shift/damage_netlist.awk``, which connects
+``ce_in`` of the first macro to ``reg_req``. The run reports all three faults,
+for example::
+
+   SCAN FAIL chain 3 depth 101 u_decode.g_gate[10].data[19]$_DFF_P_: 1, expected 0 at cycle 103
+   SCAN FAIL chain 9: measured length 348, listed 347; inverted 0, listed 0
+   SCAN FAIL u_action_mem.g_bank[0].u_sram.u_macro ce_in=1 we_in=0 at 20000
+   SCAN chains failing 1, length faults 1, element faults 111915, macro enable faults 433
+
+The simulation covers shifting only. Capture cycles, shift timing and the skew
+between the two clock trees that the lockup latch absorbs are left to static
+timing in the shift mode. The placed netlist has no clock tree yet, so the run
+must be repeated on the routed database.

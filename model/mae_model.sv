@@ -100,6 +100,7 @@ package mae_model_pkg;
         bit [511:0] template_mem [256];
         bit [31:0]  staging [16];
         bit [31:0]  vector [32];
+        bit [31:0]  last_control;
 
         // side results of the last run_header
         int  bundles_run;
@@ -190,7 +191,7 @@ package mae_model_pkg;
             mae_header_t header;
             bit [7:0] bytes_in [128];
             bit [7:0] bytes_out [128];
-            bit [191:0] bundle, head;
+            bit [191:0] head, row_bits;
             bit [127:0] action;
             bit [511:0] template_row;
             int length, count, half, offset, units, realign;
@@ -215,20 +216,21 @@ package mae_model_pkg;
             bundles_run = count;
 
             for (int k = 0; k < count; k++) begin
-                bundle = bundle_mem[(pointer + k) % 1024];
-                run_bundle(bundle, action);
+                row_bits = bundle_mem[(pointer + k) % 1024];
+                last_control = row_bits[31:0];
+                run_bundle(row_bits, action);
             end
 
             // realign from the last bundle's control field
             for (int j = 0; j < 128; j++)
                 bytes_in[j] = vector[j / 4][8 * (3 - j % 4) +: 8];
-            realign = bundle[4:3];
-            template_row = template_mem[bundle[12:5]];
+            realign = last_control[4:3];
+            template_row = template_mem[last_control[12:5]];
             half = length / 2;
-            offset = bundle[17:13];
+            offset = last_control[17:13];
             if (offset > half)
                 offset = half;
-            units = bundle[23:18];
+            units = last_control[23:18];
             out_length = length;
             foreach (bytes_out[j]) bytes_out[j] = '0;
             if (realign == RA_PUSH) begin

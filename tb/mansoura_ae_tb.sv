@@ -845,6 +845,8 @@ module mansoura_ae_tb;
 
     task automatic run_random();
         setup(14, 0, 7, 10, 4);
+        add_scratch_lists();
+        pad_rows();
         for (int k = 0; k < 260; k++) begin
             if (k % 40 == 0)
                 out_ready_percent = test_rng.range(20, 100);
@@ -879,10 +881,19 @@ module mansoura_ae_tb;
     endtask
 
     task automatic run_stalls();
-        int ready_cycles, stall_cycles;
+        int ready_cycles, stall_cycles, long_lists;
         setup(10, 1, 6, 6, 3);
+        // full 128-byte outputs, so that every word of a header held in the skid buffer carries data
+        long_lists = list_ptr.size();
+        for (int k = 0; k < 3; k++)
+            add_long_push_list(test_rng.range(1, 6));
+        pad_rows();
         for (int k = 0; k < 240; k++)
-            send(random_header(test_rng.chance(10) ? test_rng.below(3) : 0, 0));
+            if (test_rng.chance(35))
+                send(make_header(test_rng.range(60, 64), long_lists + test_rng.below(3),
+                                 action_rows[test_rng.below(action_rows.size())]));
+            else
+                send(random_header(test_rng.chance(10) ? test_rng.below(3) : 0, 0));
         for (int phase = 0; phase < 6 && src_q.size() != 0; phase++) begin
             ready_cycles = test_rng.range(30, 120);
             stall_cycles = test_rng.range(150, 400);
@@ -928,9 +939,79 @@ module mansoura_ae_tb;
         return slot_field(opcode, dest, a, 1, 37'(b_word) | {test_rng.next(), 2'b00});
     endfunction
 
+    // Bundles that write scratch words alternate with bundles that copy them into the header,
+    // so that each slot's result in each scratch word reaches the output in one of the lists.
+    task automatic add_scratch_lists();
+        bit [191:0] list [$];
+        bit [52:0] slots [6];
+        int scratch [6];
+        for (int g = 0; g < 6; g++) begin
+            list = {};
+            for (int phase = 0; phase < 3; phase++) begin
+                foreach (slots[i]) begin
+                    scratch[i] = 16 + (3 * g + phase + 5 * i) % 16;
+                    slots[i] = random_slot(32);
+                    slots[i][8:4] = 5'(scratch[i]);
+                end
+                list.push_back(make_bundle(n_slots, random_control(phase == 0 ? 6 : test_rng.below(8)), slots));
+                foreach (slots[i])
+                    slots[i] = word_slot(OP_COPY, (phase * n_slots + i) % 16, 0, scratch[i]);
+                list.push_back(make_bundle(n_slots, random_control(test_rng.below(8)), slots));
+            end
+            add_list(list);
+        end
+    endtask
+
+    // Each slot XORs one word after another into its own header word, from word 15 down, taking
+    // it as operand B and then as A, so that over the 13 lists every slot reads every vector word
+    // as either operand. The head bundle fills the scratch words that the list reads.
+    task automatic add_operand_lists();
+        bit [191:0] list [$];
+        bit [52:0] slots [6];
+        int step, word, own, a;
+        for (int g = 0; g < 13; g++) begin
+            list = {};
+            foreach (slots[i]) begin
+                a = test_rng.below(16);
+                slots[i] = word_slot(OP_XOR, 16 + (5 * g / 2 + i) % 16, a, (a + test_rng.range(1, 15)) % 16);
+            end
+            list.push_back(make_bundle(n_slots, control_field(6, 0, 0, 0, 0), slots));
+            for (int k = 0; k < 5; k++) begin
+                step = 5 * g + k;
+                word = (step / 2) % 32;
+                foreach (slots[i]) begin
+                    own = 15 - i;
+                    if (word == own)
+                        slots[i] = word_slot(OP_ADD, own, own, own);
+                    else if (step % 2 == 0)
+                        slots[i] = word_slot(OP_XOR, own, own, word);
+                    else
+                        slots[i] = word_slot(OP_XOR, own, word, own);
+                end
+                list.push_back(make_bundle(n_slots, control_field(0, 0, 0, 0, 0), slots));
+            end
+            add_list(list);
+        end
+    endtask
+
+    // lists whose last bundle pushes 64 bytes, so that a long header fills all 128 output bytes
+    task automatic add_long_push_list(int count);
+        bit [191:0] list [$];
+        bit [31:0] control;
+        for (int k = 0; k < count; k++) begin
+            control = random_control(k == 0 ? count : test_rng.below(8));
+            if (k == count - 1) begin
+                control[4:3] = 2'(RA_PUSH);
+                control[23:18] = 6'(test_rng.range(32, 63));
+            end
+            list.push_back(random_bundle(control, 32));
+        end
+        add_list(list);
+    endtask
+
     task automatic run_conflicts();
         bit [191:0] list [$];
-        int last;
+        int last, operand_lists;
         add_action_rows(4);
         add_template_rows(2);
         last = n_slots - 1;
@@ -997,6 +1078,8 @@ module mansoura_ae_tb;
             add_random_list(test_rng.range(3, 6), 4);
         for (int k = 0; k < 2; k++)
             add_random_list(6, 24);
+        operand_lists = list_ptr.size();
+        add_operand_lists();
         pad_rows();
 
         for (int k = 0; k < 220; k++) begin
@@ -1006,6 +1089,9 @@ module mansoura_ae_tb;
                              action_rows[test_rng.below(action_rows.size())],
                              k > 120 && test_rng.chance(20) ? test_rng.below(3) : 0, 0));
         end
+        // full headers, so that every accumulating word leaves
+        for (int k = 0; k < 39; k++)
+            send(make_header(64, operand_lists + k % 13, action_rows[test_rng.below(action_rows.size())]));
         drain();
         check_timing(1'b0);
         check_counters();
@@ -1016,6 +1102,7 @@ module mansoura_ae_tb;
         int sizes [6] = '{0, 1, 7, 32, 33, 63};
         int lengths [14] = '{0, 1, 2, 3, 4, 19, 20, 21, 32, 33, 62, 63, 64, 64};
         bit [191:0] list [$];
+        int sweep_lists;
         add_action_rows(2);
         add_template_rows(4);
         for (int mode = 1; mode <= 2; mode++)
@@ -1036,12 +1123,27 @@ module mansoura_ae_tb;
         list.push_back(bundle_of(control_field(2, 1, template_rows[1], 0, 32), imm_slot(OP_ADD, 1, 1, 37'h3)));
         list.push_back(bundle_of(control_field(0, 2, template_rows[2], 3, 5), imm_slot(OP_ADD, 2, 2, 37'h3)));
         add_list(list);
+        // push and pop of one and of two units at every offset, so that each unit of the merge
+        // takes the template while the tail would hold header bytes
+        sweep_lists = list_ptr.size();
+        for (int mode = 1; mode <= 2; mode++)
+            for (int size = 1; size <= 2; size++)
+                for (int offset = 0; offset < 32; offset++) begin
+                    list = {};
+                    list.push_back(bundle_of(control_field(1, mode, template_rows[offset % 4], offset, size),
+                                             imm_slot(OP_XOR, offset % 16, offset % 16, 37'h3C)));
+                    add_list(list);
+                end
         pad_rows();
 
-        for (int l = 0; l < list_ptr.size(); l++)
+        for (int l = 0; l < sweep_lists; l++)
             for (int k = 0; k < 5; k++)
                 send(make_header(lengths[test_rng.below(14)], l, action_rows[0],
                                  test_rng.chance(10) ? 1 : 0, test_rng.chance(10) ? 2 : 0));
+        for (int l = sweep_lists; l < list_ptr.size(); l++) begin
+            send(make_header(64, l, action_rows[1]));
+            send(make_header(lengths[test_rng.below(14)], l, action_rows[1]));
+        end
         out_ready_percent = 85;
         drain();
         check_timing(1'b0);
@@ -1127,7 +1229,7 @@ module mansoura_ae_tb;
     task automatic run_registers();
         bit [31:0] value;
         bit [511:0] row_value;
-        int row;
+        int row, action_row;
         check_read(ADDR_ID, MAE_ID);
         check_read(ADDR_N_SLOTS, n_slots);
         // reserved and read-only addresses
@@ -1166,6 +1268,23 @@ module mansoura_ae_tb;
         // a commit alone commits what staging holds
         reg_write(row_addr(2, template_rows[1], 15), test_rng.next());
         check_row(2, template_rows[1]);
+
+        // rows at one address in all four banks, written upwards and then downwards
+        row = test_rng.range(next_row + 8, 255);
+        action_row = test_rng.below(256);
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int k = 0; k < 4; k++) begin
+                int bank;
+                bank = pass == 0 ? k : 3 - k;
+                row_value = test_rng.wide();
+                load_row(0, row + 256 * bank, {320'd0, row_value[191:0]});
+                load_row(1, action_row + 256 * bank, {384'd0, row_value[511:384]});
+            end
+            for (int bank = 0; bank < 4; bank++) begin
+                check_row(0, row + 256 * bank);
+                check_row(1, action_row + 256 * bank);
+            end
+        end
 
         // commits and read-backs while lists run
         traffic_busy = 1'b1;
@@ -1310,6 +1429,7 @@ module mansoura_ae_tb;
 
     initial begin
         bit [31:0] data;
+        bit minimum_resets;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         core_rng = new(64'(seed) * 3 + 1);
@@ -1320,11 +1440,13 @@ module mansoura_ae_tb;
             mgmt_loop();
         join_none
 
-        // both resets from time 0, released after their minimum lengths and more
-        core_reset_length = 6;
+        // both resets from time 0, released after their minimum lengths and more; the reset runs
+        // use exactly the minimum lengths, so that a gate-level run from a random start tests them
+        minimum_resets = test_name == "core_reset" || test_name == "mgmt_reset";
+        core_reset_length = minimum_resets ? 4 : 6;
         core_fall_edge = 0;
         mgmt_fall_edge = 0;
-        repeat (10) @(posedge mgmt_clk);
+        repeat (minimum_resets ? 8 : 10) @(posedge mgmt_clk);
         #(DRIVE_NS);
         mgmt_rst_n = 1'b1;
         mgmt_rise_edge = mcycle;
