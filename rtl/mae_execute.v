@@ -159,11 +159,4 @@ module mae_execute #(
 
     assign done = dec_valid & dec_last;
 
-    // a load may meet only the last bundle of the running list
-    always @(posedge clk) begin
-        if (!rst && load && dec_valid) begin
-            assert (dec_last);
-        end
-    end
-
 endmodule

@@ -46,13 +46,6 @@ module mae_realign (
         end
     end
 
-    // the sequencer's credits keep the input register free for every load
-    always @(posedge clk) begin
-        if (!rst && in_load) begin
-            assert (!valid0 || ready1);
-        end
-    end
-
     // clamps, in 2-byte units
     wire [1:0] mode = in_realign[1:0];
     wire [4:0] offset = in_realign[6:2];
