@@ -13,7 +13,7 @@ define pnr_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo "flow: $(1)"
 	@FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_NETLIST=$(abspath $(NETLIST)) \
-	  FLOW_SDC=$(abspath $(SDC_FUNC)) \
+	  FLOW_SDC=$(abspath $(SDC_FUNC)) FLOW_SDC_SHIFT=$(abspath $(SDC_SHIFT)) FLOW_HOOKS=$(abspath tools/hooks) \
 	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(2) \
 	  > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
@@ -66,17 +66,21 @@ $(FLOW_BUILD)/9_cts.odb: $(call sum,flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FL
 	$(call pnr_stage,9_cts,flow/cts.tcl)
 	@grep -E '^cts: (setup|hold|[0-9]+ cells|[0-9]+ free)' $(FLOW_BUILD)/logs/9_cts.log
 
-$(FLOW_BUILD)/10_grt.odb: $(call sum,flow/grt.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_BUILD)/9_cts.odb)
-	$(call pnr_stage,10_grt,flow/grt.tcl)
-	@grep -E '^grt: (setup|hold|[0-9]+ cells)|GRT-0(096|101|103)' $(FLOW_BUILD)/logs/10_grt.log
+$(FLOW_BUILD)/10_shift.odb: $(call sum,flow/shift_hold.tcl $(FLOW_COMMON) $(SDC_SHIFT) $(FLOW_BUILD)/9_cts.odb)
+	$(call pnr_stage,10_shift,flow/shift_hold.tcl)
+	@grep -E '^shift: (setup|hold|[0-9]+ cells)' $(FLOW_BUILD)/logs/10_shift.log
 
-$(FLOW_BUILD)/11_route.odb $(FLOW_BUILD)/11_route.def &: $(call sum,flow/route.tcl flow/routed.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_BUILD)/10_grt.odb)
-	$(call pnr_stage,11_route,flow/route.tcl)
-	@grep -E '^route: ' $(FLOW_BUILD)/logs/11_route.log
+$(FLOW_BUILD)/11_grt.odb: $(call sum,flow/grt.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_BUILD)/10_shift.odb)
+	$(call pnr_stage,11_grt,flow/grt.tcl)
+	@grep -E '^grt: (setup|hold|[0-9]+ cells)|GRT-9010' $(FLOW_BUILD)/logs/11_grt.log
 
-$(FLOW_BUILD)/mansoura_ae.odb $(FLOW_BUILD)/mansoura_ae.def $(FLOW_BUILD)/mansoura_ae.v &: $(call sum,flow/eco.tcl flow/routed.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_BUILD)/11_route.odb)
-	$(call pnr_stage,12_eco,flow/eco.tcl)
-	@grep -E '^eco: ' $(FLOW_BUILD)/logs/12_eco.log
+$(FLOW_BUILD)/12_route.odb $(FLOW_BUILD)/12_route.def &: $(call sum,flow/route.tcl flow/routed.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_BUILD)/11_grt.odb)
+	$(call pnr_stage,12_route,flow/route.tcl)
+	@grep -E '^route: ' $(FLOW_BUILD)/logs/12_route.log
+
+$(FLOW_BUILD)/mansoura_ae.odb $(FLOW_BUILD)/mansoura_ae.def $(FLOW_BUILD)/mansoura_ae.v &: $(call sum,flow/eco.tcl flow/routed.tcl tools/hooks/eco.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_BUILD)/12_route.odb)
+	$(call pnr_stage,13_eco,flow/eco.tcl)
+	@grep -E '^eco: ' $(FLOW_BUILD)/logs/13_eco.log
 
 # Clock report of the final database, and of the hand-made bad report,
 # which it must fail
@@ -98,7 +102,7 @@ clock-report-case:
 VIEW_DIR := $(BUILD)/views
 VIEW_SDC_DIR := $(VIEW_DIR)/sdc_without_drivers
 
-$(VIEW_DIR)/mansoura_ae_%.lib $(VIEW_DIR)/mansoura_ae_%.spef &: flow/views.tcl $(FLOW_BUILD)/mansoura_ae.odb $(SDC_FUNC) $(SDC_COMMON)
+$(VIEW_DIR)/mansoura_ae_%.lib $(VIEW_DIR)/mansoura_ae_%.spef &: $(call sum,flow/views.tcl flow/settings.tcl $(FLOW_BUILD)/mansoura_ae.odb $(SDC_FUNC) $(SDC_COMMON))
 	@mkdir -p $(VIEW_SDC_DIR) $(FLOW_BUILD)/logs
 	@for file in $(SDC_FUNC) $(SDC_COMMON); do grep -v '^set_driving_cell' $$file > $(VIEW_SDC_DIR)/$$(basename $$file); done
 	@FLOW_BUILD=$(abspath $(FLOW_BUILD)) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_CORNER=$* \
@@ -110,3 +114,9 @@ $(VIEW_DIR)/mansoura_ae_%.lib $(VIEW_DIR)/mansoura_ae_%.spef &: flow/views.tcl $
 views: $(foreach corner,SS TT FF,$(VIEW_DIR)/mansoura_ae_$(corner).lib) $(FLOW_BUILD)/mansoura_ae.gds
 	@cp constraints/*.sdc $(FLOW_BUILD)/mansoura_ae.gds $(VIEW_DIR)/
 	@ls $(VIEW_DIR)
+
+runs/routed.png: $(call sum,flow/routed_picture.tcl $(FLOW_BUILD)/mansoura_ae.def)
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(abspath $(FLOW_BUILD)/mansoura_ae.def) \
+	  FLOW_PICTURE=$(abspath $(FLOW_BUILD)/routed.png) $(PICTURE) -threads $(PNR_THREADS) -no_splash -exit flow/routed_picture.tcl \
+	  > $(FLOW_BUILD)/logs/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/routed_picture.log; exit 1; }
+	$(QUANTIZE) $(FLOW_BUILD)/routed.png -colors 16 -strip $@

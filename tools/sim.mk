@@ -13,7 +13,7 @@ VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps --x-i
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
 POPPY_FLAGS     := --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS)
 
-.PHONY: bench bench-poppy xcheck xcheck-fault
+.PHONY: bench bench-4state xcheck xcheck-fault
 
 $(SIM_DIR)/runs.txt: design.json
 	@mkdir -p $(SIM_DIR)
@@ -51,7 +51,7 @@ bench: $(SIM_DIR)/verilator/bench $(SIM_DIR)/runs.txt
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$status
 
-bench-poppy: $(SIM_DIR)/poppy.f $(SIM_DIR)/runs.txt
+bench-4state: $(SIM_DIR)/poppy.f $(SIM_DIR)/runs.txt
 	@status=0; mkdir -p $(SIM_DIR)/poppy; \
 	while read -r args; do \
 	    name=$$(echo $$args | tr -d '+' | tr ' =' '_-'); log=$(SIM_DIR)/poppy/$$name.log; \
