@@ -41,8 +41,16 @@ set_output_delay {*}$mgmt_edge -min 0 $register_outputs
 # scan ports
 # With scan_en at 0 the scan inputs select nothing and the outputs are not
 # read. Half a core cycle each way keeps them timed without binding layout.
-set_input_delay {*}$core_edge -max 555 $scan_inputs
-set_input_delay {*}$core_edge -min 0 $scan_inputs
+# Chain 0 starts in the management flops, so its input counts from the
+# management clock and the other 31 from the core clock.
+set core_scan_inputs {}
+for {set chain 1} {$chain < 32} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}$mgmt_edge -max 555 [get_ports {scan_in[0]}]
+set_input_delay {*}$mgmt_edge -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_edge -max 555 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
 set_output_delay {*}$core_edge -max 555 $scan_outputs
 set_output_delay {*}$core_edge -min 0 $scan_outputs
 
@@ -68,3 +76,15 @@ set_false_path -hold -from [get_cells {u_reg_port.request_wdata* u_reg_port.requ
 # synchronizer, which the same bound covers with margin.
 set_max_delay -ignore_clock_latency 1111 -from [get_cells u_reg_port.core_rdata*] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_cells u_reg_port.core_rdata*] -to [get_clocks mgmt_clk]
+
+# lockup latch
+# Once the chains are stitched, the latch passes chain 0 from the management
+# flops to the SI pin of the first core flop, which scan_en at 0 deselects.
+# The kit's SI arcs carry no condition, so the path stays timed across the
+# asynchronous clocks. It keeps the one-cycle bound of the other crossings
+# and no hold check. Before stitching there is no latch to constrain.
+set lockup_latches [get_cells -quiet scan_lockup*]
+if {[llength $lockup_latches] > 0} {
+    set_max_delay -ignore_clock_latency 1111 -from $lockup_latches -to [get_clocks clk]
+    set_false_path -hold -from $lockup_latches -to [get_clocks clk]
+}
