@@ -7,6 +7,7 @@ FLOW_BUILD ?= $(BUILD)/flow
 NETLIST ?= $(SYNTH_BUILD)/mansoura_ae.v
 SDC_FUNC ?= constraints/mansoura_ae_func.sdc
 SDC_COMMON ?= constraints/mansoura_ae_common.sdc
+SDC_SHIFT ?= constraints/mansoura_ae_shift.sdc
 
 # Content stamps. A stamp is rewritten only when the sum of its file
 # changes, so stages rerun on new content and not on a new date.
@@ -23,7 +24,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_COMMON)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan scan place cts route final gds views clock-report clock-report-case routed-picture ci-flow picture check-floorplan check-floorplan-case bump-sources clean
+.PHONY: synth floorplan scan place cts route final gds views clock-report clock-report-case routed-picture signoff ci-flow picture check-floorplan check-floorplan-case bump-sources clean
 
 synth: $(NETLIST)
 
@@ -35,11 +36,29 @@ place: $(FLOW_BUILD)/8_place.odb
 
 cts: $(FLOW_BUILD)/9_cts.odb
 
-route: $(FLOW_BUILD)/11_route.odb
+route: $(FLOW_BUILD)/12_route.odb
 
 final: $(FLOW_BUILD)/mansoura_ae.def
 
 gds: $(FLOW_BUILD)/mansoura_ae.gds
+
+# The whole sign-off: every stage from synthesis to GDS and the views,
+# the sign-off command, then the project's own checks on the final layout.
+# Every check runs, and the target fails if any of them failed.
+SIGNOFF_OUT := $(BUILD)/signoff/mansoura_ae
+OWN_CHECKS := check-floorplan check-floorplan-case clock-report clock-report-case \
+  slvt-share slvt-share-case scan-sim scan-sim-case xcheck
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) final gds views
+	@status=0; \
+	  signoff run signoff/mansoura_ae.toml --out $(SIGNOFF_OUT) || status=1; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check SCAN_ODB=$(FLOW_BUILD)/mansoura_ae.odb SCAN_DEF=$(FLOW_BUILD)/mansoura_ae.def \
+	      || { echo "signoff: $$check failed"; status=1; }; \
+	  done; \
+	  exit $$status
 
 # Synthesis, floorplan and global placement with its gate, and the DEF
 # that the early sign-off run reads
@@ -47,6 +66,8 @@ ci-flow: $(FLOW_BUILD)/7_stitch.def
 	$(CHECK_FLOORPLAN) --def $< --unlegalized
 
 picture: runs/placed.png
+
+routed-picture: runs/routed.png
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
   --lef-dir $(FLOW_HOME)/platforms/asap7/lef --floorplan-report $(FLOW_BUILD)/reports/floorplan.txt \

@@ -242,5 +242,123 @@ The one setup miss is a scan path. ``scan_in[0]`` feeds the first
 management flop, and the constraints time it against ``clk`` in the
 functional mode, so it is a crossing from ``clk`` to ``mgmt_clk``. The hold
 misses are scan inputs and staging flops into the template macros, which
-hold repair after clock tree synthesis is meant to fix. Clock tree
-synthesis, routing and the sign-off checks have not been run yet.
+hold repair after clock tree synthesis fixes.
+
+Clock tree
+----------
+
+``clk`` reaches 11,037 flops, 317 clock gates (ICGx4) and the 18 macro
+clock pins, and ``mgmt_clk`` 87 flops. The clock pin sits at the middle of
+the north edge, so the root buffer (BUFx16f) starts on the centre line of
+the die. The tree is built of BUFx12f, BUFx8 and BUFx6f cells and routed on
+M4 to M7. During the build its wires are estimated on M5 (about 19 ohm/um),
+the layer that carries them, rather than at the platform's 51 ohm/um, which
+would make the builder spend insertion delay on wire that is not there.
+
+The macros are taken off ``clk`` before the tree is built, because the
+builder would put them on a tree of their own, clocked well ahead of the
+flops. Each macro then gets a BUFx6f of its own beside its clock pin,
+driven from the nearest leaf net that feeds clock gates. Such a net arrives
+about one gate delay ahead of the flops, and the buffer takes most of that
+back. The macro pin (25 fF) and its wire load no other sink. The bundle
+macros have their clock pin at the top corner, against the north core edge,
+so their buffer stands at the foot of the pin channel and drives about
+42 um of wire up the channel.
+
+The plan wants each clock gate to drive its flops directly. Placement
+spreads a gate's flops over tens of microns, and a tree built on the port
+nets alone left gate outputs with 533 ps of slew and 144 ps of skew
+(run 03). We therefore keep the stock tree, which puts buffers behind the
+gates where their flops are spread and balances gated against free
+branches. So the rule of a gate as the leaf driver is not met, and 9,904
+of the 11,037 ``clk`` flops sit behind a gate.
+
+``make clock-report`` measures the routed block with extracted parasitics
+(``scripts/clock_report.tcl``). Each sink's arrival is the midpoint of its
+early and late arrival, skew is the spread of those midpoints, and the
+insertion limit is held against the latest late arrival. The figures below
+come from run 05 (ps).
+
+================  =====  =====================  ================
+Sinks of ``clk``  Count  Insertion at SS        Insertion at FF
+================  =====  =====================  ================
+Free flops        1,133  216.2 to 257.2         127.6 to 157.0
+Gated flops       9,904  215.8 to 266.0         126.4 to 163.9
+Macros            18     183.1 to 250.6         106.1 to 152.3
+All, skew                63.8                   46.3
+================  =====  =====================  ================
+
+``mgmt_clk`` reaches its 87 flops in 124.3 to 143.1 ps at SS, with 8.7 ps of
+skew. The limits are 350 ps of insertion and 80 ps of skew. The macros are
+the early end of the skew, since some macro buffers sit on leaf nets that
+arrive early. The
+report fails on a saved report with broken limits
+(``tests/cases/clock_report_bad``, ``make clock-report-case``).
+
+``scan_en`` gets its own buffer tree from ``repair_design``. The timer
+shows no slew on a net that the constraints hold constant, so every
+``repair_design`` of the flow, and the ECO's repair, runs with the case
+analysis on ``scan_en`` lifted. Later setup repairs had weakened the tree
+where it was lifted at placement only.
+
+Repair and hold
+---------------
+
+After the tree the functional constraints are read again with the tree
+built, so the port budgets count from the mean clock arrival. Setup is
+repaired at SS with 20 ps of margin and hold at both corners with 5 ps, on
+top of the constraints' 10 ps of hold uncertainty. Hold in shift mode is
+repaired in a session of its own with the shift constraints, where both
+clocks are one tester clock and the register port's copies from the
+management side get a hold check. The case analysis on ``scan_en`` is
+lifted there, because the timer passes no rising edge through a clock gate
+whose test enable is held at 1.
+
+The hold buffers are the cells that each hold repair adds. The flow lists
+them by name (``build/flow/hold_cells_*.txt``), and the clock report adds
+up those that remain: 6,265 cells and 516.8 um2, 5.27% of the cell area,
+against a limit of 10%.
+
+Routing
+-------
+
+Signals route on M2 to M7, and M8 and M9 carry only the supply mesh. Global
+routing keeps back 45% of M2, 35% of M3, 25% of M4 and M5 and 20% of M6 and
+M7 for the detailed router, and any overflow stops the stage. Run 05 routed
+with no overflow. About 2,200 gcell edges passed the reduced capacity, all
+with free tracks left. They lie in the west half of the corridor (x 40 to
+120 um, y 60 to 140 um), where the decode and execute stages meet the
+header input pins, and no longer at the feet of the south macro channels,
+where the trial route of the placement had its worst spots. The detailed
+router finished with no violations, and ASAP7 has no antenna rules.
+
+Fill cells (FILLER and FILLERxp5 of each threshold voltage) fill every row
+after routing, so they never stand in the router's way, and the taps stay.
+
+The ECO stage (``flow/eco.tcl``) reads the routed database, extracts it and
+repairs what is left on the extracted parasitics, rerouting the nets that
+it touches, and with nothing to mend (run 05) it changes nothing. It then
+writes ``build/flow/mansoura_ae.def``, the database and the final
+netlist, and ``make gds`` streams the GDS from that DEF in KLayout with the
+kit's cell layouts. The fakeram macros have no layout in the kit, so they
+are empty cells in the GDS.
+
+================================  =================
+Figure (run 05)                   Value
+================================  =================
+Cells, without taps and fill      66,136
+Cell area                         9,806.1 um2
+Utilization                       55.36%
+Worst setup of core logic at SS   +52.9 ps
+Worst hold at FF                  +5.6 ps
+Global route overflow             0
+Router violations                 0
+Signal wire                       1,181,117 um
+================================  =================
+
+The worst setup slack of the whole block is -771 ps on ``scan_in[0]``, a
+scan path that the functional constraints time against ``clk`` although
+chain 0 starts in the management domain, and the next is the lockup latch
+of chain 0 (run 04 gives the change for both).
+All figures here come from the flow's own timer. Every path through a
+fakeram is an estimate, since the macro views are typical only.

@@ -127,7 +127,7 @@ report_clock_skew -setup -corner slow > $build_dir/reports/cts.skew_slow.txt
 report_clock_skew -hold -corner fast > $build_dir/reports/cts.skew_fast.txt
 
 # repair
-repair_design
+repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
 repair_hold cts -hold_margin $hold_margin
 global_connect

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage $build_dir/9_cts.odb
+load_stage $build_dir/10_shift.odb
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -22,7 +22,7 @@ report_stage_figures grt_before_repair
 
 # repair
 global_route -start_incremental
-repair_design
+repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
 repair_hold grt -hold_margin $hold_margin
 detailed_placement
@@ -32,4 +32,4 @@ check_placement
 estimate_parasitics -global_routing
 report_stage_figures grt
 
-save_stage 10_grt
+save_stage 11_grt

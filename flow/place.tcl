@@ -5,8 +5,28 @@ load_stage $build_dir/7_stitch.odb
 
 set block [ord::get_db_block]
 
+# Stitching tied SI pins straight to the scan input ports, so each of
+# them gets its port buffer now.
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} {
+    continue
+  }
+  set unbuffered {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $unbuffered] > 0} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $unbuffered \
+      -buffer_name [string map {[ "" ] ""} [$bterm getName]]_buffer -net_name [string map {[ "" ] ""} [$bterm getName]]_buffered]
+    # Setup repair would take the buffer out again on a failing path.
+    set_dont_touch $buffer
+  }
+}
+
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan
 global_connect
 detailed_placement
 

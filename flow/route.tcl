@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] routed.tcl]
 set ::clock_tree_built 1
-load_stage $build_dir/10_grt.odb
+load_stage $build_dir/11_grt.odb
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -22,10 +22,9 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-estimate_parasitics -placement
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing 12_route
 report_stage_figures route
 report_route_figures route $build_dir/reports/route.drc.rpt
 
-save_stage 11_route
-write_def $build_dir/11_route.def
+save_stage 12_route
+write_def $build_dir/12_route.def

@@ -25,3 +25,15 @@ proc report_route_figures {stage drc_report} {
   }
   puts [format "%s: %d router violations, %.0f um of signal wire" $stage $violations [microns $length]]
 }
+
+# Extraction reaches the timer only through a SPEF, which both corners
+# read, since the kit has one set of extraction rules.
+proc extract_for_timing {name} {
+  global platform build_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build_dir/$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}

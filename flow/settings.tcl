@@ -52,7 +52,8 @@ set lockup_cell DLLx1_ASAP7_75t_R
 
 # placement
 set place_density 0.60
-set setup_margin 0
+set setup_margin 20
+set port_buffer BUFx2_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx1_* ICGx2_* ICGx3_*}
 
 # clock tree
@@ -61,6 +62,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_tree_skew 40
 set hold_margin 5
+set eco_hold_margin 0
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 
 # global route

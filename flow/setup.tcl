@@ -172,3 +172,11 @@ proc report_stage_figures {stage} {
   report_checks -path_delay min -corner fast -group_path_count 5 > $::build_dir/reports/$stage.hold_paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/reports/$stage.limits.txt
 }
+
+# The case analysis on scan_en hides the slew of its buffer tree from
+# repair, so it is lifted while repair_design runs.
+proc repair_design_with_scan {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}

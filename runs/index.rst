@@ -1,0 +1,74 @@
+Runs
+====
+
+One line for each run of the flow that decided something. WNS and TNS are
+setup at SS, hold is the worst hold slack at FF, both in ps and in the
+functional mode. Cell area is standard cells without taps and fill, in um2.
+Placement and clock tree figures rest on estimated wires, and every path
+through a fakeram is an estimate, since the macros have a typical view only.
+The record of each run is in the file of the same number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+     - Note
+   * - placement, N_SLOTS 4
+     - detailed placement
+     - -68.9
+     - -68.9
+     - -11.6
+     - trial, 7% of the die over 100%
+     - not run
+     - 8,419.5
+     - 54,714 cells, utilization 53.67%; only miss ``scan_in[0]``, core
+       logic +51.3; figures in the floorplan document, First placement
+   * - 02
+     - detailed placement
+     - -615.7
+     - -615.7
+     - -12.7
+     - trial, 8% of the die over 100%
+     - not run
+     - 8,887.9
+     - N_SLOTS 5, 58,136 cells, utilization 53.63%; only miss ``scan_in[0]``,
+       core logic +74.2
+   * - 03
+     - clock tree
+     - -761.0
+     - -865.2
+     - +2.9
+     - not run
+     - not run
+     - 9,568.2
+     - stock tree with a buffer for each macro, kept over two other forms;
+       skew 65.1 at SS (estimated); core logic +116.0; 3,690 hold cells
+   * - 04
+     - ECO, GDS
+     - -760.1
+     - -897.1
+     - +5.0
+     - 0
+     - 0
+     - 9,763.2
+     - first routed DEF; partial sign-off: core logic +78.5, misses
+       ``scan_in[0]`` and the lockup latch (constraints), shift hold -105.7,
+       slew on ``scan_en``; second DEF with shift hold repaired, core
+       logic +25.7, 9,727.0 um2
+   * - 05
+     - ECO, GDS, views
+     - -770.7
+     - -948.9
+     - +5.6
+     - 0
+     - 0
+     - 9,806.1
+     - ``scan_en`` tree repaired at every stage; core logic +52.9; clock
+       skew 63.8 at SS; hold cells 5.27%; not yet judged by sign-off
