@@ -53,7 +53,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) final gds views
 	@status=0; \
-	  signoff run signoff/mansoura_ae.toml --out $(SIGNOFF_OUT) || status=1; \
+	  signoff run signoff/mansoura_ae.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check SCAN_ODB=$(FLOW_BUILD)/mansoura_ae.odb SCAN_DEF=$(FLOW_BUILD)/mansoura_ae.def \
 	      || { echo "signoff: $$check failed"; status=1; }; \

@@ -32,6 +32,13 @@ set_input_delay {*}$core_edge -min 0 $payload_inputs
 set_output_delay {*}$core_edge -max 500 $payload_outputs
 set_output_delay {*}$core_edge -min 0 $payload_outputs
 
+# reset pins
+# The resets are asynchronous to both clocks. A zero input delay on the
+# clock of each reset's own synchronizer lets every timer see the one-cycle
+# bound of the common constraints as a clocked path.
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$mgmt_edge 0 [get_ports mgmt_rst_n]
+
 # register port
 set_input_delay {*}$mgmt_edge -max 1600 $register_inputs
 set_input_delay {*}$mgmt_edge -min 0 $register_inputs

@@ -21,6 +21,13 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set mgmt_edge [at_mean_arrival mgmt_clk]
 
+# reset pins
+# The resets are asynchronous to both clocks. A zero input delay on the
+# clock of each reset's own synchronizer lets every timer see the one-cycle
+# bound of the common constraints as a clocked path.
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$mgmt_edge 0 [get_ports mgmt_rst_n]
+
 # scan ports
 # The tester drives its inputs 2.5 ns after the edge and strobes the
 # outputs 2.5 ns before the next one.

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Steps of the continuous-integration run; each is a make target or a
+# sign-off call, and the run fails if any step fails.
+set -u
+mkdir -p build/ci
+results=build/ci/results.txt
+: > "$results"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf '%-22s PASS %5d s\n' "$name" $((SECONDS - start)) | tee -a "$results"
+    else
+        failed=$((failed + 1))
+        printf '%-22s FAIL %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log" | tee -a "$results"
+        tail -25 "$log"
+    fi
+}
+
+# function: lock, design, bench and mutants
+step function signoff run signoff/mansoura_ae.toml --only lock,design,bench,mutants \
+    --out build/ci/function -j 8
+
+# flow through global placement, with its gate on endpoints, constraints,
+# macros and supplies, and the floorplan and scan rules
+step flow make ci-flow
+
+# the last netlist of that flow against the RTL
+step equivalence make equivalence-flow
+step equivalence-case make equivalence-case
+
+# constraints and taps on the placed DEF
+step early signoff run signoff/mansoura_ae.toml --early build/flow/7_stitch.def \
+    --out build/ci/early -j 8
+
+# the project's own checks, each also on its bad input
+step four-state make xcheck
+step four-state-case make xcheck-fault
+step floorplan-case make check-floorplan-case
+step slvt-share make slvt-share SCAN_DEF=build/flow/7_stitch.def
+step slvt-share-case make slvt-share-case
+step scan-shift make scan-sim SCAN_ODB=build/flow/7_stitch.odb
+step scan-shift-case make scan-sim-case SCAN_ODB=build/flow/7_stitch.odb
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
