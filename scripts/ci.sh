@@ -23,8 +23,8 @@ step() {
     fi
 }
 
-# function: lock, design, bench and mutants
-step function signoff run signoff/mansoura_ae.toml --only lock,design,bench,mutants \
+# function: lock, design, bench, mutants and coverage
+step function signoff run signoff/mansoura_ae.toml --only lock,design,bench,mutants,coverage \
     --out build/ci/function -j 8
 
 # flow through global placement, with its gate on endpoints, constraints,
