@@ -27,7 +27,8 @@ Findings
      - The receiver takes a first beat only at or after ``s + max(n-1, 2)``
        of the running list, so no header waits inside the block and every
        six-bundle header leaves in 13 cycles.
-     - Bench run ``workload`` (worst latency over every header, goal at 15).
+     - Bench run ``workload`` (worst latency over every header, goal at 15):
+       13 cycles over 600 headers, passes.
    * - R2
      - With one header buffer, two-bundle lists start every three cycles,
        and a list holds its credit for 8 to 13 cycles, so a stream of one
@@ -36,8 +37,8 @@ Findings
      - Lists start at most every three cycles (300 Mpps for one to three
        bundles), and six credits match the six header slots from the realign
        input register to the skid buffer.
-     - Bench runs ``short`` (header interval) and ``stalls`` (no loss or
-       reordering under long output stalls).
+     - Bench runs ``short`` (header interval of 3 cycles) and ``stalls`` (no
+       loss or reordering under long output stalls): both pass.
    * - R3
      - A slot writes word 20 of a 40-byte header. No output byte can ever
        show it.
@@ -45,7 +46,7 @@ Findings
      - None to the structure. Bytes beyond the header length are scratch that
        later bundles read and write and that never leaves the block.
      - Bench run ``conflicts`` (a value computed into word 20 and copied into
-       the header by a later bundle).
+       the header by a later bundle): passes.
    * - R4
      - tready is high at the edge where the synchronized reset first acts, so
        beat 1 of a header is taken and cleared. Its second beat is then taken
@@ -56,7 +57,7 @@ Findings
        and a malformed packet becomes an error header (see D1). The match
        stage and the deparser share ``rst_n``.
      - Bench runs ``core_reset`` (reset at each beat of an input and an output
-       header) and ``malformed``.
+       header) and ``malformed``: both pass.
    * - R5
      - The host writes words 0 to 4 of bundle row R. A core reset clears the
        staging buffer, and word 5 then commits R with five zero words.
@@ -64,7 +65,7 @@ Findings
      - The staging buffer and the read-data register have no reset. An access
        that the core repeats after its reset is harmless.
      - Bench run ``core_reset`` (reset between staged words and during a
-       read-back, then a read-back of the row).
+       read-back, then a read-back of the row): passes.
    * - R6
      - The management reset clears address and data while the core still sees
        the request level, so a waiting commit takes its row from a changing
@@ -76,7 +77,8 @@ Findings
        sees the request. Minimum reset lengths are derived in
        :doc:`specification`.
      - Bench run ``mgmt_reset`` (reset in each cycle of a transfer, alone and
-       with ``rst_n``, and an access in the first cycle after it ends).
+       with ``rst_n``, and an access in the first cycle after it ends):
+       passes.
    * - R7
      - A register with a synchronous reset loads through a clock gate whose
        enable is low during reset, so it never sees an edge. Output TKEEP,
@@ -84,7 +86,8 @@ Findings
      - medium
      - Each gate in front of flops with a reset is enabled by the load
        condition or the reset.
-     - Four-state simulation (``make xcheck``) and bench run ``core_reset``.
+     - Four-state simulation (``make xcheck``, which fails on the reset fault
+       kept in ``tests/cases``) and bench run ``core_reset``: both pass.
    * - R8
      - An ICGx1 reaches the 60 ps clock-slew limit at about 12 flop clock
        pins. A 32-bit word under one gate gives 185 ps of transition and puts
@@ -92,14 +95,19 @@ Findings
      - medium
      - ``mae_clock_gate`` is an ICGx4 that drives at most about 32 flops as the
        leaf driver, so gated and free leaves sit at the same depth.
-     - Clock report (insertion and skew for flops and macro pins, gated and
-       free leaves apart) and sign-off's clock slew. Not yet run.
+     - Clock report on the final layout (run 07): gated and free leaves reach
+       217.6 to 264.9 ps and 219.8 to 255.5 ps at SS, skew 71.9 ps across
+       flops and macros, and sign-off's clock slew passes. The tree builder
+       still puts a buffer below most gates (about 8,200 of 9,904 gated
+       flops), so the gates are not the leaf drivers that the fix names;
+       the skew stays within 80 ps all the same.
    * - R9
      - The registers of the plan add up to about 9,550 flops, not 8,000, so
        the cells take about 7,600 um2 and the core about 282 by 188 um.
      - low
      - The plan states these figures and the first synthesis fixes them.
-     - First-synthesis cell count in the run records, and the floorplan check.
+     - First synthesis (run 01): 48,769 cells and 11,124 flops at ``N_SLOTS``
+       5, core 282.96 by 187.92 um; the floorplan check passes.
    * - D1
      - Packets A, B and C arrive and header A has a gap in its TKEEP. The
        block drops A, but A's payload still crosses on the payload bus, so
@@ -109,7 +117,8 @@ Findings
      - A malformed packet is never dropped silently. An error header (first
        beat TKEEP all zero, second beat TKEEP all ones) takes its place in
        order, and the deparser drops it with its payload.
-     - Bench run ``malformed`` (error headers in order with the others).
+     - Bench run ``malformed`` (error headers in order with the others):
+       passes.
    * - D2
      - A 40-byte header arrives and bundle 0 copies word 20 to word 0 before
        any bundle has written word 20. The plan does not say what scratch
@@ -118,7 +127,7 @@ Findings
      - When the working vector loads, every byte at or beyond the header
        length becomes zero. The reference model and the RTL follow this rule.
      - Bench run ``conflicts`` (a bundle copies scratch and unused header
-       bytes into the header before anything writes them).
+       bytes into the header before anything writes them): passes.
 
 Suspected, not shown
 --------------------
@@ -134,20 +143,23 @@ Suspected, not shown
        LVT.
      - Synthesis maps to LVT first, with SLVT on critical paths within the
        25% share.
-     - Placed timing at SS and the SLVT share script.
+     - Sign-off setup slack +72.3 ps at the worst corner (run 07); SLVT share
+       8.75%.
    * - Static IR drop may near 3% where the bundle macros draw 18 mW over
        their row.
      - The M8 and M9 mesh is sized for the bundle row, and the sign-off feed
        points model each bump as the strap points under a 16 um pad on a
        50 um pitch.
-     - Sign-off's ir check. Not yet run.
+     - Sign-off's ir check: 1.82% (run 07), an estimate on the macros'
+       stated powers.
    * - A pop longer than the header could wrap the length.
      - The specification clamps it to the header's last whole 2-byte unit.
-     - Bench run ``realign``.
+     - Bench run ``realign``: passes.
    * - Scan shift would write random rows.
      - The SRAM wrappers gate ``ce_in`` and ``we_in`` with ``scan_en``.
-     - Scan shift simulation. Not yet written.
+     - Scan shift simulation, which watches every macro's enables while
+       shifting: passes on the final layout.
    * - The kit's fakeram models OR each write into the old row.
      - The project simulates with its own models of the three macros, named
        in the sign-off configuration.
-     - Bench run ``registers`` (rewrite of a row, then read-back).
+     - Bench run ``registers`` (rewrite of a row, then read-back): passes.

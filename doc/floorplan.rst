@@ -28,17 +28,17 @@ the cell area from the synthesized netlist, counting every flop at the size
 of the scan flop that replaces it, and adds the macros.
 
 ============================== ==============
-Cells (10,951 flops at SDFH)   7,753.2 um2
+Cells (11,124 flops at SDFH)   8,165.0 um2
 Macros (18)                    19,630.8 um2
-Core area at 52%               52,661 um2
-Die                            282.690 x 188.460 um
-Core (1.08 um margin)          280.530 x 186.300 um
-Starting utilization           52.40%
+Core area at 52%               53,453 um2
+Die                            285.120 x 190.080 um
+Core (1.08 um margin)          282.960 x 187.920 um
+Starting utilization           52.27%
 ============================== ==============
 
 The die height *d* solves (1.5 *d* - 2 *m*)(*d* - 2 *m*) = *A* for the core
 area *A* and the core margin *m*. We round it up to an even number of
-0.27 um rows (698 here), because 1.5 times an even number of rows is a whole
+0.27 um rows (696 here), because 1.5 times an even number of rows is a whole
 number of 0.054 um sites, and the die width then lands on the site grid
 without losing the ratio. Rounding up is why the utilization starts a little
 above 52% rather than below: the flops grow a few percent at placement
@@ -57,15 +57,15 @@ row sits within one pitch of its core edge.
 ==================== ============================ ==========================
 Row                  Order, west to east          Position
 ==================== ============================ ==========================
-Bundle, north        slice 0 banks 0 to 3, then   y 145.344 to 187.344,
-                     slice 1, then slice 2        x 21.080 to 261.610
-Action data, south   banks 0 to 3                 x 47.655 to 136.135
-Templates, south     halves 0 and 1               x 157.735 to 235.035
+Bundle, north        slice 0 banks 0 to 3, then   y 146.976 to 188.976,
+                     slice 1, then slice 2        x 21.080 to 264.038
+Action data, south   banks 0 to 3                 x 48.870 to 137.350
+Templates, south     halves 0 and 1               x 158.950 to 236.250
 ==================== ============================ ==========================
 
 The bundle row is ordered by slice, so the 64-bit bank select of each slice
 sits under its own four macros. The row spans the core less 20 um at each
-end, which leaves six channels of 6.648 um. Each channel carries the pins of
+end, which leaves six channels of 7.053 um. Each channel carries the pins of
 two macros (278 signals), and M3, M5 and M7 give it about 420 tracks out
 of the channel.
 
@@ -222,8 +222,9 @@ writes the DEF that the early sign-off run reads.
 First placement
 ---------------
 
-The first run on the full netlist (``make place``) gave the figures below,
-with ideal clocks and placement parasitics. The fakeram views are
+The first run on the full netlist (``make place``, at ``N_SLOTS`` 4, before
+the value was set to 5) gave the figures below, with ideal clocks and
+placement parasitics. The fakeram views are
 typical-only, so every figure on a macro path is an estimate.
 
 =================================== ===========================

@@ -61,3 +61,33 @@ Test
 the tester's 10 ns clock. The 32 chains and their order are written by the
 layout flow. The first chain starts in the management domain and enters the
 core domain through a lockup latch.
+
+Hand-off
+--------
+
+``make views`` writes the hand-off views of the final layout to
+``build/views/``:
+
+=================================  ==============================================
+file                               content
+=================================  ==============================================
+``mansoura_ae.gds``                the layout, with the kit's cells as instances;
+                                   the fakeram macros have no layout in the kit
+                                   and stay black boxes
+``mansoura_ae.lef``                the abstract: outline, pins, obstructions
+``mansoura_ae_SS.lib``,            timing views, each written with one corner
+``mansoura_ae_TT.lib``,            loaded and from constraints without the port
+``mansoura_ae_FF.lib``             driving cells
+``mansoura_ae.v``                  the final netlist
+``mansoura_ae_SS.spef`` (TT, FF)   extracted parasitics
+``mansoura_ae_func.sdc``,          the constraints of both modes
+``mansoura_ae_shift.sdc``,
+``mansoura_ae_common.sdc``
+``mansoura_ae.pins``               the pin order, also committed as
+                                   ``views/mansoura_ae.pins``
+=================================  ==============================================
+
+The fakeram macros have abstract models only: a typical-corner Liberty view
+and a LEF. Every timing figure on a path through a macro, the macro power and
+the IR drop are therefore estimates, and the Liberty views of the block carry
+the same caveat for their arcs through the memories.

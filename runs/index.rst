@@ -20,6 +20,16 @@ The record of each run is in the file of the same number.
      - DRC
      - Cell area
      - Note
+   * - 01
+     - synthesis
+     - +13 (estimate)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 7,354.1
+     - N_SLOTS 3 to 6 synthesized; 5 chosen, 48,769 cells nearest the
+       estimate of 50,000
    * - placement, N_SLOTS 4
      - detailed placement
      - -68.9
@@ -72,3 +82,24 @@ The record of each run is in the file of the same number.
      - 9,806.1
      - ``scan_en`` tree repaired at every stage; core logic +52.9; clock
        skew 63.8 at SS; hold cells 5.27%; not yet judged by sign-off
+   * - 06
+     - whole sign-off
+     - -761.1
+     - -897.4
+     - -105.7 (shift)
+     - 0
+     - 0
+     - 9,763.2
+     - sign-off of run 04's first DEF: FAIL on slack, electrical and
+       record; ``scan_in[0]`` and lockup constraints, ``scan_en`` slew,
+       shift hold; everything else passed
+   * - 07
+     - whole sign-off
+     - +72.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,886.0
+     - ``make signoff``: SIGNOFF PASS, 28 checks; every own check passes;
+       clock skew 71.9 at SS, hold cells 4.17%, SLVT 8.75%, IR 1.82%
