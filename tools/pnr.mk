@@ -115,8 +115,8 @@ views: $(foreach corner,SS TT FF,$(VIEW_DIR)/mansoura_ae_$(corner).lib) $(FLOW_B
 	@cp constraints/*.sdc $(FLOW_BUILD)/mansoura_ae.gds $(VIEW_DIR)/
 	@ls $(VIEW_DIR)
 
-runs/routed.png: $(call sum,flow/routed_picture.tcl $(FLOW_BUILD)/mansoura_ae.def)
-	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(abspath $(FLOW_BUILD)/mansoura_ae.def) \
-	  FLOW_PICTURE=$(abspath $(FLOW_BUILD)/routed.png) $(PICTURE) -threads $(PNR_THREADS) -no_splash -exit flow/routed_picture.tcl \
-	  > $(FLOW_BUILD)/logs/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/routed_picture.log; exit 1; }
+runs/routed.png: $(call sum,flow/routed_picture.py $(FLOW_BUILD)/mansoura_ae.def)
+	FLOW_DEF=$(abspath $(FLOW_BUILD)/mansoura_ae.def) FLOW_PICTURE=$(abspath $(FLOW_BUILD)/routed.png) \
+	  $(PYTHON_EXE) flow/routed_picture.py > $(FLOW_BUILD)/logs/routed_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/routed_picture.log; exit 1; }
 	$(QUANTIZE) $(FLOW_BUILD)/routed.png -colors 16 -strip $@
