@@ -313,12 +313,19 @@ Not covered
 * The bench judges the register port's acknowledge bound only for accesses
   with no reset near them. Accesses after a reset are only held to the
   watchdog.
-* The two assertions in the RTL (``mae_execute`` and ``mae_realign``) are not
-  held off until the core reset has acted. From some random start states they
-  fail at the first edge, in 4 of 40 Verilator runs with random initial
-  values and in every run from all ones. The sign-off command's mutant and
-  gate-level runs do not contain them, so only our own runs from a random
-  start see this.
+* The RTL had two internal assertions (``mae_execute`` and ``mae_realign``)
+  that were not held off until the core reset had acted. From some random
+  start states they failed at the first edge, in 4 of 40 Verilator runs with
+  random initial values and in every run from all ones. No flop can tell
+  such a run that the reset has acted, so both were removed at RTL freeze.
+  The invariants they checked (a load meets only a last bundle, a load finds
+  the realign input free) are now seen only through the outputs.
+* Verilator 5.046 miscompiled a local variable of the reference model (the
+  last bundle's control field read as 0 after its loop). The model keeps that
+  field in a class member instead, and both simulators agree on 300 random
+  headers. A scratch test also showed the four-state simulator giving a
+  different 32-bit result for a product (``acc * 33``) than Verilator. The
+  bench uses no multiplication, and this was not looked into further.
 * The seed 3 mutant survivor in ``issue_count`` described above.
 
 Scan shift simulation
