@@ -155,6 +155,36 @@ if {[info exists ::env(CLOCK_DB)]} {
     }
   }
 
+  # A hold buffer counts for the macros when its chain of hold buffers ends
+  # on a macro pin, and for the flops otherwise.
+  proc feeds_macro {start listed} {
+    set seen [dict create [$start getName] 1]
+    set todo [list $start]
+    while {[llength $todo] > 0} {
+      set todo [lassign $todo inst]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set load_inst [$load getInst]
+          if {[[$load_inst getMaster] getType] eq "BLOCK"} {
+            return 1
+          }
+          set name [$load_inst getName]
+          if {[dict exists $listed $name] && ![dict exists $seen $name]} {
+            dict set seen $name 1
+            lappend todo $load_inst
+          }
+        }
+      }
+    }
+    return 0
+  }
+
   # Hold buffers: the cells that each stage's hold repair listed, where
   # they still stand, over the standard-cell area
   set listed {}
@@ -173,6 +203,8 @@ if {[info exists ::env(CLOCK_DB)]} {
   set cell_area 0.0
   set hold_area 0.0
   set hold_cells 0
+  set kind_area [dict create macro 0.0 flop 0.0]
+  set kind_cells [dict create macro 0 flop 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE"} {
@@ -183,12 +215,19 @@ if {[info exists ::env(CLOCK_DB)]} {
     if {[dict exists $listed [$inst getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_cells
+      set kind [expr {[feeds_macro $inst $listed] ? "macro" : "flop"}]
+      dict set kind_area $kind [expr {[dict get $kind_area $kind] + $area}]
+      dict incr kind_cells $kind
     }
   }
   puts $handle [format "hold_cells %d" $hold_cells]
   puts $handle [format "hold_area_um2 %.1f" $hold_area]
   puts $handle [format "cell_area_um2 %.1f" $cell_area]
   puts $handle [format "hold_share_pct %.2f" [expr {100 * $hold_area / $cell_area}]]
+  foreach kind {macro flop} {
+    puts $handle [format "hold_%s_cells %d" $kind [dict get $kind_cells $kind]]
+    puts $handle [format "hold_%s_share_pct %.2f" $kind [expr {100 * [dict get $kind_area $kind] / $cell_area}]]
+  }
   close $handle
 }
 
@@ -201,12 +240,17 @@ set lines [split [read $handle] \n]
 close $handle
 set judged 0
 set share ""
+set split [dict create]
 set broken {}
 foreach line $lines {
   if {$line eq "" || [string match #* $line]} {
     continue
   }
   if {[regexp {^hold_share_pct ([0-9.]+)$} $line -> share]} {
+    continue
+  }
+  if {[regexp {^(hold_(macro|flop))_(cells|share_pct) [0-9.]+$} $line -> kind]} {
+    dict set split $kind 1
     continue
   }
   if {[regexp {^(hold_cells|hold_area_um2|cell_area_um2) [0-9.]+$} $line]} {
@@ -229,6 +273,9 @@ if {$judged == 0} {
 }
 if {$share eq ""} {
   fail "no hold-buffer share in $figures_file"
+}
+if {[dict size $split] != 2} {
+  fail "no hold-buffer share for macro pins and for flops apart in $figures_file"
 }
 if {$share >= $hold_share_limit} {
   lappend broken "hold buffers take $share% of the cell area, not under $hold_share_limit%"
