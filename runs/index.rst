@@ -103,3 +103,13 @@ The record of each run is in the file of the same number.
      - 9,886.0
      - ``make signoff``: SIGNOFF PASS, 28 checks; every own check passes;
        clock skew 71.9 at SS, hold cells 4.17%, SLVT 8.75%, IR 1.82%
+   * - 08
+     - whole sign-off, clean clone
+     - +72.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,886.0
+     - ``make signoff`` in a clean clone of ``fe25b06``: SIGNOFF PASS, 29
+       checks with the record; every figure equal to run 07's
