@@ -72,10 +72,13 @@ Open, each listed in [signoff/pending](signoff/pending) or the documents:
 * Two internal RTL assertions were removed at freeze because no flop can
   tell a random-start run that the reset has acted. The bench checks the same
   invariants through the outputs.
-* The first synthesis flags that the four-state netlist gives unknown macro
-  inputs where the RTL has a value, from the unreset bundle register. With the
-  macros disabled in those cycles the bench and gate-level runs pass, but it
-  has not been looked at further.
+* Synthesis warns that the four-state netlist gives unknown values at the
+  action-data macros' inputs where the RTL has a value, which it traces to
+  the unreset bank-select words of the bundle memory. The bench and every
+  gate-level run pass, but the warning has not been looked at further.
+* Setup repair resized the lockup latch of chain 0 to a DLLx2 in SLVT, where
+  the plan names a DLLx1. The scan shift simulation and shift-mode timing
+  pass with it.
 
 ## Building
 
@@ -91,7 +94,7 @@ of its inputs changes.
 | `make views` | hand-off views in `build/views/`: abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC, GDS, pin order |
 | `make bench` | the testbench's twelve runs (two-state) |
 | `make signoff` | every stage from synthesis to GDS and views, the sign-off command, and the project's own checks |
-| `bash scripts/ci.sh` | the test command that CI runs (`.ci/run`) |
+| `bash scripts/ci.sh` | the test command that CI runs (`.ci/run`), about 8 minutes from a fresh clone: function checks with mutants and coverage, the flow through global placement with its gate, equivalence, early sign-off and the own checks |
 
 The sign-off command `signoff` (installed on the machine, version 1.6d) is a
 tool the project needs: `signoff/mansoura_ae.toml` configures it, and
