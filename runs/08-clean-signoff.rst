@@ -21,3 +21,7 @@ clock report (skew 71.9 ps at SS, hold buffers 4.17% of the cell area), the
 SLVT share (8.75%), the scan shift simulation through all 32 chains and the
 four-state reset check, and each of them failed on its bad input as it
 must.
+
+The same run in a clean clone of ``8dec4c9`` (run 09), which adds the
+rebuilt check on the committed pin order and the clock report's split of
+the hold buffers, gave SIGNOFF PASS with 30 checks and the same figures.

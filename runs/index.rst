@@ -113,3 +113,14 @@ The record of each run is in the file of the same number.
      - 9,886.0
      - ``make signoff`` in a clean clone of ``fe25b06``: SIGNOFF PASS, 29
        checks with the record; every figure equal to run 07's
+   * - 09
+     - whole sign-off, clean clone
+     - +72.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,886.0
+     - ``make signoff`` in a clean clone of ``8dec4c9`` (the pin order now
+       judged as rebuilt, the clock report split by macro and flop): SIGNOFF
+       PASS, 30 checks; every own check passes

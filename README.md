@@ -12,9 +12,10 @@ places four copies.
 ![Placed block: bundle memory along the north edge, action-data and template memories along the south edge, logic in the corridor between them](runs/placed.png)
 
 **Status: signed off.** `make signoff`, run in a clean clone of commit
-`fe25b06`, gave **SIGNOFF PASS** (29 checks passed, none failed) and every
-one of the project's own checks passed (run 08 in [runs/](runs/index.rst),
-with the same figures as run 07 in the working tree). The RTL is frozen at
+`8dec4c9`, gave **SIGNOFF PASS** (30 checks passed, none failed) and every
+one of the project's own checks passed (run 09 in [runs/](runs/index.rst);
+runs 07 and 08 on earlier commits of the same design gave the same
+figures). The RTL is frozen at
 commit `c446562`. The figures below come from that run unless the table
 names another. The block is flat, so sign-off's timing is its flat
 timing. Every path through a fakeram macro, and the power and IR-drop
@@ -25,22 +26,22 @@ estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| Setup at 1,111 ps, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +72.3 ps (worst of both modes and three corners) | sign-off, run 08 |
-| Hold at FF and every corner, 10 ps uncertainty | slack >= 0 | +5.1 ps | sign-off, run 08 |
+| Setup at 1,111 ps, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +72.3 ps (worst of both modes and three corners) | sign-off, run 09 |
+| Hold at FF and every corner, 10 ps uncertainty | slack >= 0 | +5.1 ps | sign-off, run 09 |
 | Throughput, six-bundle lists | >= 148.8 Mpps | 150.02 Mpps | bench workload run |
 | Latency, first beat in to first beat out | <= 15 cycles | 13 cycles | bench workload run |
 | Size | about 50,000 cells | 48,769 synthesized at N_SLOTS 5; 65,628 placed with tree, repair and hold cells | run 01, run 07 |
-| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | in the SDC from the mean clock arrival | sdc, clocks and slack checks pass | sign-off, run 08 |
-| Modes | functional and scan shift | both timed at SS, TT and FF | sign-off, run 08 |
+| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | in the SDC from the mean clock arrival | sdc, clocks and slack checks pass | sign-off, run 09 |
+| Modes | functional and scan shift | both timed at SS, TT and FF | sign-off, run 09 |
 | Scan | 32 chains within 10% | 32 chains of 347 and 348 flops; shift simulation passes | floorplan check, scan shift simulation |
-| SLVT share | <= 25% of cells | 8.75% | own check, run 08 |
-| Clock insertion, flops and macro pins | <= 350 ps | flops 217.6 to 264.9 ps, macro pins 187.0 to 279.8 ps at SS | clock report, run 08 |
-| Clock skew, flops and macro pins together | <= 80 ps | 71.9 ps at SS, 45.7 ps at FF | clock report, run 08 |
-| Hold buffers | < 10% of cell area | 4.17% (0.12% before macro pins, 4.05% before flops) | clock report, run 08; the split from its later version on the same layout |
-| Static IR drop per rail | <= 3% | 1.82% (estimate) | sign-off, run 08 |
+| SLVT share | <= 25% of cells | 8.75% | own check, run 09 |
+| Clock insertion, flops and macro pins | <= 350 ps | flops 217.6 to 264.9 ps, macro pins 187.0 to 279.8 ps at SS | clock report, run 09 |
+| Clock skew, flops and macro pins together | <= 80 ps | 71.9 ps at SS, 45.7 ps at FF | clock report, run 09 |
+| Hold buffers | < 10% of cell area | 4.17% (0.12% before macro pins, 4.05% before flops) | clock report, run 09 |
+| Static IR drop per rail | <= 3% | 1.82% (estimate) | sign-off, run 09 |
 | Outline | 1.5:1 at 52% starting utilization | 285.12 by 190.08 um, ratio 1.500, 52.27% | floorplan check |
 | Routing layers | signals M1 to M7, power M8 and M9 | as specified | sign-off routing, floorplan check |
-| DRC, LVS | no error beyond a stock block's | drc and lvs pass | sign-off, run 08 |
+| DRC, LVS | no error beyond a stock block's | drc and lvs pass | sign-off, run 09 |
 
 ## Closed and open
 
