@@ -16,8 +16,7 @@ every stage of a list reads it, and the action-data and template memories
 along the south edge, under the execute stage and the realign network that
 read them. The payload bus crosses the south row from its west end to its
 east end. The figures on this page come from the flow's scripts
-(``flow/floorplan.tcl`` prints the outline, ``flow/macros.tcl`` the rows),
-so a new netlist moves them and this page must follow.
+(``flow/floorplan.tcl`` prints the outline, ``flow/macros.tcl`` the rows).
 
 Outline
 -------
@@ -38,11 +37,25 @@ Starting utilization           52.27%
 
 The die height *d* solves (1.5 *d* - 2 *m*)(*d* - 2 *m*) = *A* for the core
 area *A* and the core margin *m*. We round it up to an even number of
-0.27 um rows (696 here), because 1.5 times an even number of rows is a whole
+0.27 um rows (704 here, of which the core holds 696), because 1.5 times an even number of rows is a whole
 number of 0.054 um sites, and the die width then lands on the site grid
 without losing the ratio. Rounding up is why the utilization starts a little
 above 52% rather than below: the flops grow a few percent at placement
 anyway, and a smaller core would only make that worse.
+
+The outline was frozen with the RTL (commit ``c446562``) at these 704 rows,
+and the sign-off limits hold its die area at 54,195 to 54,196 um2, because
+chip integration places the four copies in fixed slots. The floorplan stage
+therefore takes the row count from ``frozen_die_rows`` in
+``flow/settings.tcl`` and only prints the count that the netlist's area
+would give, so that a netlist which outgrows the outline is seen.
+
+The size of about 50,000 cells in the requirements is an estimate, and we
+judge it by the synthesized count: 48,769 cells at ``N_SLOTS`` = 5 (run 01).
+The ``cells`` entry of the sign-off limits (100,000) is not the planned size
+but a ceiling at twice the estimate, since synthesis settings alone move the
+count by half, and the sign-off command's size check judges the design
+against it.
 
 Macro rows
 ----------

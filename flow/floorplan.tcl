@@ -1,4 +1,4 @@
-# Outline from the synthesized area, rows, tracks and routing layers
+# Outline, rows, tracks and routing layers
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(FLOW_NETLIST)
@@ -40,7 +40,9 @@ set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 set m $core_margin
 set a $aspect_ratio
 set die_estimate [expr {(($a + 1) * $m + sqrt(pow(($a + 1) * $m, 2) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
-set die_rows [expr {2 * int(ceil($die_estimate / $row_height / 2))}]
+set sized_rows [expr {2 * int(ceil($die_estimate / $row_height / 2))}]
+puts [format "outline: the netlist's area sizes the die at %d rows, the frozen outline has %d" $sized_rows $frozen_die_rows]
+set die_rows $frozen_die_rows
 set die_height [expr {$die_rows * $row_height}]
 set die_width [expr {$site_width * round($a * $die_height / $site_width)}]
 set core_width [expr {$die_width - 2 * $m}]

@@ -8,6 +8,11 @@ set seed 7
 set target_utilization 0.52
 set aspect_ratio 1.5
 set core_margin 1.08
+
+# The outline is held at its RTL-freeze size (commit c446562), because chip
+# integration places the block in a fixed slot. The sizing from the netlist
+# is still printed, so a netlist that outgrows the outline shows.
+set frozen_die_rows 704
 set signal_layers M2-M7
 set clock_layers M4-M7
 set row_site asap7sc7p5t

@@ -66,3 +66,9 @@ min = 148.8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# outline at RTL freeze: 285.12 x 190.08 um, 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 54195
+max = 54196
