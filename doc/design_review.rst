@@ -93,14 +93,17 @@ Findings
        pins. A 32-bit word under one gate gives 185 ps of transition and puts
        gated leaves about 45 ps deeper than free ones.
      - medium
-     - ``mae_clock_gate`` is an ICGx4 that drives at most about 32 flops as the
-       leaf driver, so gated and free leaves sit at the same depth.
-     - Clock report on the final layout (run 07): gated and free leaves reach
-       217.6 to 264.9 ps and 219.8 to 255.5 ps at SS, skew 71.9 ps across
-       flops and macros, and sign-off's clock slew passes. The tree builder
-       still puts a buffer below most gates (about 8,200 of 9,904 gated
-       flops), so the gates are not the leaf drivers that the fix names;
-       the skew stays within 80 ps all the same.
+     - ``mae_clock_gate`` is an ICGx4 in the RTL, and no gate clocks more
+       than 32 flops. The gates are not built as leaf drivers: a gate's flops
+       spread over 85 um (median), and as leaf drivers 247 of 314 ICGx4 gates
+       would pass the 60 ps clock-slew limit at TT. The tree builder puts one
+       or two buffer levels behind 269 gates (8,578 of 9,904 gated flops),
+       and repair resizes the gates by load (164 are ICGx8DC).
+     - Clock report on the final layout (run 10), one line for each gate:
+       gated and free flops are six cells below the port, with a mean
+       insertion of 230.2 and 229.3 ps at SS; flops 217.6 to 264.9 ps,
+       macros 187.0 to 279.8 ps, skew 71.9 ps across flops and macros
+       (28.7 ps across flops); sign-off's clock slew passes.
    * - R9
      - The registers of the plan add up to about 9,550 flops, not 8,000, so
        the cells take about 7,600 um2 and the core about 282 by 188 um.

@@ -261,8 +261,8 @@ hold repair after clock tree synthesis fixes.
 Clock tree
 ----------
 
-``clk`` reaches 11,037 flops, 317 clock gates (ICGx4) and the 18 macro
-clock pins, and ``mgmt_clk`` 87 flops. The clock pin sits at the middle of
+``clk`` reaches 11,037 flops, 314 clock gates (ICGx4 in the netlist,
+resized by repair) and the 18 macro clock pins, and ``mgmt_clk`` 87 flops. The clock pin sits at the middle of
 the north edge, so the root buffer (BUFx16f) starts on the centre line of
 the die. The tree is built of BUFx12f, BUFx8 and BUFx6f cells and routed on
 M4 to M7. During the build its wires are estimated on M5 (about 19 ohm/um),
@@ -279,35 +279,52 @@ macros have their clock pin at the top corner, against the north core edge,
 so their buffer stands at the foot of the pin channel and drives about
 42 um of wire up the channel.
 
-The plan wants each clock gate to drive its flops directly. Placement
-spreads a gate's flops over tens of microns, and a tree built on the port
-nets alone left gate outputs with 533 ps of slew and 144 ps of skew
-(run 03). We therefore keep the stock tree, which puts buffers behind the
-gates where their flops are spread and balances gated against free
-branches. So the rule of a gate as the leaf driver is not met, and 9,904
-of the 11,037 ``clk`` flops sit behind a gate.
+Review finding R8 asks for each clock gate to drive its flops directly,
+as the leaf driver, with at most about 32 flops under it. The RTL meets the
+count: 307 of the 314 gates of ``clk`` clock 25 to 32 flops, and none more.
+But a gate clocks a 32-bit slice of a datapath that crosses the die, so its
+flops spread over 85 um (median half-perimeter of their box, up to 203 um in
+the execute stage). Driving them directly, a gate would carry 38 fF (median)
+to 100 fF of pins and wire, and the kit's tables give an ICGx4 more than the
+60 ps clock-slew limit at TT at about 30 fF, which 247 of the 314 gates would
+pass (worst 172 ps at TT). A tree built on the port nets alone, with nothing
+buffered behind the gates, gave 533 ps of slew and 144 ps of skew (run 03).
+
+We therefore keep the stock tree, which puts one or two levels of buffers
+behind 269 of the gates (8,578 of the 9,904 gated flops sit behind a buffer)
+and balances gated against free branches. Repair sizes the gates by their
+load, so only 14 are still ICGx4 and 164 are ICGx8DC. The depth that R8
+was written to protect is kept all the same: every free flop and 9,840 of the
+gated ones are six cells below the port, with a mean insertion of 229.3 ps
+(free) and 230.2 ps (gated) at SS. The other form would need the gates split
+into 600 to 800 copies, each within an ICGx4's reach, before the tree is
+built. ``make clock-report`` writes one line for each gate (cell, flops,
+flops behind buffers, levels, load, slew, insertion and spread of its flops)
+to ``build/flow/reports/clock_gates.txt`` and the summary to ``clock.txt``.
 
 ``make clock-report`` measures the routed block with extracted parasitics
 (``scripts/clock_report.tcl``). Each sink's arrival is the midpoint of its
 early and late arrival, skew is the spread of those midpoints, and the
 insertion limit is held against the latest late arrival. The figures below
-come from run 05 (ps).
+come from run 10 (ps).
 
 ================  =====  =====================  ================
 Sinks of ``clk``  Count  Insertion at SS        Insertion at FF
 ================  =====  =====================  ================
-Free flops        1,133  216.2 to 257.2         127.6 to 157.0
-Gated flops       9,904  215.8 to 266.0         126.4 to 163.9
-Macros            18     183.1 to 250.6         106.1 to 152.3
-All, skew                63.8                   46.3
+Free flops        1,133  219.8 to 255.5         126.4 to 154.3
+Gated flops       9,904  217.6 to 264.9         128.5 to 159.5
+Macros            18     187.0 to 279.8         109.8 to 167.5
+Flops, skew              28.7                   22.6
+All, skew                71.9                   45.7
 ================  =====  =====================  ================
 
-``mgmt_clk`` reaches its 87 flops in 124.3 to 143.1 ps at SS, with 8.7 ps of
-skew. The limits are 350 ps of insertion and 80 ps of skew. The macros are
-the early end of the skew, since some macro buffers sit on leaf nets that
-arrive early. The
-report fails on a saved report with broken limits
-(``tests/cases/clock_report_bad``, ``make clock-report-case``).
+``mgmt_clk`` reaches its 87 flops in 126.4 to 141.2 ps at SS, with 5.0 ps of
+skew. The limits are 350 ps of insertion and 80 ps of skew. The macros set
+both ends of the skew, since their buffers hang on leaf nets that arrive a
+gate delay ahead of the flops, and the bundle macros' buffers drive 42 um of
+wire up their pin channels. The report fails on saved reports with broken
+limits or without the gate lines (``tests/cases/clock_report_bad``,
+``make clock-report-case``).
 
 ``scan_en`` gets its own buffer tree from ``repair_design``. The timer
 shows no slew on a net that the constraints hold constant, so every
@@ -330,8 +347,9 @@ whose test enable is held at 1.
 
 The hold buffers are the cells that each hold repair adds. The flow lists
 them by name (``build/flow/hold_cells_*.txt``), and the clock report adds
-up those that remain: 6,265 cells and 516.8 um2, 5.27% of the cell area,
-against a limit of 10%.
+up those that remain (run 10): 5,058 cells and 412.2 um2, 4.17% of the cell
+area, against a limit of 10%. Of these, 159 cells (0.12%) stand before
+macro pins and 4,899 (4.05%) before flops.
 
 Routing
 -------

@@ -1,7 +1,7 @@
-# Clock insertion, skew and hold-buffer share of a laid-out block
+# Clock insertion, skew, clock gates and hold-buffer share of a laid-out block
 
-# CLOCK_DB set: measure it into CLOCK_FIGURES, then judge. Unset: judge a
-# saved CLOCK_FIGURES alone.
+# CLOCK_DB set: measure it into CLOCK_FIGURES and the gate table
+# CLOCK_GATES, then judge. Unset: judge a saved CLOCK_FIGURES alone.
 set figures_file $::env(CLOCK_FIGURES)
 source $::env(CLOCK_LIMITS)
 
@@ -22,9 +22,15 @@ proc arrival {pin corner} {
   return {}
 }
 
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 if {[info exists ::env(CLOCK_DB)]} {
+  set thread_count [ord::thread_count]
   set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
   source $flow_dir/setup.tcl
+  set_thread_count $thread_count
   set ::clock_tree_built 1
   load_stage $::env(CLOCK_DB)
   set_propagated_clock [all_clocks]
@@ -49,13 +55,14 @@ if {[info exists ::env(CLOCK_DB)]} {
   }
 
   # The port that a clock net comes from, through buffers and gates,
-  # and whether a clock gate stands on the way
+  # whether a clock gate stands on the way, and how many cells
   proc clock_source {net} {
     set gated 0
+    set depth 0
     while {$net ne "NULL"} {
       set bterms [$net getBTerms]
       if {[llength $bterms] > 0} {
-        return [list [[lindex $bterms 0] getName] $gated]
+        return [list [[lindex $bterms 0] getName] $gated $depth]
       }
       set driver ""
       foreach iterm [$net getITerms] {
@@ -75,13 +82,16 @@ if {[info exists ::env(CLOCK_DB)]} {
       } else {
         break
       }
+      incr depth
     }
-    return [list "" $gated]
+    return [list "" $gated $depth]
   }
 
   # Sinks of each clock, sorted into flops behind a clock gate, free
   # flops and macros
   set groups {}
+  set sink_pin {}
+  set sink_depth {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -98,16 +108,21 @@ if {[info exists ::env(CLOCK_DB)]} {
     if {[$inst getName] eq "scan_lockup"} {
       continue
     }
-    lassign [clock_source [$iterm getNet]] clock gated
+    lassign [clock_source [$iterm getNet]] clock gated depth
     if {![$master isBlock]} {
       set group [expr {$gated ? "gated" : "free"}]
     }
     if {$clock ni {clk mgmt_clk}} {
       fail "[$inst getName] is clocked from '$clock', not clk or mgmt_clk"
     }
-    dict lappend groups "$clock $group" [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    dict lappend groups "$clock $group" [list [$inst getName] $pin]
+    dict set sink_pin [$inst getName] $pin
+    dict set sink_depth [$inst getName] $depth
   }
 
+  # Every sink's arrival is kept for the gate table.
+  set arrivals {}
   set handle [open $figures_file w]
   puts $handle "# clock figures in ps, written by scripts/clock_report.tcl from $::env(CLOCK_DB) ($parasitics parasitics)"
   puts $handle "# clock group corner sinks min_insertion max_insertion skew"
@@ -123,11 +138,13 @@ if {[info exists ::env(CLOCK_DB)]} {
         }
         set middles {}
         set lates {}
-        foreach pin [dict get $groups "$clock $group"] {
+        foreach sink [dict get $groups "$clock $group"] {
+          lassign $sink name pin
           set times [arrival $pin $corner]
           if {$times eq ""} {
             fail "no clock arrival at [get_full_name $pin] at $corner"
           }
+          dict set arrivals "$name $corner" $times
           lassign $times middle late
           lappend middles $middle
           lappend lates $late
@@ -152,6 +169,340 @@ if {[info exists ::env(CLOCK_DB)]} {
         puts $handle [format "%s %s %s %d %.1f %.1f %.1f" $clock $group $corner [llength $middles] \
           $low [tcl::mathfunc::max {*}$lates] [expr {$high - $low}]]
       }
+    }
+  }
+
+  # Wire capacitance of a net at SS, its loads' pins, and the pins of the
+  # loads that are no buffers, in fF
+  proc net_load {net} {
+    with_output_to_variable text [list report_net -scene slow -digits 3 [get_full_name $net]]
+    set wire 0.0
+    set pins 0.0
+    set sinks 0.0
+    regexp {Wire capacitance: ([-0-9.]+)} $text -> wire
+    foreach line [split $text \n] {
+      if {[regexp {^\s*\S+ input \((\S+)\) (?:[-0-9.]+-)?([-0-9.]+)} $line -> load_cell capacitance]} {
+        set pins [expr {$pins + $capacitance}]
+        if {![regexp {^(BUF|HB|INV|CKINV)} $load_cell]} {
+          set sinks [expr {$sinks + $capacitance}]
+        }
+      }
+    }
+    return [list $wire $pins $sinks]
+  }
+
+  proc rows_of {rows key value} {
+    lmap row $rows {
+      if {[dict get $row $key] ne $value} {
+        continue
+      }
+      set row
+    }
+  }
+
+  # The rising CLK to GCLK table of a clock gate (cell_rise or
+  # rise_transition) from the kit's sequential Liberty of that corner
+  set liberty_text {}
+  proc gate_table {cell tag kind} {
+    global lib_dir liberty_text
+    if {![regexp {_(L|R|SL)$} $cell -> flavor]} {
+      fail "no threshold voltage in the cell name $cell"
+    }
+    set files [glob -nocomplain $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${tag}_nldm_*.lib]
+    if {[llength $files] != 1} {
+      fail "no single sequential Liberty for ${flavor}VT at $tag in $lib_dir"
+    }
+    set file [lindex $files 0]
+    if {![dict exists $liberty_text $file]} {
+      set liberty_handle [open $file]
+      dict set liberty_text $file [read $liberty_handle]
+      close $liberty_handle
+    }
+    set text [dict get $liberty_text $file]
+    set start [string first "cell ($cell)" $text]
+    set pin [string first "pin (GCLK)" $text $start]
+    set table [string first "$kind (" $text $pin]
+    set next_cell [string first "  cell (" $text [expr {$start + 1}]]
+    if {$start < 0 || $pin < 0 || $table < 0 || ($next_cell >= 0 && $table > $next_cell)} {
+      fail "no $kind table for $cell/GCLK in $file"
+    }
+    if {![regexp -start $table {index_1 \("([^"]*)"\);\s*index_2 \("([^"]*)"\);\s*values \(([^)]*)\)} \
+          $text -> slews loads values]} {
+      fail "unread $kind table for $cell/GCLK in $file"
+    }
+    set rows {}
+    foreach {-> row} [regexp -all -inline {"([^"]*)"} $values] {
+      lappend rows [split [string map {" " ""} $row] ,]
+    }
+    return [list [split [string map {" " ""} $slews] ,] [split [string map {" " ""} $loads] ,] $rows]
+  }
+
+  # Bilinear in input slew and load, extended along the outer segments
+  # beyond the table's range, as the timer does
+  proc segment {axis value} {
+    set last [expr {[llength $axis] - 2}]
+    for {set index 0} {$index < $last} {incr index} {
+      if {$value < [lindex $axis [expr {$index + 1}]]} {
+        break
+      }
+    }
+    set low [lindex $axis $index]
+    set high [lindex $axis [expr {$index + 1}]]
+    return [list $index [expr {($value - $low) / double($high - $low)}]]
+  }
+
+  proc table_value {table slew load} {
+    lassign $table slews loads rows
+    lassign [segment $slews $slew] row fraction_slew
+    lassign [segment $loads $load] column fraction_load
+    set next_row [expr {$row + 1}]
+    set next_column [expr {$column + 1}]
+    set low [expr {[lindex $rows $row $column] + $fraction_load * \
+      ([lindex $rows $row $next_column] - [lindex $rows $row $column])}]
+    set high [expr {[lindex $rows $next_row $column] + $fraction_load * \
+      ([lindex $rows $next_row $next_column] - [lindex $rows $next_row $column])}]
+    return [expr {$low + $fraction_slew * ($high - $low)}]
+  }
+
+  # Clock gates: the flops below each one, through how many buffers
+  set gate_rows {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} {
+      continue
+    }
+    set name [$inst getName]
+    set output_net [[$inst findITerm GCLK] getNet]
+    if {$output_net eq "NULL"} {
+      continue
+    }
+    lassign [clock_source [[$inst findITerm CLK] getNet]] clock
+    set flops {}
+    set levels {}
+    set buffers 0
+    set nested 0
+    set nets [list [get_nets -of_objects [get_pins $name/GCLK]]]
+    set todo [list $output_net 0]
+    while {[llength $todo] > 0} {
+      set todo [lassign $todo net level]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set load_master [[$load getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $load_master]} {
+          set next [[$load findITerm Y] getNet]
+          if {$next ne "NULL"} {
+            incr buffers
+            lappend todo $next [expr {$level + 1}]
+            lappend nets [get_nets -of_objects [get_pins [$load getName]/Y]]
+          }
+        } elseif {[string match ICG* $load_master]} {
+          incr nested
+        } elseif {[dict exists $sink_pin [$load getName]]} {
+          lappend flops [$load getName]
+          lappend levels $level
+        }
+      }
+    }
+    if {[llength $flops] == 0} {
+      fail "clock gate $name clocks no flop"
+    }
+    if {$nested > 0} {
+      fail "clock gate $name drives $nested further clock gates"
+    }
+
+    # loads and slews at SS
+    lassign [net_load [lindex $nets 0]] output_wire output_pins
+    set wire 0.0
+    set flop_pins 0.0
+    foreach net $nets {
+      lassign [net_load $net] net_wire net_pins net_sinks
+      set wire [expr {$wire + $net_wire}]
+      set flop_pins [expr {$flop_pins + $net_sinks}]
+    }
+    set middles {}
+    set lates {}
+    set xs {}
+    set ys {}
+    foreach flop $flops {
+      lassign [dict get $arrivals "$flop slow"] middle late
+      lappend middles $middle
+      lappend lates $late
+      set box [[$block findInst $flop] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set input_pin [get_pins $name/CLK]
+    set output_pin [get_pins $name/GCLK]
+    set input_slew [get_property $input_pin slew_max_rise]
+    set output_slew [get_property $output_pin slew_max_rise]
+    lassign [arrival $input_pin slow] input_middle input_late
+    set output_late [lindex [arrival $output_pin slow] 1]
+    set direct [llength [lsearch -all -exact $levels 0]]
+    regexp {^(ICGx[0-9p]+(?:DC)?)_} $master -> cell
+    regexp {_(L|R|SL)$} $master -> flavor
+
+    # The gate as the leaf driver: its own flops' pins and the wire that
+    # reaches them now, on an ICGx4 of the same threshold voltage and on
+    # its present cell. Wire resistance is left out, so the slew at the
+    # far flops is optimistic. The typical slew is looked up at the SS
+    # input slew, which overstates it a little.
+    set direct_load [expr {$flop_pins + $wire}]
+    set x4 ICGx4_ASAP7_75t_$flavor
+    set x4_delay [table_value [gate_table $x4 SS cell_rise] $input_slew $direct_load]
+    set x4_slew [table_value [gate_table $x4 SS rise_transition] $input_slew $direct_load]
+    set x4_slew_typical [table_value [gate_table $x4 TT rise_transition] $input_slew $direct_load]
+    set own_delay [table_value [gate_table $master SS cell_rise] $input_slew $direct_load]
+    set own_slew [table_value [gate_table $master SS rise_transition] $input_slew $direct_load]
+    set own_slew_typical [table_value [gate_table $master TT rise_transition] $input_slew $direct_load]
+
+    lappend gate_rows [dict create name $name clock $clock master $master cell $cell \
+      flops [llength $flops] direct $direct buffered [expr {[llength $flops] - $direct}] \
+      levels [tcl::mathfunc::max {*}$levels] buffers $buffers \
+      load [expr {$output_pins + $output_wire}] slew $output_slew \
+      delay [expr {$output_late - $input_late}] input_late $input_late input_middle $input_middle \
+      min_insertion [tcl::mathfunc::min {*}$middles] max_insertion [tcl::mathfunc::max {*}$lates] \
+      spread [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}] \
+      span $span \
+      direct_load $direct_load x4_delay $x4_delay x4_slew $x4_slew x4_slew_typical $x4_slew_typical \
+      own_delay $own_delay own_slew $own_slew own_slew_typical $own_slew_typical]
+  }
+
+  # gate table, largest gates first
+  set gate_rows [lmap pair [lsort -integer -decreasing -index 0 \
+    [lmap row $gate_rows {list [dict get $row flops] $row}]] {lindex $pair 1}]
+  set gates_file $::env(CLOCK_GATES)
+  set gate_handle [open $gates_file w]
+  puts $gate_handle "# clock gates of $::env(CLOCK_DB) at SS ($parasitics parasitics), written by scripts/clock_report.tcl"
+  puts $gate_handle "# load and slew at the gate output; insertion and spread over its flops (ps, fF, um)"
+  puts $gate_handle "# dir_fF onwards: the gate as the leaf driver of its flops over the present wire, from the kit's tables"
+  puts $gate_handle "# (x4: ICGx4 of the same threshold voltage, own: the present cell, tt: slew at TT)"
+  puts $gate_handle [format "%-6s %-24s %5s %6s %6s %3s %4s %7s %6s %6s %7s %7s %6s %6s %7s %7s %7s %7s %7s %7s %s" \
+    clock master flops direct behind lvl bufs load_fF slew delay ins_min ins_max spread span_um \
+    dir_fF x4_dly x4_slew x4_tt own_dly own_tt gate]
+  foreach row $gate_rows {
+    puts $gate_handle [format "%-6s %-24s %5d %6d %6d %3d %4d %7.2f %6.1f %6.1f %7.1f %7.1f %6.1f %6.1f %7.2f %7.1f %7.1f %7.1f %7.1f %7.1f %s" \
+      {*}[lmap key {clock master flops direct buffered levels buffers load slew delay min_insertion max_insertion
+        spread span direct_load x4_delay x4_slew x4_slew_typical own_delay own_slew_typical name} {dict get $row $key}]]
+  }
+  close $gate_handle
+
+  # Gate summary: by cell, by flop count, flops behind buffers, depth of
+  # gated and free leaves, and the gates as leaf drivers
+  puts $handle "# clock gates at SS, one line each in [file tail $gates_file]"
+  puts $handle "# gate_cell clock cell gates flops direct behind_buffers max_levels max_flops max_load_ff max_slew"
+  foreach clock {clk mgmt_clk} {
+    set rows [rows_of $gate_rows clock $clock]
+    if {[llength $rows] == 0} {
+      continue
+    }
+    set cells [lsort -unique [lmap row $rows {dict get $row cell}]]
+    foreach cell $cells {
+      set members [rows_of $rows cell $cell]
+      puts $handle [format "gate_cell %s %s %d %d %d %d %d %d %.2f %.1f" $clock $cell [llength $members] \
+        [tcl::mathop::+ {*}[lmap row $members {dict get $row flops}]] \
+        [tcl::mathop::+ {*}[lmap row $members {dict get $row direct}]] \
+        [tcl::mathop::+ {*}[lmap row $members {dict get $row buffered}]] \
+        [tcl::mathfunc::max {*}[lmap row $members {dict get $row levels}]] \
+        [tcl::mathfunc::max {*}[lmap row $members {dict get $row flops}]] \
+        [tcl::mathfunc::max {*}[lmap row $members {dict get $row load}]] \
+        [tcl::mathfunc::max {*}[lmap row $members {dict get $row slew}]]]
+    }
+  }
+
+  puts $handle "# gate_flops clock min_flops max_flops gates flops behind_buffers"
+  set bins {1 8 9 16 17 24 25 32 33 48 49 64 65 128 129 100000}
+  foreach clock {clk mgmt_clk} {
+    set rows [rows_of $gate_rows clock $clock]
+    foreach {low high} $bins {
+      set members [lmap row $rows {
+        if {[dict get $row flops] < $low || [dict get $row flops] > $high} {
+          continue
+        }
+        set row
+      }]
+      if {[llength $members] == 0} {
+        continue
+      }
+      puts $handle [format "gate_flops %s %d %d %d %d %d" $clock $low $high [llength $members] \
+        [tcl::mathop::+ {*}[lmap row $members {dict get $row flops}]] \
+        [tcl::mathop::+ {*}[lmap row $members {dict get $row buffered}]]]
+    }
+  }
+
+  puts $handle "# gate_share clock gates gated_flops direct behind_buffers behind_pct max_levels worst_spread mean_spread"
+  foreach clock {clk mgmt_clk} {
+    set rows [rows_of $gate_rows clock $clock]
+    if {[llength $rows] == 0} {
+      continue
+    }
+    set flops [tcl::mathop::+ {*}[lmap row $rows {dict get $row flops}]]
+    set buffered [tcl::mathop::+ {*}[lmap row $rows {dict get $row buffered}]]
+    set spreads [lmap row $rows {dict get $row spread}]
+    puts $handle [format "gate_share %s %d %d %d %d %.1f %d %.1f %.1f" $clock [llength $rows] $flops \
+      [expr {$flops - $buffered}] $buffered [expr {100.0 * $buffered / $flops}] \
+      [tcl::mathfunc::max {*}[lmap row $rows {dict get $row levels}]] \
+      [tcl::mathfunc::max {*}$spreads] [mean $spreads]]
+  }
+
+  # Depth counts the buffers and gates between the clock port and the
+  # flop, the gate included.
+  puts $handle "# leaf_depth clock group cells flops mean_insertion_slow"
+  foreach clock {clk mgmt_clk} {
+    foreach group {free gated} {
+      if {![dict exists $groups "$clock $group"]} {
+        continue
+      }
+      set by_depth {}
+      foreach sink [dict get $groups "$clock $group"] {
+        set name [lindex $sink 0]
+        dict lappend by_depth [dict get $sink_depth $name] [lindex [dict get $arrivals "$name slow"] 0]
+      }
+      foreach depth [lsort -integer [dict keys $by_depth]] {
+        set middles [dict get $by_depth $depth]
+        puts $handle [format "leaf_depth %s %s %d %d %.1f" $clock $group $depth [llength $middles] [mean $middles]]
+      }
+    }
+  }
+
+  # Gates as leaf drivers, on the present tree above them: each gate's
+  # flops arrive at its input's arrival plus the table delay, and are
+  # set against the present free flops and macros.
+  puts $handle "# gate_direct clock cell gates over_slew_limit max_load_ff max_slew_slow max_slew_typical min_insertion max_insertion skew"
+  foreach clock {clk mgmt_clk} {
+    set rows [rows_of $gate_rows clock $clock]
+    if {[llength $rows] == 0} {
+      continue
+    }
+    set others {}
+    foreach group {free macro} {
+      if {[dict exists $groups "$clock $group"]} {
+        foreach sink [dict get $groups "$clock $group"] {
+          lappend others [lindex [dict get $arrivals "[lindex $sink 0] slow"] 0]
+        }
+      }
+    }
+    foreach {choice delay_key slew_key typical_key} {ICGx4 x4_delay x4_slew x4_slew_typical
+        present own_delay own_slew own_slew_typical} {
+      set over 0
+      set middles {}
+      foreach row $rows {
+        if {[dict get $row $typical_key] > $clock_slew_limit} {
+          incr over
+        }
+        lappend middles [expr {[dict get $row input_middle] + [dict get $row $delay_key]}]
+      }
+      set all [concat $middles $others]
+      puts $handle [format "gate_direct %s %s %d %d %.2f %.1f %.1f %.1f %.1f %.1f" $clock $choice \
+        [llength $rows] $over [tcl::mathfunc::max {*}[lmap row $rows {dict get $row direct_load}]] \
+        [tcl::mathfunc::max {*}[lmap row $rows {dict get $row $slew_key}]] \
+        [tcl::mathfunc::max {*}[lmap row $rows {dict get $row $typical_key}]] \
+        [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] \
+        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
     }
   }
 
@@ -185,10 +536,11 @@ if {[info exists ::env(CLOCK_DB)]} {
     return 0
   }
 
-  # Hold buffers: the cells that each stage's hold repair listed, where
-  # they still stand, over the standard-cell area
+  # Hold buffers: the cells that each stage's hold repair listed beside
+  # the database, where they still stand, over the standard-cell area
+  set hold_dir [file dirname [file normalize $::env(CLOCK_DB)]]
   set listed {}
-  foreach list_file [glob -nocomplain $build_dir/hold_cells_*.txt] {
+  foreach list_file [glob -nocomplain $hold_dir/hold_cells_*.txt] {
     set list_handle [open $list_file]
     foreach line [split [read $list_handle] \n] {
       if {$line ne "" && ![string match #* $line]} {
@@ -198,7 +550,7 @@ if {[info exists ::env(CLOCK_DB)]} {
     close $list_handle
   }
   if {[dict size $listed] == 0} {
-    fail "no list of hold cells in $build_dir"
+    fail "no list of hold cells in $hold_dir"
   }
   set cell_area 0.0
   set hold_area 0.0
@@ -241,7 +593,10 @@ close $handle
 set judged 0
 set share ""
 set split [dict create]
+set gated_sinks [dict create]
+set gate_flops [dict create]
 set broken {}
+set number {[-0-9.]+}
 foreach line $lines {
   if {$line eq "" || [string match #* $line]} {
     continue
@@ -256,11 +611,24 @@ foreach line $lines {
   if {[regexp {^(hold_cells|hold_area_um2|cell_area_um2) [0-9.]+$} $line]} {
     continue
   }
+  if {[regexp "^gate_share (\\S+) \\d+ (\\d+) \\d+ \\d+ $number \\d+ $number $number\$" $line -> clock flops]} {
+    dict set gate_flops $clock $flops
+    continue
+  }
+  if {[regexp "^gate_cell \\S+ ICG\\S+ \\d+ \\d+ \\d+ \\d+ \\d+ \\d+ $number $number\$" $line] ||
+      [regexp {^gate_flops \S+ \d+ \d+ \d+ \d+ \d+$} $line] ||
+      [regexp "^leaf_depth \\S+ (free|gated) \\d+ \\d+ $number\$" $line] ||
+      [regexp "^gate_direct \\S+ (ICGx4|present) \\d+ \\d+( $number){6}\$" $line]} {
+    continue
+  }
   if {![regexp {^(\S+) (free|gated|macro|flop|all) (slow|fast) (\d+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $line \
         -> clock group corner sinks low high skew]} {
     fail "unread line '$line' in $figures_file"
   }
   incr judged
+  if {$group eq "gated" && $corner eq "slow"} {
+    dict set gated_sinks $clock $sinks
+  }
   if {$high > $clock_insertion_limit} {
     lappend broken "$clock $group at $corner: insertion $high ps over $clock_insertion_limit ps"
   }
@@ -276,6 +644,14 @@ if {$share eq ""} {
 }
 if {[dict size $split] != 2} {
   fail "no hold-buffer share for macro pins and for flops apart in $figures_file"
+}
+dict for {clock sinks} $gated_sinks {
+  if {![dict exists $gate_flops $clock]} {
+    fail "no clock-gate figures for $clock in $figures_file"
+  }
+  if {[dict get $gate_flops $clock] != $sinks} {
+    fail "the clock gates of $clock clock [dict get $gate_flops $clock] flops, not the $sinks gated flops"
+  }
 }
 if {$share >= $hold_share_limit} {
   lappend broken "hold buffers take $share% of the cell area, not under $hold_share_limit%"
