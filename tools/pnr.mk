@@ -82,20 +82,33 @@ $(FLOW_BUILD)/mansoura_ae.odb $(FLOW_BUILD)/mansoura_ae.def $(FLOW_BUILD)/mansou
 	$(call pnr_stage,13_eco,flow/eco.tcl)
 	@grep -E '^eco: ' $(FLOW_BUILD)/logs/13_eco.log
 
-# Clock report of the final database, and of the hand-made bad report,
-# which it must fail
+# Clock report of the final database, and of the hand-made bad reports,
+# which it must fail: the limits for their own reasons, and a report
+# without its clock gates
 CLOCK_REPORT_DB ?= $(FLOW_BUILD)/mansoura_ae.odb
 CLOCK_REPORT = $(PNR) -threads $(PNR_THREADS) -no_splash -exit scripts/clock_report.tcl
+CLOCK_CASES := tests/cases/clock_report_bad
 
 clock-report: $(CLOCK_REPORT_DB)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@CLOCK_DB=$(abspath $<) CLOCK_FIGURES=$(abspath $(FLOW_BUILD)/reports/clock.txt) \
+	  CLOCK_GATES=$(abspath $(FLOW_BUILD)/reports/clock_gates.txt) \
 	  CLOCK_LIMITS=scripts/clock_limits.tcl FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(SDC_FUNC)) \
 	  $(CLOCK_REPORT) > $(FLOW_BUILD)/logs/clock_report.log 2>&1; status=$$?; \
 	  grep '^clock report' $(FLOW_BUILD)/logs/clock_report.log || tail -20 $(FLOW_BUILD)/logs/clock_report.log; exit $$status
 
 clock-report-case:
-	@! CLOCK_FIGURES=tests/cases/clock_report_bad/clock.txt CLOCK_LIMITS=scripts/clock_limits.tcl $(CLOCK_REPORT)
+	@mkdir -p $(FLOW_BUILD)/logs
+	@! CLOCK_FIGURES=$(CLOCK_CASES)/clock.txt CLOCK_LIMITS=scripts/clock_limits.tcl $(CLOCK_REPORT) \
+	  > $(FLOW_BUILD)/logs/clock_report_case.log 2>&1
+	@for message in 'clk macro at slow: insertion 372.0 ps' 'clk at slow: skew 96.4 ps' 'hold buffers take 11.00%'; do \
+	  grep -qF "FAIL: $$message" $(FLOW_BUILD)/logs/clock_report_case.log \
+	    || { echo "clock report case: no failure on '$$message'"; exit 1; }; done
+	@! CLOCK_FIGURES=$(CLOCK_CASES)/no_gates.txt CLOCK_LIMITS=scripts/clock_limits.tcl $(CLOCK_REPORT) \
+	  > $(FLOW_BUILD)/logs/clock_report_case_gates.log 2>&1
+	@grep -qF 'FAIL: no clock-gate figures for clk' $(FLOW_BUILD)/logs/clock_report_case_gates.log \
+	  || { echo "clock report case: a report without clock gates passed"; exit 1; }
+	@echo "clock report case: both bad reports fail"
 
 # Hand-off views, one session a corner. Their SDC is the functional one
 # without the port drivers.
