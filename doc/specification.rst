@@ -309,6 +309,16 @@ only in the cycle after the read, so every read is captured into a register
 at once. The memories have no reset and power up unknown, so the host loads
 every row that a list can reach before traffic starts.
 
+Once both resets have acted, a macro's chip enable and write enable are low
+in every cycle in which no list reads its memory and no register access
+commits to it or reads it back, so no row is ever written by accident.
+Address and data pins that are unknown only while the chip enable is low
+are harmless, because the macro ignores them then. At power-up the
+management request registers are unknown until the management reset has
+acted, so a core that leaves reset earlier may take one spurious access from
+their power-up values. It lands before the host loads the memories, and that
+load writes every row that a list can reach.
+
 Register port
 -------------
 

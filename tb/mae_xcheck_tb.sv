@@ -1,4 +1,4 @@
-// Four-state check: no control output is unknown once both resets have acted
+// Four-state check: no control output or macro enable is unknown once both resets have acted
 `timescale 1ns/1ps
 
 module mae_xcheck_tb;
@@ -68,6 +68,13 @@ module mae_xcheck_tb;
         .reg_rdata      (reg_rdata)
     );
 
+    // Every fakeram instance gets a probe that reports its own path, so the
+    // list of macros below is held against the hierarchy of the RTL or of a
+    // flat netlist alike.
+    bind fakeram_256x64   mae_xcheck_probe #(.BITS(64))  u_xcheck_probe (.ce_in(ce_in), .we_in(we_in), .addr_in(addr_in), .wd_in(wd_in));
+    bind fakeram_256x128  mae_xcheck_probe #(.BITS(128)) u_xcheck_probe (.ce_in(ce_in), .we_in(we_in), .addr_in(addr_in), .wd_in(wd_in));
+    bind fakeram7_256x256 mae_xcheck_probe #(.BITS(256)) u_xcheck_probe (.ce_in(ce_in), .we_in(we_in), .addr_in(addr_in), .wd_in(wd_in));
+
     always #0.5555 clk = ~clk;
 
     initial begin
@@ -114,6 +121,90 @@ module mae_xcheck_tb;
         if (rst_n !== 1'bx)
             hdr_out_tready <= core_edges[0];
 
+    // macro enables
+    // A listed macro without exactly one probe, or a probe outside the list, fails.
+    localparam int MACROS = 18;
+    localparam string MACRO_NAME [MACROS] = '{
+        "u_bundle_mem.g_bank[0].g_slice[0].u_sram.u_macro",
+        "u_bundle_mem.g_bank[0].g_slice[1].u_sram.u_macro",
+        "u_bundle_mem.g_bank[0].g_slice[2].u_sram.u_macro",
+        "u_bundle_mem.g_bank[1].g_slice[0].u_sram.u_macro",
+        "u_bundle_mem.g_bank[1].g_slice[1].u_sram.u_macro",
+        "u_bundle_mem.g_bank[1].g_slice[2].u_sram.u_macro",
+        "u_bundle_mem.g_bank[2].g_slice[0].u_sram.u_macro",
+        "u_bundle_mem.g_bank[2].g_slice[1].u_sram.u_macro",
+        "u_bundle_mem.g_bank[2].g_slice[2].u_sram.u_macro",
+        "u_bundle_mem.g_bank[3].g_slice[0].u_sram.u_macro",
+        "u_bundle_mem.g_bank[3].g_slice[1].u_sram.u_macro",
+        "u_bundle_mem.g_bank[3].g_slice[2].u_sram.u_macro",
+        "u_action_mem.g_bank[0].u_sram.u_macro",
+        "u_action_mem.g_bank[1].u_sram.u_macro",
+        "u_action_mem.g_bank[2].u_sram.u_macro",
+        "u_action_mem.g_bank[3].u_sram.u_macro",
+        "u_template_mem.g_half[0].u_sram.u_macro",
+        "u_template_mem.g_half[1].u_sram.u_macro"
+    };
+    localparam string PROBE_PREFIX = "mae_xcheck_tb.dut.";
+    localparam string PROBE_SUFFIX = ".u_xcheck_probe";
+    localparam int    PRINTED_FAULTS = 4;
+
+    int macro_probes [MACROS] = '{default: 0};
+    int macro_samples [MACROS] = '{default: 0};
+    int macro_faults [MACROS] = '{default: 0};
+    int address_unknown = 0;
+    int data_unknown = 0;
+    int stray_macros = 0;
+    int macro_checks = 0;
+    int macro_failures = 0;
+    int macro_judged_from = 1 << 30;
+    bit macros_judged = 1'b0;
+
+    function automatic int macro_found(string probe);
+        string name = probe;
+        if (name.len() > PROBE_PREFIX.len() + PROBE_SUFFIX.len()
+                && name.substr(0, PROBE_PREFIX.len() - 1) == PROBE_PREFIX
+                && name.substr(name.len() - PROBE_SUFFIX.len(), name.len() - 1) == PROBE_SUFFIX)
+            name = name.substr(PROBE_PREFIX.len(), name.len() - PROBE_SUFFIX.len() - 1);
+        for (int macro = 0; macro < MACROS; macro++)
+            if (name == MACRO_NAME[macro]) begin
+                macro_probes[macro]++;
+                return macro;
+            end
+        stray_macros++;
+        $error("macro %s is not in the list of %0d", name, MACROS);
+        return -1;
+    endfunction
+
+    function automatic void macro_sample(int macro, logic ce, logic we, bit address_x, bit data_x);
+        if (macro < 0)
+            return;
+        macro_checks++;
+        macro_samples[macro]++;
+        if (address_x)
+            address_unknown++;
+        if (data_x)
+            data_unknown++;
+        if (ce !== 1'b0 || we !== 1'b0) begin
+            macro_failures++;
+            macro_faults[macro]++;
+            if (macro_faults[macro] <= PRINTED_FAULTS)
+                $error("macro %s: ce_in %b we_in %b in cycle %0d after the core reset fell",
+                       MACRO_NAME[macro], ce, we, core_edges - core_judged_from + 3);
+        end
+    endfunction
+
+    // The core leaves its reset before the management reset acts, so it may take
+    // an unknown request level from power-up and start an access on it. Enables
+    // are judged from the third clk edge after the management reset has acted,
+    // when the cleared request level has passed the synchronizer and the core
+    // has dropped whatever it took.
+    always @(negedge mgmt_clk)
+        if (mgmt_edges == mgmt_judged_from)
+            macro_judged_from = core_edges + 3;
+
+    always @(negedge clk)
+        macros_judged = core_edges >= core_judged_from && core_edges >= macro_judged_from;
+
     always @(negedge clk)
         if (core_edges >= core_judged_from) begin
             checks++;
@@ -134,13 +225,55 @@ module mae_xcheck_tb;
             end
         end
 
+    // verdict
+    int missing = 0;
+    int unsampled = 0;
+
     initial begin
         #300.0;
-        if (failures == 0 && checks > 200)
-            $display("XCHECK PASS (%0d samples)", checks);
+        for (int macro = 0; macro < MACROS; macro++) begin
+            if (macro_probes[macro] != 1) begin
+                missing++;
+                $error("macro %s found %0d times in the design, expected once",
+                       MACRO_NAME[macro], macro_probes[macro]);
+            end else if (macro_samples[macro] < 200) begin
+                unsampled++;
+                $error("macro %s: enables sampled in %0d cycles, expected 200 or more",
+                       MACRO_NAME[macro], macro_samples[macro]);
+            end
+        end
+        $display("XCHECK macros: %0d of %0d found once, %0d not listed, %0d enable samples, %0d unknown or active",
+                 MACROS - missing, MACROS, stray_macros, macro_checks, macro_failures);
+        $display("XCHECK macros: addr_in unknown in %0d and wd_in in %0d of the samples, which is allowed while ce_in is low",
+                 address_unknown, data_unknown);
+
+        if (failures == 0 && checks > 200 && macro_failures == 0 && missing == 0 && unsampled == 0
+                && stray_macros == 0)
+            $display("XCHECK PASS (%0d samples, %0d of macro enables)", checks, macro_checks);
         else
-            $display("XCHECK FAIL (%0d unknown samples of %0d)", failures, checks);
+            $display("XCHECK FAIL (%0d unknown samples of %0d, %0d unknown or active of %0d macro enable samples, %0d macros missing)",
+                     failures, checks, macro_failures, macro_checks, missing + unsampled + stray_macros);
         $finish;
     end
+
+endmodule
+
+// One probe in each fakeram instance, whichever of the three sizes
+module mae_xcheck_probe #(
+    parameter BITS = 64
+) (
+    input wire            ce_in,
+    input wire            we_in,
+    input wire [7:0]      addr_in,
+    input wire [BITS-1:0] wd_in
+);
+
+    int macro = -1;
+
+    initial macro = mae_xcheck_tb.macro_found($sformatf("%m"));
+
+    always @(negedge mae_xcheck_tb.clk)
+        if (mae_xcheck_tb.macros_judged)
+            mae_xcheck_tb.macro_sample(macro, ce_in, we_in, $isunknown(addr_in), $isunknown(wd_in));
 
 endmodule
