@@ -1,6 +1,6 @@
-# Placement and routing with laypnr; pictures with openroad, which cannot
-# read laypnr's databases and so draws from a DEF, cut down to eight colours
-# by ImageMagick
+# Placement, routing and views with laypnr; the placement picture with
+# openroad, which cannot read laypnr's databases and so draws from a DEF,
+# cut down to eight colours by ImageMagick
 
 PNR := laypnr
 PNR_THREADS := 8
@@ -110,26 +110,152 @@ clock-report-case:
 	  || { echo "clock report case: a report without clock gates passed"; exit 1; }
 	@echo "clock report case: both bad reports fail"
 
-# Hand-off views, one session a corner. Their SDC is the functional one
-# without the port drivers.
+# Hand-off views of the final database, one session a corner and one for
+# the views without a corner. Their stamps and logs stay beside the views.
 VIEW_DIR := $(BUILD)/views
-VIEW_SDC_DIR := $(VIEW_DIR)/sdc_without_drivers
+VIEW_THREADS := 4
+VIEW_DB := $(FLOW_BUILD)/mansoura_ae.odb
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_SUMS = $(VIEW_DIR)/sums
+view_sum = $(addprefix $(VIEW_SUMS)/,$(addsuffix .sum,$(1)))
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mansoura_ae_$(corner).spef)
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mansoura_ae_$(corner).lib)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/mansoura_ae_$(mode).sdc)
+VIEWS = $(addprefix $(VIEW_DIR)/mansoura_ae,.gds .lef .v .pins) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
-$(VIEW_DIR)/mansoura_ae_%.lib $(VIEW_DIR)/mansoura_ae_%.spef &: $(call sum,flow/views.tcl flow/settings.tcl $(FLOW_BUILD)/mansoura_ae.odb $(SDC_FUNC) $(SDC_COMMON))
-	@mkdir -p $(VIEW_SDC_DIR) $(FLOW_BUILD)/logs
-	@for file in $(SDC_FUNC) $(SDC_COMMON); do grep -v '^set_driving_cell' $$file > $(VIEW_SDC_DIR)/$$(basename $$file); done
-	@FLOW_BUILD=$(abspath $(FLOW_BUILD)) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_CORNER=$* \
-	  VIEW_SDC=$(abspath $(VIEW_SDC_DIR))/$(notdir $(SDC_FUNC)) \
-	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/views.tcl > $(FLOW_BUILD)/logs/views_$*.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/views_$*.log; exit 1; }
-	@grep '^views:' $(FLOW_BUILD)/logs/views_$*.log
+$(VIEW_SUMS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@new=$$(sha1sum < $<); [ -f $@ ] && [ "$$(cat $@)" = "$$new" ] || echo "$$new" > $@
 
-views: $(foreach corner,SS TT FF,$(VIEW_DIR)/mansoura_ae_$(corner).lib) $(FLOW_BUILD)/mansoura_ae.gds
-	@cp constraints/*.sdc $(FLOW_BUILD)/mansoura_ae.gds $(VIEW_DIR)/
-	@ls $(VIEW_DIR)
+# $(1): log name, $(2): variables, $(3): script
+define view_session
+	@mkdir -p $(VIEW_DIR)/logs
+	@FLOW_BUILD=$(abspath $(FLOW_BUILD)) VIEW_DIR=$(abspath $(VIEW_DIR)) $(2) \
+	  $(PNR) -threads $(VIEW_THREADS) -no_splash -exit $(3) > $(VIEW_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/logs/$(1).log; exit 1; }
+	@grep '^views:' $(VIEW_DIR)/logs/$(1).log
+endef
 
-runs/routed.png: $(call sum,flow/routed_picture.py $(FLOW_BUILD)/mansoura_ae.def)
-	FLOW_DEF=$(abspath $(FLOW_BUILD)/mansoura_ae.def) FLOW_PICTURE=$(abspath $(FLOW_BUILD)/routed.png) \
-	  $(PYTHON_EXE) flow/routed_picture.py > $(FLOW_BUILD)/logs/routed_picture.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/routed_picture.log; exit 1; }
-	$(QUANTIZE) $(FLOW_BUILD)/routed.png -colors 16 -strip $@
+$(VIEW_DIR)/mansoura_ae.lef $(VIEW_DIR)/mansoura_ae.v $(VIEW_DIR)/mansoura_ae.pins &: $(call view_sum,flow/views.tcl flow/settings.tcl $(VIEW_DB))
+	$(call view_session,views_abstract,VIEW_CORNER=abstract,flow/views.tcl)
+
+# The timing views read the functional constraints without the port
+# drivers, a copy for each corner, since the sessions may run side by side.
+$(VIEW_DIR)/mansoura_ae_%.lib $(VIEW_DIR)/mansoura_ae_%.spef &: $(call view_sum,flow/views.tcl flow/settings.tcl $(VIEW_DB) $(SDC_FUNC) $(SDC_COMMON))
+	@mkdir -p $(VIEW_DIR)/sdc_without_drivers/$*
+	@for file in $(SDC_FUNC) $(SDC_COMMON); do \
+	  grep -v '^set_driving_cell' $$file > $(VIEW_DIR)/sdc_without_drivers/$*/$$(basename $$file); done
+	$(call view_session,views_$*,VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEW_DIR))/sdc_without_drivers/$*/$(notdir $(SDC_FUNC)),flow/views.tcl)
+
+$(VIEW_DIR)/mansoura_ae_%.sdc: $(call view_sum,flow/views_sdc.tcl flow/settings.tcl $(VIEW_DB) constraints/mansoura_ae_%.sdc $(SDC_COMMON) $(VIEW_SPEFS))
+	$(call view_session,views_sdc_$*,VIEW_MODE=$* VIEW_CONSTRAINTS=$(abspath constraints/mansoura_ae_$*.sdc),flow/views_sdc.tcl)
+
+$(VIEW_DIR)/mansoura_ae.gds: $(FLOW_BUILD)/mansoura_ae.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS)
+	@ls -s $(VIEWS)
+
+# The standalone SDC against the project's constraints, each mode and
+# corner in a timing session of its own. $(1): folder of the logs, $(2):
+# folder of the SDC files, $(3): modes.
+VIEW_TIMING = $(VIEW_DIR)/timing
+VIEW_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_COMPARE = python3 scripts/compare_sdc_timing.py --project $(VIEW_TIMING)/project
+
+define timing_sessions
+	@mkdir -p $(1)
+	@for mode in $(3); do for corner in $(VIEW_CORNERS); do \
+	  log=$(1)/$${mode}_$${corner}.log; echo "sdc timing: $$log"; \
+	  FLOW_BUILD=$(abspath $(FLOW_BUILD)) TIMING_CORNER=$$corner TIMING_SDC=$(abspath $(2))/mansoura_ae_$$mode.sdc \
+	    TIMING_SPEF=$(abspath $(VIEW_DIR))/mansoura_ae_$$corner.spef \
+	    $(PNR) -threads $(VIEW_THREADS) -no_splash -exit scripts/sdc_timing.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	done; done
+endef
+
+$(addprefix $(VIEW_TIMING)/project/,$(addsuffix .log,$(VIEW_RUNS))) &: $(call view_sum,scripts/sdc_timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(VIEW_SPEFS))
+	$(call timing_sessions,$(VIEW_TIMING)/project,constraints,$(VIEW_MODES))
+
+$(addprefix $(VIEW_TIMING)/standalone/,$(addsuffix .log,$(VIEW_RUNS))) &: $(call view_sum,scripts/sdc_timing.tcl $(VIEW_SDCS) $(VIEW_SPEFS))
+	$(call timing_sessions,$(VIEW_TIMING)/standalone,$(VIEW_DIR),$(VIEW_MODES))
+
+sdc-compare: $(addprefix $(VIEW_TIMING)/project/,$(addsuffix .log,$(VIEW_RUNS))) $(addprefix $(VIEW_TIMING)/standalone/,$(addsuffix .log,$(VIEW_RUNS)))
+	@$(VIEW_COMPARE) --standalone $(VIEW_TIMING)/standalone --runs $(VIEW_RUNS)
+
+# Bad inputs: the functional SDC with one budget changed, and with one
+# exception on a name that matches nothing. The comparison must fail on
+# each, for the reason named after the colon.
+VIEW_SDC_CASES := budget_changed:differs unmatched_name:warning
+
+.PRECIOUS: $(VIEW_TIMING)/cases/%/mansoura_ae_func.sdc
+
+$(VIEW_TIMING)/cases/%/mansoura_ae_func.sdc: tests/cases/standalone_sdc/%.sed $(VIEW_DIR)/mansoura_ae_func.sdc
+	@mkdir -p $(@D)
+	@sed -f $< $(VIEW_DIR)/mansoura_ae_func.sdc > $@
+	@! cmp -s $@ $(VIEW_DIR)/mansoura_ae_func.sdc || { echo "$<: changes nothing"; exit 1; }
+
+$(VIEW_TIMING)/cases/%/func_SS.log $(VIEW_TIMING)/cases/%/func_TT.log $(VIEW_TIMING)/cases/%/func_FF.log &: \
+  $(VIEW_TIMING)/cases/%/mansoura_ae_func.sdc scripts/sdc_timing.tcl $(VIEW_SPEFS)
+	$(call timing_sessions,$(VIEW_TIMING)/cases/$*,$(VIEW_TIMING)/cases/$*,func)
+
+sdc-compare-case: $(addprefix $(VIEW_TIMING)/project/,$(addsuffix .log,$(VIEW_RUNS))) \
+  $(foreach case,$(VIEW_SDC_CASES),$(VIEW_TIMING)/cases/$(firstword $(subst :, ,$(case)))/func_SS.log)
+	@for case in $(VIEW_SDC_CASES); do name=$${case%%:*}; reason=$${case##*:}; \
+	  ! $(VIEW_COMPARE) --standalone $(VIEW_TIMING)/cases/$$name --runs func_SS func_TT func_FF \
+	    > $(VIEW_TIMING)/cases/$$name/compare.txt 2>&1 \
+	    || { echo "sdc compare case: $$name passed"; exit 1; }; \
+	  grep -q "^$$reason " $(VIEW_TIMING)/cases/$$name/compare.txt \
+	    || { echo "sdc compare case: $$name failed, but not on a $$reason"; exit 1; }; \
+	  echo "sdc compare case: $$name fails ($$reason)"; done
+
+# Liberty views against the port budgets, and a hand-made view whose
+# header input leaves the match stage short, which must fail
+LIB_BUDGETS = python3 scripts/lib_budgets.py --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+lib-budgets: $(VIEW_LIBS) $(VIEW_DIR)/mansoura_ae_func.sdc
+	@$(LIB_BUDGETS) --arrivals $(VIEW_DIR)/mansoura_ae_func_arrivals.txt $(VIEW_LIBS)
+
+lib-budgets-case:
+	@mkdir -p $(VIEW_DIR)/logs
+	@! $(LIB_BUDGETS) --arrivals tests/cases/lib_budgets/arrivals.txt tests/cases/lib_budgets/mansoura_ae_SS.lib \
+	  > $(VIEW_DIR)/logs/lib_budgets_case.log 2>&1 \
+	  || { echo "lib budgets case: the short header input passed"; exit 1; }
+	@grep -q '^miss SS header in: hdr_in_tdata\[0\] leaves 180.9 ps' $(VIEW_DIR)/logs/lib_budgets_case.log \
+	  || { echo "lib budgets case: failed, but not on the header input"; exit 1; }
+	@echo "lib budgets case: the short header input fails"
+
+.PHONY: sdc-compare sdc-compare-case lib-budgets lib-budgets-case
+
+# Pictures of the final DEF, drawn by KLayout's Python module. The scripts
+# write their own palette, so the legend keeps its colours.
+PICTURE_DEF ?= $(FLOW_BUILD)/mansoura_ae.def
+
+runs/routed.png: $(call sum,flow/routed_picture.py $(PICTURE_DEF))
+	@mkdir -p $(FLOW_BUILD)/logs
+	@FLOW_DEF=$(abspath $(PICTURE_DEF)) FLOW_PICTURE=$(abspath $@) $(PYTHON_EXE) flow/routed_picture.py \
+	  > $(FLOW_BUILD)/logs/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/routed_picture.log; exit 1; }
+	@grep '^routed picture:' $(FLOW_BUILD)/logs/routed_picture.log
+
+runs/units.png: $(call sum,flow/unit_picture.py flow/routed_picture.py $(PICTURE_DEF))
+	@mkdir -p $(FLOW_BUILD)/logs
+	@FLOW_DEF=$(abspath $(PICTURE_DEF)) FLOW_PICTURE=$(abspath $@) $(PYTHON_EXE) flow/unit_picture.py \
+	  > $(FLOW_BUILD)/logs/unit_picture.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/unit_picture.log; exit 1; }
+	@grep '^unit picture:' $(FLOW_BUILD)/logs/unit_picture.log
+
+unit-picture: runs/units.png
+
+# Both pictures must refuse a DEF without routing whose cells have lost
+# their RTL names.
+picture-case:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@for script in routed unit; do log=$(FLOW_BUILD)/logs/$${script}_picture_case.log; \
+	  ! FLOW_DEF=tests/cases/pictures_bad/placed.def FLOW_PICTURE=$(abspath $(FLOW_BUILD))/$${script}_case.png \
+	    $(PYTHON_EXE) flow/$${script}_picture.py > $$log 2>&1 \
+	    || { echo "picture case: the $$script picture was drawn"; exit 1; }; \
+	  grep "picture: FAIL" $$log || { echo "picture case: the $$script picture failed elsewhere"; tail -5 $$log; exit 1; }; \
+	done
+
+.PHONY: unit-picture picture-case
