@@ -84,11 +84,28 @@ of the channel.
 
 The south row is centred. Its channels are 10.8 um wide, because each
 action-data channel carries 534 pins and the template channel 1,046. The
-21.6 um gap between the two groups holds the payload repeaters. The 528
-payload wires run over the macros on M6 from the payload stage at the west
-end of the row (x below 47) to the one at the east end (x above 235), so
-they are cut about halfway. The west and east ends of both rows stay at
-least 20 um clear of the core edge, where the port registers stand.
+21.6 um gap between the two groups is meant for the payload repeaters. The
+528 payload wires run over the macros on M6 between the pins on the west
+and east edges. The west and east ends of both rows stay at least 20 um
+clear of the core edge, where the port registers stand.
+
+We planned the first payload stage at the west end of the row and the
+second at the east end, with the wires cut halfway in the gap. The placer,
+which has no region for them, spread both stages along the route instead
+(final layout, run 10):
+
+=================  ========  =========  ===========  ==========  ========
+Payload flops      x < 47    47 to 137  137 to 159   159 to 235  x > 235
+=================  ========  =========  ===========  ==========  ========
+First stage (528)  327       75         124          2           0
+Second stage (528) 52        92         188          47          149
+=================  ========  =========  ===========  ==========  ========
+
+Both stages still meet their budgets. The worst output, ``pay_out_data[70]``,
+is clocked at x = 19 um and reaches the east pin through five repair
+buffers, and its Liberty clock-to-output at SS leaves the deparser 719.6 ps
+against a budget of 500 ps (see :doc:`integration`). The unit picture
+(``runs/units.png``) shows where each unit's cells stand.
 
 Keep-outs and channels
 ----------------------

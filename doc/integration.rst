@@ -2,92 +2,215 @@ Integration notes
 =================
 
 The chip places four copies of ``mansoura_ae``, one for each 100GbE port,
-between the match stage on its west side and the deparser on its east side.
-The parser-to-deparser payload bus runs through the block from west to east.
-This page lists what the chip needs from its neighbours and from the top
-level. The ports are in :doc:`interface`.
+each between that port's match stage on its west side and its deparser on
+its east side. The parser-to-deparser payload bus of the port runs through
+the block from west to east. This page is for the chip team: where the
+block goes, what its pins and supplies are, what it expects of its clocks,
+resets and neighbours, and which figures are estimates. The ports are
+specified in :doc:`interface`. Figures named run 10 come from the final
+layout of that run (``runs/10-closure-signoff.rst``).
 
-Placement
----------
+Slot
+----
 
-The block is a rectangle 1.5 times as wide as it is tall. Header and payload
-inputs are on the west edge, outputs on the east edge, and the register port,
-clocks, resets and scan pins on the north edge. Payload pins sit on the
-southern part of the west and east edges and header pins on the rest, in bit
-order, so the neighbours can abut without crossing wires. The outline and the
-pin order are fixed at RTL freeze and written out with the hand-off views.
-Signals use M1 to M7. M8 and M9 carry the supply, and the M9 straps are the
-block's supply pins.
+============================  =================================================
+outline                       285.120 x 190.080 um (die area 54,195.6 um2),
+                              frozen at the RTL freeze
+origin                        lower-left corner of the die at (0, 0) in the LEF
+                              and DEF; the core starts 1.08 um inside it
+orientation                   R0 for all four copies: west edge to the port's
+                              match stage, east edge to its deparser, north
+                              edge to the register port, clock and test wiring
+routing inside                signals on M1 to M7, supply mesh on M8 and M9
+                              over the whole block
+============================  =================================================
+
+Mirroring a copy about the x axis (MX) keeps the west and east edges facing
+the same neighbours but reverses the order of their pins along the edge, so
+the neighbours would have to be mirrored too. Mirroring about the y axis
+(MY) would face the inputs away from the match stage. Neither was timed or
+checked, and we recommend R0 for every copy. The south edge has no pins.
+The north edge needs room for the register port, clock, reset and scan
+wiring of the chip, which the top must leave between a copy and whatever
+stands north of it.
+
+Pins
+----
+
+Every pin is a rectangle on the die edge. The full order (edge, layer,
+position, name) is ``views/mansoura_ae.pins``, which the sign-off
+configuration compares with every rebuilt layout. West and east pins are
+listed by y, north pins by x.
+
+=======  ===========================  ======  =========================  ==========
+edge     pins                         count   span (um)                  layers
+=======  ===========================  ======  =========================  ==========
+west     ``pay_in_data``,             528     y 3.084 to 87.056          M4, M6
+         ``pay_in_side``
+west     ``hdr_in_*``,                599     y 87.180 to 187.020        M4, M6
+         ``hdr_out_tready``
+east     ``pay_out_data``,            528     y 3.084 to 87.056          M4, M6
+         ``pay_out_side``
+east     ``hdr_out_*``,               599     y 87.180 to 187.020        M4, M6
+         ``hdr_in_tready``
+north    register port, ``mgmt_clk``, 85      x 4.188 to 20.988          M5
+         ``mgmt_rst_n``
+north    ``clk``, ``rst_n``,          67      x 5.072 to 280.016         M7
+         ``scan_en``, ``scan_in``,
+         ``scan_out``
+=======  ===========================  ======  =========================  ==========
+
+On the west and east edges the pins alternate between M4 and M6 at a pitch
+of about 0.16 um, in bit order from the bottom (``pay_*_data[511]`` at
+y 3.084) to the top (``hdr_*_tvalid`` at y 187.020). Each header and payload
+pin on the east edge stands at the same y as its partner on the west edge,
+so a match stage and a deparser of the same pin order abut without crossing
+wires. ``clk`` is at x 142.544 on the north edge, ``rst_n`` at 141.072 and
+``scan_en`` at 144.080. Each scan chain's input and output pins stand
+together above the strip of the die that the chain covers.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the M9 straps of the block, 1.6 um wide and
+10.8 um apart for each rail (27 ``VDD`` and 28 ``VSS`` straps in the
+abstract LEF). The top must connect its bumps, or its own M9 and above, to
+these straps. The IR-drop figure of the block, 1.82% of 0.7 V on the worse
+rail (run 10, an estimate), assumes each rail's bumps on a 50 um pitch, the
+``VSS`` array offset from the ``VDD`` array by 25 um in x and y, and each bump
+as a 16 um pad that feeds the rail's M9 straps under it. A coarser bump pitch
+or a drop in the chip's own grid above M9 adds to the block's share of the
+3% limit. The macro currents behind the figure are the specification's
+estimates (1.5, 2.5 and 4 mW for the three macro sizes).
+
+Clocks
+------
+
+========  =========  ==================================  =================
+pin       period     source on the chip                  assumed driver
+========  =========  ==================================  =================
+``clk``   1,111 ps   the port pipeline's core clock,     BUFx8, the last
+                     shared with the match stage and     buffer of the
+                     the deparser                        chip's spine
+``mgmt``  4.0 ns     the management block's clock,       BUFx8
+``_clk``             asynchronous to ``clk``
+========  =========  ==================================  =================
+
+The port budgets count from the mean clock arrival at the block's
+registers, which the chip should match at the neighbours' registers. That
+arrival is (run 10):
+
+===============  =========  =========  =========
+clock            SS         TT         FF
+===============  =========  =========  =========
+``clk``          230.1 ps   169.4 ps   136.0 ps
+``mgmt_clk``     128.0 ps   95.4 ps    77.5 ps
+===============  =========  =========  =========
+
+In shift mode both clock pins take the tester's 10 ns clock in phase.
+
+Resets
+------
+
+``rst_n`` and ``mgmt_rst_n`` are active low, asynchronous at the pin, and
+synchronized inside the block, each by two flops of its own clock. The
+minimum lengths are 4 cycles of ``clk`` for ``rst_n`` and 8 cycles of
+``mgmt_clk`` for ``mgmt_rst_n``. Each reset may come alone at any time. The
+match stage and the deparser must share ``rst_n``, because a core reset
+abandons every header inside the block and on both links, and the
+neighbours must forget the same headers. After power-up both resets must
+act before the host loads the memories, which have no reset. Their order is
+free.
+
+Port budgets, drivers and loads
+-------------------------------
+
+The specification's budgets are the delay outside the block, counted from
+the mean clock arrival above. The drivers and loads are those that the
+constraints assume (derived in :doc:`constraints`).
+
+===================  ===========  ===========  ===================  ==============
+ports                clock        budget in /  driver               load
+                                  out
+===================  ===========  ===========  ===================  ==============
+``hdr_in_*``,        ``clk``      445 ps /     BUFx4_ASAP7_75t_R    4 fF
+``hdr_out_*``                     500 ps
+``pay_in_*``,        ``clk``      610 ps /     BUFx2_ASAP7_75t_R    4 fF
+``pay_out_*``                     500 ps
+``reg_*``            ``mgmt_clk`` 1.6 ns /     BUFx2_ASAP7_75t_R    10 fF
+                                  1.6 ns
+``rst_n``,           none         one ``clk``  BUFx4_ASAP7_75t_R
+``mgmt_rst_n``                    cycle
+``scan_*``           ``clk``      555 ps in    BUFx2_ASAP7_75t_R    10 fF
+                                  functional
+                                  mode
+===================  ===========  ===========  ===================  ==============
+
+The register port crosses between the two clocks inside the block, so the
+top needs no exception for it.
+
+Timing views against the budgets
+--------------------------------
+
+``make lib-budgets`` reads each corner's Liberty view at the drivers and
+loads above and counts its setup requirements and clock-to-output times from
+the mean clock arrival. The table gives, for the worst port of each group,
+what the view leaves the neighbour (run 10, ps). Every group meets its
+budget at every corner, with hold met at the mean arrival as well.
+
+==============  ======  ======  ======  ======
+ports           SS      TT      FF      budget
+==============  ======  ======  ======  ======
+header in       554.9   715.6   795.3   445
+header out      748.2   849.9   909.6   500
+payload in      793.0   893.8   940.4   610
+payload out     719.6   834.4   897.9   500
+register in     3779.1  3849.4  3884.9  1,600
+register out    3525.5  3683.7  3774.0  1,600
+==============  ======  ======  ======  ======
+
+The views count from the ``clk`` pin, so their raw figures carry the
+block's clock insertion: the worst payload output shows 621.6 ps of
+clock-to-output at SS, which leaves only 489.4 ps of the period if the
+deparser's registers were clocked at our ``clk`` pin. A top that clocks the
+neighbours in step with our registers, as the budgets assume, leaves them
+the figures above. The views carry no derate and no uncertainty.
+
+Scan
+----
+
+The block has 32 chains, 12 of 347 flops and 20 of 348, stitched by location
+in the layout. ``scan_in[i]`` and ``scan_out[i]`` belong to chain *i*.
+Chain 0 starts with the 87 management flops and enters the core domain
+through the lockup latch ``scan_lockup`` (a DLLx1), which the last
+management flop's clock opens. Every chain flop is an SDFH, whose output is
+inverted, so a chain may hold the complement of the bit shifted in; the
+flow lists each element and its polarity in ``build/flow/scan_chains.txt``.
+In shift mode ``scan_en`` is 1, both clocks carry the tester's 10 ns clock,
+and the tester drives inputs 2.5 ns after the edge and strobes outputs
+2.5 ns before the next one. ``scan_en`` must be 0 in functional mode. The
+SRAM wrappers hold every macro's enables low while ``scan_en`` is 1.
 
 Neighbours
 ----------
 
-* The match stage and the deparser must share ``rst_n`` with the block. A
-  core reset abandons every header inside the block and any header in flight
-  on either link, and the neighbours must forget the same headers.
 * The deparser must drop every error header together with its payload. An
-  error header has TKEEP all zero on its first beat and all ones on its second
-  beat, and no valid header has that pattern. One malformed packet then costs
-  exactly one packet, and later headers stay paired with their payloads.
+  error header has TKEEP all zero on its first beat and all ones on its
+  second beat, and no valid header has that pattern. One malformed packet
+  then costs exactly one packet, and later headers stay paired with their
+  payloads.
 * The deparser pairs headers and payloads by order. The block never drops,
   adds or reorders a header.
 * The payload stages delay the payload bus by exactly two ``clk`` cycles,
   through either reset. The header path has its own latency (13 cycles for a
-  six-bundle list), so the payload's own buffering must cover the difference.
+  six-bundle list in the workload run), so the payload's own buffering must
+  cover the difference.
 
-Timing budgets
---------------
-
-The block assumes the budgets of the specification at its ports, counted from
-the mean clock arrival at its port registers: 445 ps input and 500 ps output
-delay on the header links, 610 ps input and 500 ps output on the payload bus,
-and 1.6 ns both ways on the register port. The driving cells and loads behind
-these figures are derived in :doc:`constraints`. ``clk`` and ``mgmt_clk`` are
-asynchronous. The register port crosses between them inside the block, so the
-top level needs no exception for it.
-
-Power
------
-
-The static IR-drop limit of 3% per rail belongs to the block. The chip's own
-drop down to the M9 straps adds to it, so the chip's budget must leave room
-for the block's share. The block is fed at bump positions modelled as the
-strap points under a 16 um pad on a 50 um pitch for each rail.
-
-Test
-----
-
-``scan_en`` must be 0 in functional mode. In shift mode both clock pins carry
-the tester's 10 ns clock. The 32 chains and their order are written by the
-layout flow. The first chain starts in the management domain and enters the
-core domain through a lockup latch.
-
-Hand-off
---------
-
-``make views`` writes the hand-off views of the final layout to
-``build/views/``:
-
-=================================  ==============================================
-file                               content
-=================================  ==============================================
-``mansoura_ae.gds``                the layout, with the kit's cells as instances;
-                                   the fakeram macros have no layout in the kit
-                                   and stay black boxes
-``mansoura_ae.lef``                the abstract: outline, pins, obstructions
-``mansoura_ae_SS.lib``,            timing views, each written with one corner
-``mansoura_ae_TT.lib``,            loaded and from constraints without the port
-``mansoura_ae_FF.lib``             driving cells
-``mansoura_ae.v``                  the final netlist
-``mansoura_ae_SS.spef`` (TT, FF)   extracted parasitics
-``mansoura_ae_func.sdc``,          the constraints of both modes
-``mansoura_ae_shift.sdc``,
-``mansoura_ae_common.sdc``
-``mansoura_ae.pins``               the pin order, also committed as
-                                   ``views/mansoura_ae.pins``
-=================================  ==============================================
+Estimates
+---------
 
 The fakeram macros have abstract models only: a typical-corner Liberty view
-and a LEF. Every timing figure on a path through a macro, the macro power and
-the IR drop are therefore estimates, and the Liberty views of the block carry
-the same caveat for their arcs through the memories.
+and a LEF, with no layout. Every timing figure on a path through a macro,
+the macro power, the IR drop and the arcs of the block's Liberty views that
+pass through a macro are therefore estimates. The GDS holds the macros as
+empty cells.

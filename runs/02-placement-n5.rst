@@ -1,7 +1,7 @@
 Run 02: placement at N_SLOTS 5
 ==============================
 
-The first placement was made on the netlist with four slots (first row of
+The first placement was made on the netlist with four slots (run 01b in
 the table in the index). With ``N_SLOTS`` at 5 we synthesized again
 (``make synth``, 48,769 cells, 7,354 um2) and ran the flow through detailed
 placement (``make -o build/synth/mansoura_ae.v place``, 8 threads, about 50 s).

@@ -6,7 +6,8 @@ setup at SS, hold is the worst hold slack at FF, both in ps and in the
 functional mode. Cell area is standard cells without taps and fill, in um2.
 Placement and clock tree figures rest on estimated wires, and every path
 through a fakeram is an estimate, since the macros have a typical view only.
-The record of each run is in the file of the same number.
+The record of each run is in the file of the same number. Run 01b, the
+first placement at ``N_SLOTS`` 4, has no file of its own.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ The record of each run is in the file of the same number.
      - 7,354.1
      - N_SLOTS 3 to 6 synthesized; 5 chosen, 48,769 cells nearest the
        estimate of 50,000
-   * - placement, N_SLOTS 4
+   * - 01b
      - detailed placement
      - -68.9
      - -68.9
@@ -38,8 +39,9 @@ The record of each run is in the file of the same number.
      - trial, 7% of the die over 100%
      - not run
      - 8,419.5
-     - 54,714 cells, utilization 53.67%; only miss ``scan_in[0]``, core
-       logic +51.3; figures in the floorplan document, First placement
+     - N_SLOTS 4, 54,714 cells, utilization 53.67%; only miss
+       ``scan_in[0]``, core logic +51.3; no record of its own, its figures
+       stand beside run 02's in that record
    * - 02
      - detailed placement
      - -615.7
