@@ -390,7 +390,8 @@ a commit or a read is harmless, so the host sees one access.
 
 The core reset's minimum length covers the two synchronizer flops and one
 edge in which the reset acts, with one cycle of margin for the pin's arrival
-against the clock.
+against the clock. A reset that acts at a single edge therefore leaves the
+core domain exactly as a longer one does.
 
 A management reset alone drops the request level, so the core drops a
 pending access. ``reg_ack`` is low in every cycle in which the management

@@ -21,7 +21,10 @@ file                               contents
 ``model/mae_model.sv``             package ``mae_model_pkg``: bundle and slot encoders, the
                                    action semantics, push and pop, the error header, and the
                                    register map with its single staging buffer
-``tb/mae_tb_pkg.sv``               random number generator and the packet class
+``tb/mae_tb_pkg.sv``               random number generator, the packet class, and the state
+                                   of the unit checks
+``tb/mae_unit_checks.sv``          the unit checks, bound into ``mae_execute`` and
+                                   ``mae_realign`` (see `Unit checks`_)
 ``tb/mansoura_ae_tb.sv``           the bench: clocks, source, sink, register host, checks,
                                    and the ten runs
 ``tb/models/*.v``                  behavioral models of the three fakeram macros
@@ -79,6 +82,63 @@ specification defines it:
 
 Each run has a watchdog of 2 ms of simulated time, and every wait in the bench
 has its own bound.
+
+Unit checks
+-----------
+
+Two invariants of the pipeline cannot be seen at the ports until a header
+comes out wrong, so we check them inside the units as well. They were
+assertions in the RTL until its freeze, when they were removed because they
+fired at the first edges of runs from a random start, before any reset had
+acted. They now live in ``tb/mae_unit_checks.sv``, which binds one checker
+module into each unit, so the frozen RTL is unchanged.
+
+=================  ================================================================
+unit               invariant, checked at every edge at which no core reset acts
+=================  ================================================================
+``mae_execute``    a load (``load``) that meets a bundle in execute (``dec_valid``)
+                   meets the last bundle of its list (``dec_last``)
+``mae_realign``    a load (``in_load``) finds the input register empty or moving on
+                   (``!valid0 || ready1``)
+=================  ================================================================
+
+The bench arms both checks in the cycle after the first edge at which the
+core reset acts, three edges after ``rst_n`` falls, because ``rst`` is the
+second flop of the reset synchronizer. From then on every state is one that a
+reset has cleared, and the checks stay off only in the cycles in which a later
+reset acts. A failing check prints ``BENCH FAIL`` through ``$error`` with the
+unit's name. These are the two messages, as Verilator prints them on the
+fault cases below::
+
+   %Error: mae_tb_pkg.sv:94: Assertion failed in mae_tb_pkg.unit_checks.fail: BENCH FAIL at 10402.849 ns: mae_execute check: a load met a bundle that is not the last of its list
+   %Error: mae_tb_pkg.sv:94: Assertion failed in mae_tb_pkg.unit_checks.fail: BENCH FAIL at 12507.083 ns: mae_realign check: a load found the input register still holding a header
+
+Verilator stops at the first failure. The four-state simulator goes on, and
+the bench then counts the failures among its errors, so the run ends in
+``BENCH FAIL`` in both. Before its verdict each run prints how many loads each
+check saw. Where the file is compiled in, the run fails if either checker is
+not bound or saw no load, so a renamed unit or signal cannot turn the checks
+off unnoticed.
+
+The sign-off command counts a ``bind`` as the bench reaching inside the
+design, and its design check fails on it. The file is therefore not among the
+bench files of ``design.json``. The simulation rules add it to ``make bench``
+and ``make bench-4state``, which run every entry of ``design.json`` on the
+RTL with the checks armed, and both are among the project's own checks of
+``make signoff``, while CI runs ``make bench``. The sign-off bench,
+gate-level and mutant runs build without it and print ``unit checks not
+compiled in``. The sign-off configuration plants both fault cases below as
+faults, so its faults check sees each unit check fail.
+
+The two fault cases in ``tests/cases/`` each change one line of the
+sequencer. ``execute_early_load.patch`` starts a list of four or more bundles
+one edge early, so the next header loads while the last bundle but one
+executes. ``realign_extra_credit.patch`` leaves reset with seven credits for
+six header slots, so the seventh header of an output stall arrives at a full
+input register. ``make bench-unit-faults`` applies each to a copy of the RTL,
+runs the short or the stalls run on it in both simulators, and passes only if
+every run fails with its check's own message. In both simulators the check
+fires before any of the bench's other checks.
 
 Runs
 ----
@@ -146,38 +206,108 @@ run              what it does                                                   
                  back, so a write that also lands in another bank is seen.
 ``core_reset``   ``rst_n`` for 4 cycles right after each beat of an input and     R4, R5, R7
                  an output header (0 to 2 cycles later) and at random times,
-                 then a header in the first cycle after the reset ends. A core
-                 reset in each clk cycle of a register write and of a read, and
-                 between staged words and their commit.
+                 then a header in the first cycle after the reset ends. Twelve
+                 resets that act at a single edge, after each beat of a
+                 six-bundle header (0 to 2 cycles later), each followed by a
+                 one-beat packet and a header on exact edges (see `Resets
+                 that act at one edge`_). A core reset in each clk cycle of a
+                 register write and of a read, and between staged words and
+                 their commit.
 ``mgmt_reset``   ``mgmt_rst_n`` for 8 cycles in each of the first 14 cycles of    R6
                  a staged write, a commit and a read, every third one together
                  with ``rst_n``, each followed by an access in the first cycle
                  after the reset ends. Traffic flows meanwhile.
 ===============  ===============================================================  ==================
 
+Resets that act at one edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset run ends its traffic phase with twelve resets in which
+``rst_n`` is low for one cycle, so that the reset acts at exactly one edge.
+Each follows one beat of a header that runs a six-bundle list (its first or
+second input beat, or its first or second output beat) by 0 to 2 cycles. If
+the pin rises after edge ``r``, the reset acts for the last time at edge
+``r + 2``. From the first cycle after that, with the output always ready, the
+bench offers a one-beat packet and then a header of the same list, and checks
+the edges at which they move:
+
+=====================================  ================================
+event                                  edge
+=====================================  ================================
+the one-beat packet moves              ``r + 4``
+its error header's first beat moves    the packet's edge ``+ 7``
+the header's first beat moves          the packet's edge ``+ 2``
+the header's first output beat moves   its first beat's edge ``+ 13``
+=====================================  ================================
+
+The first row follows from the reading of the receiver after a reset (see
+`Interpretations`_), the others from the issue rules and the pipeline table of
+the specification. A reset that left any of the interrupted list's issue
+spacing behind would move one of them later.
+
 The four-state check starts both clocks with every input unknown, holds each
 reset for its minimum length, and then checks in every cycle for 300 ns that
 ``hdr_in_tready``, ``hdr_out_tvalid``, ``hdr_out_tlast``, ``hdr_out_tkeep``
 and ``reg_ack`` are known. The data inputs stay unknown throughout. This covers
-R7 together with the core-reset run. The case in
-``tests/cases/xcheck_missing_reset.patch`` removes the reset of the output
-TLAST flop, and the check must fail on it.
+R7 together with the core-reset run.
+
+The same check holds the chip enable and write enable of all 18 macros known
+and low in every cycle from three edges after the management reset has acted,
+since no list starts and no register access commits in this run. A probe is
+bound into each fakeram model and reports its path, and the check compares
+them with a list of the 18 paths, so a missing, doubled or unlisted macro
+fails it. Address and data pins are only counted: they are unknown in every
+sample, always with the chip enable low, which the specification allows.
+Until the management reset has acted, the request registers are unknown from
+power-up, and both netlists show the enables unknown in cycles 9 to 18 after
+``rst_n`` falls, where the RTL's ``if`` takes the known branch. The
+specification explains why such an access is harmless, and the check judges
+the enables only after both resets have acted.
+
+The check runs on the RTL (``make xcheck``) and, with the kit's cell models
+and ``scan_en`` at 0, on the synthesized netlist (``make xcheck-synth``) and
+on the final routed netlist (``make xcheck-final``). All three give 18 of 18
+macros and 4,410 enable samples with none unknown or active. ``make
+xcheck-fault`` runs the RTL check on three damaged copies, each of which
+must fail with its own message: the output TLAST flop without its reset
+(``xcheck_missing_reset.patch``), the template write enable taken from the
+unreset write flag (``xcheck_template_write_enable.patch``), and the template
+macros under another instance name (``xcheck_macro_renamed.patch``).
+
+Synthesis warns that in runs from power-up the netlist gives unknown values
+at the action-data macros' inputs where the RTL has a value. We traced the
+fan-in of every macro input on both netlists. The only unreset bundle bits
+that reach a macro pin are the realign field of the last bundle
+(``u_bundle_mem.g_bundle[0].word[4:3]``), through the sequencer's
+``template_read``, the register port's busy and go terms and the row
+multiplexer, and they reach ``ce_in``, ``we_in`` and ``addr_in`` of all 18
+macros. A simulation of both netlists beside the RTL shows the enables
+unknown only after a list has read a row that holds unknown data, which the
+specification excludes. Giving the bundle words a reset does not remove the
+warning, and the RTL was left as it is.
 
 Running the benches
 -------------------
 
 The make targets are in the simulation rules under ``tools/``:
 
-=====================  ============================================================
-target                 action
-=====================  ============================================================
-``make bench``         builds the bench in Verilator and runs every run of
-                       ``design.json``, printing one line per run
-``make bench-4state``  the same runs in the four-state simulator
-``make xcheck``        the four-state reset check
-``make xcheck-fault``  the reset check on a copy of the RTL patched with the
-                       fault case, which must fail
-=====================  ============================================================
+==========================  ============================================================
+target                      action
+==========================  ============================================================
+``make bench``              builds the bench in Verilator and runs every run of
+                            ``design.json``, printing one line per run
+``make bench-4state``       the same runs in the four-state simulator
+``make xcheck``             the four-state reset check on the RTL
+``make xcheck-synth``,      the same check on the synthesized and the final routed
+``make xcheck-final``       netlist, with the kit's cell models
+``make xcheck-fault``       the reset check on three patched copies of the RTL,
+                            each of which must fail with its own message
+``make bench-unit-faults``  the unit checks on the two patched copies of the RTL, in
+                            both simulators, each run failing with its check's message
+==========================  ============================================================
+
+``make bench`` and ``make bench-4state`` build the bench with the unit checks
+(see `Unit checks`_), which the sign-off command's bench leaves out.
 
 Results
 -------
@@ -197,12 +327,14 @@ which draw other mutants, as a review of the bench.
 ====================  ===========================================  ==============  =========
 check                 result                                       bar             wall time
 ====================  ===========================================  ==============  =========
-mutants               30 of 30 over all modules, 20 of 20 in       26 of 30,       2.0 min
+bench                 12 of 12 runs, 3.9 s of simulation           every run,      0.8 min
+                                                                   40 s in all
+mutants               30 of 30 over all modules, 20 of 20 in       26 of 30,       1.8 min
                       control logic                                14 of 20
-mutants, seed 2       30 of 30, 20 of 20                           same            2.2 min
-mutants, seed 3       29 of 30, 20 of 20                           same            1.9 min
-coverage              lines 377 of 377, branches 224 of 224        90% each        1.0 min
-gatesim               24 of 24, the twelve runs on two netlists,   every run       6.0 min
+mutants, seed 2       30 of 30, 20 of 20                           same            2.1 min
+mutants, seed 3       30 of 30, 20 of 20                           same            1.8 min
+coverage              lines 371 of 371, branches 220 of 220        90% each        0.9 min
+gatesim               24 of 24, the twelve runs on two netlists,   every run       5.3 min
                       each from three random starts and all ones
 ====================  ===========================================  ==============  =========
 
@@ -242,15 +374,26 @@ RTL. The runs named above fail on each of the four at ``N_SLOTS`` = 5, and
 on the skid and scratch mutants also at 4, where the bench as it stood before
 passes on both. The bank mutant is still drawn and caught.
 
-One survivor of the seed 3 draw stays: the reset of ``issue_count`` in
-``mae_sequencer`` is lost. The counter only counts down, and within a reset
-it can be reloaded only at the first edge, so a reset of the minimum length
-leaves it at zero whenever it held 4 or less before. That covers every reset
-after the first. Only a power-up value of 5 to 7 can leave 1 or 2 after the
-first reset, and then a one-beat packet taken in the first two cycles after
-that reset waits one more cycle in the receiver. The bench cannot set the
-power-up state, and from the all-ones start of the mutant check the counter
-is reloaded with 2 before the reset acts.
+The seed 3 draw also left the lost reset of ``issue_count`` in
+``mae_sequencer``. The counter counts down at every edge, and its largest
+reload is 4, from the head bundle of a six-bundle list. We first argued that a
+power-up value of 5 to 7 would leave it at 1 or 2 after the first reset. That
+missed the two synchronizer edges. From a start with ``rst_n`` low, a reset of
+the minimum length ends six edges later whatever the synchronizer holds, so
+even a 7 is down to 1, and a 1 runs out before the receiver's register can
+open. A copy of the RTL with the mutant, its counter set to 7 at time 0
+through the simulator, passed the core reset run as it then stood, with the
+counter at 0 before ``hdr_in_tready`` rose. Any reset of four or more acting
+edges leaves the mutant's counter at 1 or less, so no test within the minimum
+length can catch it. The mutant check could not use a preset counter in any
+case, because it simulates a flattened netlist with generated names from all
+ones, and that start reloads the counter with 2 at the first edge.
+
+A reset that acts at a single edge does show it. Right after a six-bundle list
+starts, the mutant's counter still holds 2 to 4 when such a reset ends, so the
+receiver takes the next first beat up to two edges late or holds a one-beat
+packet for one edge. The core reset run now has twelve of these resets (see
+`Resets that act at one edge`_), and they catch the mutant in the seed 3 draw.
 
 Mutants that the command set aside by its rule (a macro's enable in scan mode,
 one address bit inverted at every access) or proved equivalent (unit 63 of the
@@ -259,19 +402,20 @@ merge, which no push or pop can put in the template window) are not counted.
 Coverage
 ~~~~~~~~
 
-The bench as it stood before reached 375 of 377 lines and 222 of 224
-branches. The bank select of the bundle memory never took banks 1 and 2,
-because every list and every read-back used rows in banks 0 and 3. The bank
-test of the registers run covers both, and no exclusion is needed.
+The coverage check counts 371 lines and 220 branches in the RTL, and the
+bench reaches all of them. Before the bank test was added it missed the bank
+select of the bundle memory for banks 1 and 2, because every list and every
+read-back used rows in banks 0 and 3. The bank test of the registers run
+covers both, and no exclusion is needed.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
 
 The gate-level check runs every entry on the synthesized netlist and on the
-netlist of the layout named in the sign-off configuration. So far that layout
-is a routed trial of the flow with its scan chains stitched, not the final
-database, so the check must be repeated on the final one. Both pass from three
-random starts and from all ones, with ``scan_en`` held at 0.
+netlist of the final routed layout (``build/flow/mansoura_ae.def``, with its
+scan chains stitched), which the sign-off configuration names. Both pass from
+three random starts and from all ones, with ``scan_en`` held at 0 (24 of 24 in
+the sign-off run 10).
 
 Such starts fill every flop and macro with unknown values, so the bench judges
 no output before the resets have acted and loads every memory row that a list
@@ -299,6 +443,18 @@ Where the specification leaves room, the bench takes the reading below.
 * With the output always ready, a list of ``n`` bundles is taken to leave no
   earlier than ``n + 6`` cycles after its last input beat, and six-bundle
   lists exactly 13 cycles after their first beat.
+* The specification derives the core reset's minimum length from one edge in
+  which the reset acts, and every flop with a reset is reset from the
+  synchronizer's output. We therefore take a reset that acts at a single edge
+  (``rst_n`` low for one cycle) to leave the core exactly as a longer one
+  does. Such resets appear only in the core reset run.
+* After a core reset no list runs and all six credits are free, so nothing
+  holds ``hdr_in_tready`` low once the reset stops acting. Because it is a
+  register, it rises at the first edge after the last edge at which the reset
+  acts, and a first beat offered from the first cycle after the reset ends
+  moves at the second. Nothing stalls a list that has started, so with the
+  output always ready an error header leaves exactly ``1 + 6`` cycles after
+  the packet's last beat.
 
 Not covered
 -----------
@@ -313,20 +469,18 @@ Not covered
 * The bench judges the register port's acknowledge bound only for accesses
   with no reset near them. Accesses after a reset are only held to the
   watchdog.
-* The RTL had two internal assertions (``mae_execute`` and ``mae_realign``)
-  that were not held off until the core reset had acted. From some random
-  start states they failed at the first edge, in 4 of 40 Verilator runs with
-  random initial values and in every run from all ones. No flop can tell
-  such a run that the reset has acted, so both were removed at RTL freeze.
-  The invariants they checked (a load meets only a last bundle, a load finds
-  the realign input free) are now seen only through the outputs.
+* The two unit checks run only in ``make bench`` and ``make bench-4state``
+  and in the sign-off command's faults check, not in its bench, gate-level
+  or mutant runs (see `Unit checks`_).
 * Verilator 5.046 miscompiled a local variable of the reference model (the
   last bundle's control field read as 0 after its loop). The model keeps that
   field in a class member instead, and both simulators agree on 300 random
   headers. A scratch test also showed the four-state simulator giving a
   different 32-bit result for a product (``acc * 33``) than Verilator. The
   bench uses no multiplication, and this was not looked into further.
-* The seed 3 mutant survivor in ``issue_count`` described above.
+* Resets shorter than one cycle at the pin, and pins that change close to a
+  clock edge, are left out. Zero-delay simulation cannot show what the
+  synchronizer makes of them.
 
 Scan shift simulation
 ---------------------

@@ -77,4 +77,22 @@ package mae_tb_pkg;
         endfunction
     endclass
 
+    // State of the checks that tb/mae_unit_checks.sv binds into the RTL units. The bench arms
+    // them once the core reset has acted, because from a random start the units' flops hold
+    // states that no reset has cleared. Only the project's own RTL runs compile that file.
+    class unit_checks;
+        static bit compiled = 1'b0;
+        static bit armed = 1'b0;
+        static bit execute_bound = 1'b0;
+        static bit realign_bound = 1'b0;
+        static int execute_loads = 0;
+        static int realign_loads = 0;
+        static int failures = 0;
+
+        static function void fail(string unit, string message);
+            failures++;
+            $error("BENCH FAIL at %0.3f ns: %s check: %s", $realtime, unit, message);
+        endfunction
+    endclass
+
 endpackage

@@ -430,6 +430,9 @@ module mansoura_ae_tb;
                 abandon();
 
             #(DRIVE_NS);
+            if (cycle == core_fall_edge + 3)
+                unit_checks::armed = 1'b1;
+
             // core reset pin
             if (rst_n && (core_reset_request > 0 || cycle == core_reset_at)) begin
                 if (core_reset_request > 0)
@@ -1316,6 +1319,54 @@ module mansoura_ae_tb;
         wait_clk(2);
     endtask
 
+    // The specification's minimum reset length counts on one acting edge, so a pin low for one
+    // cycle must leave the core as a full reset does. It comes right after a beat of a six-bundle
+    // header, while the issue spacing is at its highest, and what follows must keep exact edges.
+    task automatic single_edge_resets();
+        mae_packet lone, next;
+        int list, rise;
+        add_random_list(6);
+        pad_rows();
+        list = list_ptr.size() - 1;
+        out_ready_percent = 100;
+        core_reset_length = 1;
+        for (int k = 0; k < 12; k++) begin
+            send(make_header(random_length(), list, action_rows[test_rng.below(action_rows.size())]));
+            arm_delay = k / 4;
+            arm_event = k % 4;
+            wait (rst_n == 1'b0);
+            wait (rst_n == 1'b1);
+            arm_event = -1;
+            rise = core_rise_edge;
+            wait_clk(2);
+
+            lone = new();
+            lone.id = packet_ids++;
+            lone.add_beat(test_rng.wide(), '1, {10'(action_rows[0]), 10'(list_ptr[list])}, 1'b1);
+            lone.classify();
+            next = make_header(random_length(), list, action_rows[test_rng.below(action_rows.size())]);
+            send(lone);
+            send(next);
+            drain();
+
+            // TREADY opens at the first edge after the reset stops acting, and an error header
+            // takes the timing of a one-bundle list
+            if (lone.first_edge != rise + 4)
+                fail($sformatf("one-beat packet after a single-edge reset moved at edge %0d, not %0d",
+                               lone.first_edge, rise + 4));
+            if (lone.out_edge != lone.last_edge + 7)
+                fail($sformatf("error header after a single-edge reset left %0d cycles after its packet, not 7",
+                               lone.out_edge - lone.last_edge));
+            if (next.first_edge != lone.last_edge + 2)
+                fail($sformatf("header after the one-beat packet moved %0d cycles after it, not 2",
+                               next.first_edge - lone.last_edge));
+            if (next.out_edge != next.first_edge + 13)
+                fail($sformatf("six-bundle header after a single-edge reset left %0d cycles after its first beat, not 13",
+                               next.out_edge - next.first_edge));
+        end
+        core_reset_length = 4;
+    endtask
+
     task automatic run_core_reset();
         bit [31:0] data;
         bit [191:0] bundle;
@@ -1341,6 +1392,8 @@ module mansoura_ae_tb;
             drain();
             check_counters();
         end
+        single_edge_resets();
+        check_counters();
 
         // staged words survive a core reset
         row = next_row;
@@ -1427,6 +1480,21 @@ module mansoura_ae_tb;
 
     // ------------------------------------------------------------------
 
+    // Where the unit checks are compiled in, both must be bound and must have seen loads.
+    function automatic void report_unit_checks();
+        errors += unit_checks::failures;
+        if (!unit_checks::compiled) begin
+            $display("unit checks not compiled in");
+            return;
+        end
+        $display("unit checks: %0d loads in mae_execute, %0d in mae_realign, %0d failed",
+                 unit_checks::execute_loads, unit_checks::realign_loads, unit_checks::failures);
+        if (!unit_checks::execute_bound || !unit_checks::realign_bound)
+            fail("a unit check is not bound into its unit");
+        else if (unit_checks::execute_loads == 0 || unit_checks::realign_loads == 0)
+            fail("a unit check saw no load");
+    endfunction
+
     initial begin
         bit [31:0] data;
         bit minimum_resets;
@@ -1481,6 +1549,7 @@ module mansoura_ae_tb;
 
         if (errors == 0 && out_headers == 0)
             fail("no header left the block");
+        report_unit_checks();
         $display("%0d headers out, %0d cycles, %0d core resets", out_headers, cycle, core_resets);
         if (errors == 0)
             $display("BENCH PASS");
