@@ -63,22 +63,121 @@ bench-4state: $(SIM_DIR)/poppy.f $(SIM_DIR)/runs.txt
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$status
 
-# XCHECK_RTL lets the fault case run the same check on a damaged copy
+# XCHECK_RTL lets the fault cases run the same check on a damaged copy
 XCHECK_RTL ?= $(SIM_RTL)
 XCHECK_LOG ?= $(SIM_DIR)/xcheck.log
+
+# A run passes on exit 0 with XCHECK PASS and no failure or error line.
+define xcheck_judge
+	grep '^XCHECK\|^ERROR\|^Error' $(1) | head -12; \
+	[ $$code -eq 0 ] && grep -q '^XCHECK PASS' $(1) && ! grep -q '^XCHECK FAIL\|^ERROR\|^Error' $(1)
+endef
 
 xcheck: $(SIM_MODELS) $(XCHECK_RTL) tb/mae_xcheck_tb.sv
 	@mkdir -p $(dir $(XCHECK_LOG))
 	@poppy sim $(POPPY_FLAGS) $(SIM_MODELS) $(XCHECK_RTL) tb/mae_xcheck_tb.sv --top mae_xcheck_tb --seed 1 \
 	    > $(XCHECK_LOG) 2>&1 < /dev/null; code=$$?; \
-	grep 'XCHECK\|Error' $(XCHECK_LOG) | head -8; \
-	[ $$code -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_LOG)
+	$(call xcheck_judge,$(XCHECK_LOG))
 
-# The check must fail on a copy of the RTL with a control flop's reset removed
+# Netlist runs, with the kit's cell models (built as for the scan shift
+# simulation), the macro models, and paths and timing checks off. The kit's
+# clock gates replace the one in tb/cells, which the netlist does not need.
+XCHECK_NETLIST   ?= $(SYNTH_NETLIST)
+XCHECK_NAME      ?= synth
+XCHECK_CELLS     := $(SIM_DIR)/xcheck/cells.v
+XCHECK_MACROS    := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v
+XCHECK_KIT_CELLS  = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v)
+
+.PHONY: xcheck-netlist xcheck-synth xcheck-final
+
+$(XCHECK_CELLS): scripts/scan_shift_sim.py $(XCHECK_KIT_CELLS)
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift_sim.py cells --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $@
+
+# The netlist is no prerequisite, so that this check never starts a flow stage.
+xcheck-netlist: $(XCHECK_CELLS) $(XCHECK_MACROS) tb/mae_xcheck_tb.sv
+	@[ -s $(XCHECK_NETLIST) ] || { echo "xcheck: no netlist at $(XCHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(SIM_DIR)/xcheck
+	@log=$(SIM_DIR)/xcheck/$(XCHECK_NAME).log; start=$$(date +%s); \
+	poppy sim $(POPPY_FLAGS) -nospecify $(XCHECK_CELLS) $(XCHECK_MACROS) $(XCHECK_NETLIST) tb/mae_xcheck_tb.sv \
+	    --top mae_xcheck_tb --seed 1 > $$log 2>&1 < /dev/null; code=$$?; \
+	echo "xcheck on $(XCHECK_NETLIST): $$(( $$(date +%s) - start )) s, exit $$code, log $$log"; \
+	$(call xcheck_judge,$$log)
+
+xcheck-synth:
+	@$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(SYNTH_NETLIST) XCHECK_NAME=synth
+
+xcheck-final:
+	@$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FLOW_BUILD)/mansoura_ae.v XCHECK_NAME=final
+
+# The check must fail on each damaged copy of the RTL, with the message given
+# beside its case: a control flop without its reset, a template write enable
+# taken from the unreset write flag, and template macros under another name.
+XCHECK_FAULTS := 'xcheck_missing_reset|hdr_out_tlast x' \
+  'xcheck_template_write_enable|macro u_template_mem.g_half\[0\].u_sram.u_macro: ce_in 0 we_in x' \
+  'xcheck_macro_renamed|macro u_template_mem.g_half\[1\].u_sram.u_macro found 0 times'
+
 xcheck-fault:
-	@rm -rf $(SIM_DIR)/xfault && mkdir -p $(SIM_DIR)/xfault && cp -r rtl $(SIM_DIR)/xfault/
-	@cd $(SIM_DIR)/xfault && patch -s -p1 < $(CURDIR)/tests/cases/xcheck_missing_reset.patch
-	@if $(MAKE) -s xcheck XCHECK_RTL="$(addprefix $(SIM_DIR)/xfault/,$(SIM_RTL))" \
-	        XCHECK_LOG=$(SIM_DIR)/xfault/xcheck.log; then \
-	    echo "xcheck passed on RTL with a missing reset"; exit 1; \
-	else echo "xcheck failed on RTL with a missing reset, as it must"; fi
+	@status=0; \
+	for fault in $(XCHECK_FAULTS); do \
+	    name=$${fault%%|*}; message=$${fault#*|}; copy=$(SIM_DIR)/xfault/$$name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
+	    ( cd $$copy && patch -s -p1 < $(CURDIR)/tests/cases/$$name.patch ) || { echo "xcheck: $$name does not apply"; exit 1; }; \
+	    if $(MAKE) -s --no-print-directory xcheck XCHECK_RTL="$(addprefix $$copy/,$(SIM_RTL))" \
+	            XCHECK_LOG=$$copy/xcheck.log > $$copy/make.log 2>&1; then \
+	        echo "xcheck passed on $$name"; status=1; \
+	    elif grep -q "$$message" $$copy/xcheck.log; then \
+	        echo "xcheck failed on $$name with '$$message', as it must"; \
+	    else \
+	        echo "xcheck failed on $$name without '$$message'"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Unit checks and their fault cases
+
+# The checks bound into mae_execute and mae_realign join the RTL runs of bench and bench-4state.
+# They stay out of design.json, because the sign-off command counts a bind as reaching inside
+# the design.
+SIM_UNIT_CHECKS := tb/mae_unit_checks.sv
+SIM_BENCH += $(SIM_UNIT_CHECKS)
+
+$(SIM_DIR)/verilator/bench $(SIM_DIR)/poppy.f: $(SIM_UNIT_CHECKS)
+
+# each case: the run that meets the fault, and the message that the run must print
+UNIT_FAULTS := execute_early_load realign_extra_credit
+unit_fault_run_execute_early_load := +test=short +seed=1
+unit_fault_says_execute_early_load := mae_execute check: a load met a bundle that is not the last of its list
+unit_fault_run_realign_extra_credit := +test=stalls +seed=1
+unit_fault_says_realign_extra_credit := mae_realign check: a load found the input register still holding a header
+
+.PHONY: bench-unit-faults $(addprefix bench-unit-fault-,$(UNIT_FAULTS))
+
+bench-unit-faults: $(addprefix bench-unit-fault-,$(UNIT_FAULTS))
+
+# Both simulators run the patched copy, and each run must fail with the check's own message.
+$(addprefix bench-unit-fault-,$(UNIT_FAULTS)): bench-unit-fault-%: tests/cases/%.patch $(SIM_MODELS) $(SIM_BENCH)
+	@dir=$(SIM_DIR)/unit_faults/$*; rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/ \
+	    && (cd $$dir && patch -s -p1 < $(CURDIR)/$<)
+	@$(MAKE) -s $(SIM_DIR)/unit_faults/$*/verilator/bench SIM_DIR=$(SIM_DIR)/unit_faults/$* \
+	    SIM_RTL="$(addprefix $(SIM_DIR)/unit_faults/$*/,$(SIM_RTL))"
+	@dir=$(SIM_DIR)/unit_faults/$*; args="$(unit_fault_run_$*)"; status=0; result=0; \
+	for simulator in verilator poppy; do \
+	    log=$$dir/$$simulator.log; start=$$(date +%s.%N); \
+	    if [ $$simulator = verilator ]; then \
+	        $$dir/verilator/bench $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	    else \
+	        poppy sim $(POPPY_FLAGS) $(SIM_MODELS) $(addprefix $$dir/,$(SIM_RTL)) $(SIM_BENCH) \
+	            --top mansoura_ae_tb --seed 1 $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	    fi; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    $(sim_judge); \
+	    if [ $$verdict = PASS ]; then \
+	        echo "$* in $$simulator: the run passed on the patched copy"; result=1; \
+	    elif ! grep -qF '$(unit_fault_says_$*)' $$log; then \
+	        echo "$* in $$simulator: the run failed without '$(unit_fault_says_$*)'"; result=1; \
+	    else \
+	        echo "$* in $$simulator: the run failed with the check's message, as it must"; \
+	    fi; \
+	done; \
+	exit $$result
