@@ -24,7 +24,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_COMMON)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan scan place cts route final gds views clock-report clock-report-case routed-picture signoff ci-flow picture check-floorplan check-floorplan-case bump-sources clean
+.PHONY: synth floorplan scan place cts route final gds views clock-report clock-report-case routed-picture unit-picture signoff ci-flow picture check-floorplan check-floorplan-case bump-sources clean
 
 synth: $(NETLIST)
 
@@ -46,12 +46,13 @@ gds: $(FLOW_BUILD)/mansoura_ae.gds
 # the sign-off command, then the project's own checks on the final layout.
 # Every check runs, and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff/mansoura_ae
-OWN_CHECKS := check-floorplan check-floorplan-case clock-report clock-report-case \
-  slvt-share slvt-share-case scan-sim scan-sim-case xcheck
+OWN_CHECKS := bench bench-4state check-floorplan check-floorplan-case clock-report clock-report-case \
+  slvt-share slvt-share-case scan-sim scan-sim-case xcheck xcheck-fault xcheck-synth xcheck-final \
+  bench-unit-faults sdc-compare sdc-compare-case lib-budgets lib-budgets-case picture-case
 
 signoff:
 	$(MAKE) synth
-	$(MAKE) final gds views
+	$(MAKE) final gds views routed-picture unit-picture
 	@status=0; \
 	  signoff run signoff/mansoura_ae.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	  for check in $(OWN_CHECKS); do \

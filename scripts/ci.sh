@@ -40,8 +40,14 @@ step early signoff run signoff/mansoura_ae.toml --early build/flow/7_stitch.def 
     --out build/ci/early -j 8
 
 # the project's own checks, each also on its bad input
+step unit-checks make bench
 step four-state make xcheck
+step four-state-netlist make xcheck-synth
 step four-state-case make xcheck-fault
+step unit-checks-case make bench-unit-faults
+step clock-report-case make clock-report-case
+step lib-budgets-case make lib-budgets-case
+step picture-case make picture-case
 step floorplan-case make check-floorplan-case
 step slvt-share make slvt-share SCAN_DEF=build/flow/7_stitch.def
 step slvt-share-case make slvt-share-case
