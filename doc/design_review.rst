@@ -146,14 +146,14 @@ Suspected, not shown
        LVT.
      - Synthesis maps to LVT first, with SLVT on critical paths within the
        25% share.
-     - Sign-off setup slack +72.3 ps at the worst corner (run 07); SLVT share
-       8.75%.
+     - Sign-off setup slack +72.3 ps at the worst corner (run 10); SLVT share
+       8.75% (run 10).
    * - Static IR drop may near 3% where the bundle macros draw 18 mW over
        their row.
      - The M8 and M9 mesh is sized for the bundle row, and the sign-off feed
        points model each bump as the strap points under a 16 um pad on a
        50 um pitch.
-     - Sign-off's ir check: 1.82% (run 07), an estimate on the macros'
+     - Sign-off's ir check: 1.82% (run 10), an estimate on the macros'
        stated powers.
    * - A pop longer than the header could wrap the length.
      - The specification clamps it to the header's last whole 2-byte unit.

@@ -373,12 +373,9 @@ Routing
 
 Signals route on M2 to M7, and M8 and M9 carry only the supply mesh. Global
 routing keeps back 45% of M2, 35% of M3, 25% of M4 and M5 and 20% of M6 and
-M7 for the detailed router, and any overflow stops the stage. Run 05 routed
-with no overflow. About 2,200 gcell edges passed the reduced capacity, all
-with free tracks left. They lie in the west half of the corridor (x 40 to
-120 um, y 60 to 140 um), where the decode and execute stages meet the
-header input pins, and no longer at the feet of the south macro channels,
-where the trial route of the placement had its worst spots. The detailed
+M7 for the detailed router, and any overflow stops the stage. The final
+layout (run 10) routed with no overflow. After the last repair 3,371 gcell
+edges passed the reduced capacity, all with free tracks left. The detailed
 router finished with no violations, and ASAP7 has no antenna rules.
 
 Fill cells (FILLER and FILLERxp5 of each threshold voltage) fill every row
@@ -386,28 +383,26 @@ after routing, so they never stand in the router's way, and the taps stay.
 
 The ECO stage (``flow/eco.tcl``) reads the routed database, extracts it and
 repairs what is left on the extracted parasitics, rerouting the nets that
-it touches, and with nothing to mend (run 05) it changes nothing. It then
+it touches. In run 10 it added 99 cells, 98 of them hold buffers. It then
 writes ``build/flow/mansoura_ae.def``, the database and the final
 netlist, and ``make gds`` streams the GDS from that DEF in KLayout with the
 kit's cell layouts. The fakeram macros have no layout in the kit, so they
 are empty cells in the GDS.
 
 ================================  =================
-Figure (run 05)                   Value
+Figure (run 10)                   Value
 ================================  =================
-Cells, without taps and fill      66,136
-Cell area                         9,806.1 um2
-Utilization                       55.36%
-Worst setup of core logic at SS   +52.9 ps
-Worst hold at FF                  +5.6 ps
+Cells, without taps and fill      65,627
+Cell area                         9,885.9 um2
+Utilization                       55.51%
+Worst setup at SS                 +65.6 ps
+Worst hold at FF                  +5.1 ps
 Global route overflow             0
 Router violations                 0
-Signal wire                       1,181,117 um
+Signal wire                       1,206,678 um
 ================================  =================
 
-The worst setup slack of the whole block is -771 ps on ``scan_in[0]``, a
-scan path that the functional constraints time against ``clk`` although
-chain 0 starts in the management domain, and the next is the lockup latch
-of chain 0 (run 04 gives the change for both).
+Sign-off's own extraction gives +72.3 ps of setup and +5.1 ps of hold on the
+same layout (run 10).
 All figures here come from the flow's own timer. Every path through a
 fakeram is an estimate, since the macro views are typical only.

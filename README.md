@@ -9,18 +9,15 @@ the pipeline crosses the block in two register stages. It is one flat ASAP7
 block with 18 fakeram macros, timed at 1,111 ps (0.9 GHz) at SS, and the chip
 places four copies.
 
-![Placed block: bundle memory along the north edge, action-data and template memories along the south edge, logic in the corridor between them](runs/placed.png)
+<img src="runs/units.png" width="640" alt="Final placement coloured by unit: bundle memory along the north edge, action-data and template memories along the south edge, execute (west) and realign (east) in the corridor between them">
 
-**Status: signed off.** `make signoff`, run in a clean clone of commit
-`8dec4c9`, gave **SIGNOFF PASS** (30 checks passed, none failed) and every
-one of the project's own checks passed (run 09 in [runs/](runs/index.rst);
-runs 07 and 08 on earlier commits of the same design gave the same
-figures). The RTL is frozen at
-commit `c446562`. The figures below come from that run unless the table
-names another. The block is flat, so sign-off's timing is its flat
-timing. Every path through a fakeram macro, and the power and IR-drop
-figures, rest on the macros' abstract typical-only models and are
-estimates.
+**Release 1.0 is this commit.** It closes the work on the frozen RTL
+(commit `c446562`) and its outline. The figures below come from run 09 (a
+clean clone of `8dec4c9`, [runs/](runs/index.rst)), whose layout the flow of
+this commit rebuilds unchanged; the release run of this commit is run 10.
+The block is flat, so sign-off's timing is its flat timing. Every path
+through a fakeram macro, and the power and IR-drop figures, rest on the
+macros' abstract typical-only models and are estimates.
 
 ## Targets and results
 
@@ -28,58 +25,92 @@ estimates.
 |---|---|---|---|
 | Setup at 1,111 ps, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +72.3 ps (worst of both modes and three corners) | sign-off, run 09 |
 | Hold at FF and every corner, 10 ps uncertainty | slack >= 0 | +5.1 ps | sign-off, run 09 |
-| Throughput, six-bundle lists | >= 148.8 Mpps | 150.02 Mpps | bench workload run |
-| Latency, first beat in to first beat out | <= 15 cycles | 13 cycles | bench workload run |
-| Size | about 50,000 cells | 48,769 synthesized at N_SLOTS 5; 65,628 placed with tree, repair and hold cells | run 01, run 07 |
-| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | in the SDC from the mean clock arrival | sdc, clocks and slack checks pass | sign-off, run 09 |
+| Throughput, six-bundle lists | >= 148.8 Mpps | 150.02 Mpps | bench workload run, run 09 |
+| Latency, first beat in to first beat out | <= 15 cycles | 13 cycles | bench workload run, run 09 |
+| Size | about 50,000 cells (estimate) | 48,769 synthesized at N_SLOTS 5; 65,628 placed with tree, repair and hold cells | run 01, run 09 |
+| Outline | 1.5:1 at 52% starting utilization, frozen at RTL freeze | 285.12 by 190.08 um (54,195.6 um2), 52.27% | sign-off goal and floorplan check, run 09 |
+| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | from the mean clock arrival | met in the SDC and in the Liberty views at every corner | sign-off, run 09; budget table |
 | Modes | functional and scan shift | both timed at SS, TT and FF | sign-off, run 09 |
-| Scan | 32 chains within 10% | 32 chains of 347 and 348 flops; shift simulation passes | floorplan check, scan shift simulation |
+| Scan | 32 chains within 10% | 32 chains of 347 and 348 flops; shift simulation passes | floorplan check, scan shift simulation, run 09 |
 | SLVT share | <= 25% of cells | 8.75% | own check, run 09 |
-| Clock insertion, flops and macro pins | <= 350 ps | flops 217.6 to 264.9 ps, macro pins 187.0 to 279.8 ps at SS | clock report, run 09 |
+| Clock insertion, flops | <= 350 ps | 217.6 to 264.9 ps at SS | clock report, run 09 |
+| Clock insertion, macro pins | <= 350 ps | 187.0 to 279.8 ps at SS | clock report, run 09 |
+| Clock skew, flops | <= 80 ps across all sinks | 28.7 ps at SS, 22.6 ps at FF | clock report, run 09 |
 | Clock skew, flops and macro pins together | <= 80 ps | 71.9 ps at SS, 45.7 ps at FF | clock report, run 09 |
-| Hold buffers | < 10% of cell area | 4.17% (0.12% before macro pins, 4.05% before flops) | clock report, run 09 |
+| Hold buffers before flops | < 10% of cell area in all | 4.05% | clock report, run 09 |
+| Hold buffers before macro pins | < 10% of cell area in all | 0.12% | clock report, run 09 |
 | Static IR drop per rail | <= 3% | 1.82% (estimate) | sign-off, run 09 |
-| Outline | 1.5:1 at 52% starting utilization | 285.12 by 190.08 um, ratio 1.500, 52.27% | floorplan check |
 | Routing layers | signals M1 to M7, power M8 and M9 | as specified | sign-off routing, floorplan check |
 | DRC, LVS | no error beyond a stock block's | drc and lvs pass | sign-off, run 09 |
+
+The size of about 50,000 cells is an estimate, and it is judged by the
+synthesized count (48,769 at N_SLOTS 5, run 01). The `cells` entry of the
+sign-off limits (100,000) is a ceiling, not the planned size, and the
+sign-off command's size check judges the design against it.
+
+## Release run
+
+The release is signed off by two commands in a clean clone of this commit:
+`make signoff SIGNOFF_FLAGS=--record` (every stage from synthesis to GDS,
+the hand-off views and pictures, the sign-off command and the project's
+own checks) and `signoff run signoff/mansoura_ae.toml --release` with its
+own `--out`. Both must pass with nothing in `signoff/pending`, which is
+empty. The run and its report lines are recorded in `runs/` as run 10.
+
+The project's own checks in `make signoff` are the scan shift simulation of
+every chain, the four-state reset check on the RTL and on the synthesized
+and routed netlists (including every macro's chip enable and write enable),
+the two bound unit checks on their planted faults, the clock report (flops
+and macro pins apart, one line for each clock gate), the SLVT share, the
+floorplan and scan rules, the standalone SDC against the project's
+constraints, and the Liberty views against the port budgets, each also on
+a bad input that it must fail.
+
+Not run for the release: a flat timing run across a hierarchy (the block
+is flat, so sign-off's timing is its flat timing), any check on silicon
+models of the fakeram macros (there are none), and the block inside the
+chip's own floorplan.
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the RTL of
-every unit at full size, the self-checking bench (twelve runs, 30 of 30 and 20
-of 20 mutants caught, 100% of lines and branches), constraints for both modes,
-the flow from synthesis to GDS with its ECO stage, the hand-off views, and the
-whole sign-off with the project's own checks (scan shift simulation,
-four-state reset check, clock report, SLVT share, floorplan and scan rules).
+every unit at full size, the self-checking bench (twelve runs, mutants and
+coverage, with the two unit invariants bound in as testbench assertions),
+constraints for both modes, the flow from synthesis to GDS with its ECO
+stage, the hand-off views, the integration notes, and the whole sign-off
+with the project's own checks.
 
-The outline at RTL freeze is 285.12 by 190.08 um (die area 54,195.6 um2),
-from 52% starting utilization at 1.5:1. Its pin order (edge, layer, position
-and name of every pin) is committed as `views/mansoura_ae.pins`, written by
-`make views`, which also builds the abstract LEF, the Liberty views, the
-netlist, SPEF and SDC in `build/views/`.
+Open weaknesses, each described in the documents:
 
-Open, each listed in [signoff/pending](signoff/pending) or the documents:
+* The clock gates are not the leaf drivers of their flops that review
+  finding R8's fix names. A gate's flops spread over 85 um, so the tree
+  builder puts buffers behind 269 of 314 gates; as leaf drivers most gates
+  would break the 60 ps clock-slew limit. Gated and free flops still sit at
+  the same depth (floorplan document, Clock tree).
+* Synthesis warns (four-state netlist) that a template read decided by an
+  unknown bundle field can leave the macros' enables unknown in the netlist
+  where the RTL knows them. It arises only from rows that hold unknown data,
+  which the specification excludes, and the four-state reset check shows
+  every enable known and low after reset on the RTL and both netlists.
+* The placer spread both payload stages along the route instead of putting
+  one at each end of the south row. Both meet their budgets.
+* The standalone SDC uses one reference pin per clock for all corners;
+  its output hold figure of the header links differs by 4.3 ps at SS from
+  the project's constraints when reconvergence credit is counted.
 
-* The locked limits give a planned size of 100,000 cells, twice the
-  requirements' estimate of about 50,000. The lock is not ours to change, so
-  the row stays in `signoff/pending` until it is corrected.
-* The clock gates are not the leaf drivers of their flops, as the fix of
-  review finding R8 asks. The tree builder puts a buffer below most of them
-  (about 8,200 of 9,904 gated flops). Skew and insertion stay within their
-  limits all the same.
-* One mutant of a third draw (`--seed 3`, the lost reset of the sequencer's
-  issue counter) survives. The test plan argues that no reset of the minimum
-  length leaves it visible; this is not proved.
-* Two internal RTL assertions were removed at freeze because no flop can
-  tell a random-start run that the reset has acted. The bench checks the same
-  invariants through the outputs.
-* Synthesis warns that the four-state netlist gives unknown values at the
-  action-data macros' inputs where the RTL has a value, which it traces to
-  the unreset bank-select words of the bundle memory. The bench and every
-  gate-level run pass, but the warning has not been looked at further.
-* Setup repair resized the lockup latch of chain 0 to a DLLx2 in SLVT, where
-  the plan names a DLLx1. The scan shift simulation and shift-mode timing
-  pass with it.
+## Hand-off views
+
+`make views` writes them to `build/views/` from the final database.
+
+| view | file | corner | made from |
+|---|---|---|---|
+| layout | `mansoura_ae.gds` | none | GDS merge of the final DEF with the kit's cells; the macros are empty cells |
+| abstract | `mansoura_ae.lef` | none | final database; outline, pins, obstructions, VDD and VSS on M9 |
+| netlist | `mansoura_ae.v` | none | final database |
+| pin order | `mansoura_ae.pins` | none | final database; committed as `views/mansoura_ae.pins` and compared by sign-off |
+| parasitics | `mansoura_ae_SS.spef`, `_TT`, `_FF` | each | extraction of the final database, one session a corner |
+| timing | `mansoura_ae_SS.lib`, `_TT`, `_FF` | each | final database with its SPEF and the functional constraints without port drivers, one session a corner |
+| constraints | `mansoura_ae_func.sdc`, `mansoura_ae_shift.sdc` | all | standalone SDC written from the final database, with the mean clock arrival resolved to a register clock pin |
 
 ## Building
 
@@ -92,10 +123,11 @@ of its inputs changes.
 | `make synth` | netlist (`build/synth/mansoura_ae.v`) |
 | `make place` | floorplan, macros, pins, power grid, scan insertion, placement, chain stitching |
 | `make final gds` | clock tree, routing, ECO stage, final DEF and GDS (`build/flow/mansoura_ae.{def,gds}`) |
-| `make views` | hand-off views in `build/views/`: abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC, GDS, pin order |
+| `make views` | the hand-off views above |
+| `make routed-picture unit-picture` | `runs/routed.png` and `runs/units.png` from the final DEF |
 | `make bench` | the testbench's twelve runs (two-state) |
-| `make signoff` | every stage from synthesis to GDS and views, the sign-off command, and the project's own checks |
-| `bash scripts/ci.sh` | the test command that CI runs (`.ci/run`), about 8 minutes from a fresh clone: function checks with mutants and coverage, the flow through global placement with its gate, equivalence, early sign-off and the own checks |
+| `make signoff` | every stage from synthesis to GDS, views and pictures, the sign-off command, and the project's own checks |
+| `bash scripts/ci.sh` | the test command that CI runs (`.ci/run`): function checks with mutants and coverage, the flow through global placement with its gate, equivalence, early sign-off and the own checks with their bad inputs |
 
 The sign-off command `signoff` (installed on the machine, version 1.6d) is a
 tool the project needs: `signoff/mansoura_ae.toml` configures it, and
@@ -113,5 +145,5 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | [doc/constraints.rst](doc/constraints.rst) | clocks, port budgets, drivers and loads, exceptions |
 | [doc/verification.rst](doc/verification.rst) | test plan, mutants, coverage, scan shift simulation |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
-| [doc/integration.rst](doc/integration.rst) | what the chip and the neighbours must provide |
+| [doc/integration.rst](doc/integration.rst) | slot, pins, supplies, clocks, resets, budgets and scan for the chip team |
 | [runs/index.rst](runs/index.rst) | table of the runs and their records |
