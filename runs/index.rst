@@ -126,3 +126,15 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
      - ``make signoff`` in a clean clone of ``8dec4c9`` (the pin order now
        judged as rebuilt, the clock report split by macro and flop): SIGNOFF
        PASS, 30 checks; every own check passes
+   * - 10
+     - whole sign-off and release, clean clone
+     - +72.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,886.0
+     - ``make signoff`` with ``--record`` and ``signoff run --release`` in a
+       clean clone of ``743e18e`` (release 1.0): SIGNOFF PASS, 30 checks
+       with faults and the die-area goal, pending list empty; final DEF
+       byte-identical to run 09's; every own check passes

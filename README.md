@@ -11,37 +11,39 @@ places four copies.
 
 <img src="runs/units.png" width="640" alt="Final placement coloured by unit: bundle memory along the north edge, action-data and template memories along the south edge, execute (west) and realign (east) in the corridor between them">
 
-**Release 1.0 is this commit.** It closes the work on the frozen RTL
-(commit `c446562`) and its outline. The figures below come from run 09 (a
-clean clone of `8dec4c9`, [runs/](runs/index.rst)), whose layout the flow of
-this commit rebuilds unchanged; the release run of this commit is run 10.
-The block is flat, so sign-off's timing is its flat timing. Every path
-through a fakeram macro, and the power and IR-drop figures, rest on the
-macros' abstract typical-only models and are estimates.
+**Release 1.0 is commit `743e18e`.** It closes the work on the frozen RTL
+(commit `c446562`) and its outline. Run 10 signed it off in a clean clone:
+`make signoff` with `--record` and `signoff run --release` both gave
+SIGNOFF PASS with nothing pending, and every one of the project's own checks
+passed ([runs/10](runs/10-closure-signoff.rst)). Later commits add only the
+run's record and this README's figures, which come from run 10. The block
+is flat, so sign-off's timing is its flat timing. Every path through a
+fakeram macro, and the power and IR-drop figures, rest on the macros'
+abstract typical-only models and are estimates.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| Setup at 1,111 ps, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +72.3 ps (worst of both modes and three corners) | sign-off, run 09 |
-| Hold at FF and every corner, 10 ps uncertainty | slack >= 0 | +5.1 ps | sign-off, run 09 |
-| Throughput, six-bundle lists | >= 148.8 Mpps | 150.02 Mpps | bench workload run, run 09 |
-| Latency, first beat in to first beat out | <= 15 cycles | 13 cycles | bench workload run, run 09 |
-| Size | about 50,000 cells (estimate) | 48,769 synthesized at N_SLOTS 5; 65,628 placed with tree, repair and hold cells | run 01, run 09 |
-| Outline | 1.5:1 at 52% starting utilization, frozen at RTL freeze | 285.12 by 190.08 um (54,195.6 um2), 52.27% | sign-off goal and floorplan check, run 09 |
-| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | from the mean clock arrival | met in the SDC and in the Liberty views at every corner | sign-off, run 09; budget table |
-| Modes | functional and scan shift | both timed at SS, TT and FF | sign-off, run 09 |
-| Scan | 32 chains within 10% | 32 chains of 347 and 348 flops; shift simulation passes | floorplan check, scan shift simulation, run 09 |
-| SLVT share | <= 25% of cells | 8.75% | own check, run 09 |
-| Clock insertion, flops | <= 350 ps | 217.6 to 264.9 ps at SS | clock report, run 09 |
-| Clock insertion, macro pins | <= 350 ps | 187.0 to 279.8 ps at SS | clock report, run 09 |
-| Clock skew, flops | <= 80 ps across all sinks | 28.7 ps at SS, 22.6 ps at FF | clock report, run 09 |
-| Clock skew, flops and macro pins together | <= 80 ps | 71.9 ps at SS, 45.7 ps at FF | clock report, run 09 |
-| Hold buffers before flops | < 10% of cell area in all | 4.05% | clock report, run 09 |
-| Hold buffers before macro pins | < 10% of cell area in all | 0.12% | clock report, run 09 |
-| Static IR drop per rail | <= 3% | 1.82% (estimate) | sign-off, run 09 |
+| Setup at 1,111 ps, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +72.3 ps (worst of both modes and three corners) | sign-off, run 10 |
+| Hold at FF and every corner, 10 ps uncertainty | slack >= 0 | +5.1 ps | sign-off, run 10 |
+| Throughput, six-bundle lists | >= 148.8 Mpps | 150.02 Mpps | bench workload run, run 10 |
+| Latency, first beat in to first beat out | <= 15 cycles | 13 cycles | bench workload run, run 10 |
+| Size | about 50,000 cells (estimate) | 48,769 synthesized at N_SLOTS 5; 65,628 placed with tree, repair and hold cells | run 01, run 10 |
+| Outline | 1.5:1 at 52% starting utilization, frozen at RTL freeze | 285.12 by 190.08 um (54,195.6 um2), 52.27% | sign-off goal and floorplan check, run 10 |
+| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | from the mean clock arrival | met in the SDC and in the Liberty views at every corner | sign-off, run 10; budget table |
+| Modes | functional and scan shift | both timed at SS, TT and FF | sign-off, run 10 |
+| Scan | 32 chains within 10% | 32 chains of 347 and 348 flops; shift simulation passes | floorplan check, scan shift simulation, run 10 |
+| SLVT share | <= 25% of cells | 8.75% | own check, run 10 |
+| Clock insertion, flops | <= 350 ps | 217.6 to 264.9 ps at SS | clock report, run 10 |
+| Clock insertion, macro pins | <= 350 ps | 187.0 to 279.8 ps at SS | clock report, run 10 |
+| Clock skew, flops | <= 80 ps across all sinks | 28.7 ps at SS, 22.6 ps at FF | clock report, run 10 |
+| Clock skew, flops and macro pins together | <= 80 ps | 71.9 ps at SS, 45.7 ps at FF | clock report, run 10 |
+| Hold buffers before flops | < 10% of cell area in all | 4.05% | clock report, run 10 |
+| Hold buffers before macro pins | < 10% of cell area in all | 0.12% | clock report, run 10 |
+| Static IR drop per rail | <= 3% | 1.82% (estimate) | sign-off, run 10 |
 | Routing layers | signals M1 to M7, power M8 and M9 | as specified | sign-off routing, floorplan check |
-| DRC, LVS | no error beyond a stock block's | drc and lvs pass | sign-off, run 09 |
+| DRC, LVS | no error beyond a stock block's | drc and lvs pass | sign-off, run 10 |
 
 The size of about 50,000 cells is an estimate, and it is judged by the
 synthesized count (48,769 at N_SLOTS 5, run 01). The `cells` entry of the
@@ -50,21 +52,21 @@ sign-off command's size check judges the design against it.
 
 ## Release run
 
-The release is signed off by two commands in a clean clone of this commit:
-`make signoff SIGNOFF_FLAGS=--record` (every stage from synthesis to GDS,
-the hand-off views and pictures, the sign-off command and the project's
-own checks) and `signoff run signoff/mansoura_ae.toml --release` with its
-own `--out`. Both must pass with nothing in `signoff/pending`, which is
-empty. The run and its report lines are recorded in `runs/` as run 10.
+Run 10 signed the release off with two commands in a clean clone of
+`743e18e`: `make signoff SIGNOFF_FLAGS=--record` (every stage from
+synthesis to GDS, the hand-off views and pictures, the sign-off command and
+the project's own checks, 2,553 s) and `signoff run signoff/mansoura_ae.toml
+--release` with its own `--out`. Both passed with `signoff/pending` empty.
+The final DEF is byte-identical to run 09's.
 
-The project's own checks in `make signoff` are the scan shift simulation of
-every chain, the four-state reset check on the RTL and on the synthesized
-and routed netlists (including every macro's chip enable and write enable),
-the two bound unit checks on their planted faults, the clock report (flops
-and macro pins apart, one line for each clock gate), the SLVT share, the
-floorplan and scan rules, the standalone SDC against the project's
-constraints, and the Liberty views against the port budgets, each also on
-a bad input that it must fail.
+The project's own checks in `make signoff` are the bench in both simulators
+with the two bound unit checks and their planted faults, the scan shift
+simulation of every chain, the four-state reset check on the RTL and on the
+synthesized and routed netlists (including every macro's chip enable and
+write enable), the clock report (flops and macro pins apart, one line for
+each clock gate), the SLVT share, the floorplan and scan rules, the
+standalone SDC against the project's constraints, and the Liberty views
+against the port budgets, each also on a bad input that it must fail.
 
 Not run for the release: a flat timing run across a hierarchy (the block
 is flat, so sign-off's timing is its flat timing), any check on silicon
