@@ -110,9 +110,14 @@ address          target                   access
                                           word 15 commits
 0x4000           identification           read only, 0x4D414531
 0x4001           ``N_SLOTS``              read only
-0x4002           headers sent             read only, 16 bits, wraps
-0x4003           malformed packets        read only, 16 bits, wraps
-0x4004           list-length errors       read only, 16 bits, wraps
+0x4002           headers sent             1.0: read only, 16 bits, wraps;
+                                          1.1: read and write, 32 bits, wraps
+0x4003           malformed packets        1.0: read only, 16 bits, wraps;
+                                          1.1: read and write, 32 bits, wraps
+0x4004           list-length errors       1.0: read only, 16 bits, wraps;
+                                          1.1: read and write, 32 bits, wraps
+0x4005           revision                 1.0: reserved, reads 0; 1.1: read only,
+                                          0x00000101 (major 1, minor 1)
 all others       reserved                 writes are ignored, reads return 0
 ===============  =======================  ===========================================
 
@@ -121,13 +126,85 @@ buffer at position ``word``. A write to the commit word writes the row from
 staging words 0 to ``word - 1`` and the written word. A read of any memory
 word, reserved bundle words included, reads the row from the macros and
 returns that word, or 0 for a reserved word. Writes to read-only and
-reserved addresses are acknowledged and have no effect. Bits above the
-counter width read as 0.
+reserved addresses are acknowledged and have no effect.
 
 The headers-sent counter counts every header, error headers included, whose
 second output beat has moved. The malformed counter counts every malformed
 packet when its last beat moves. The list-length counter counts every list
 whose head bundle holds a length of 0 or 7, when the bundle is read.
+
+Status counters in the two releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 has 16-bit counters: bits 31:16 of a counter read as 0 and a
+write to a counter has no effect. Release 1.1 widens each counter to 32 bits
+and lets a write load it:
+
+* A write to 0x4002, 0x4003 or 0x4004 loads the counter with the whole
+  written word, in the core cycle in which the core does the access. Software
+  clears a counter by writing 0. An event in that same cycle is not counted:
+  the counter holds exactly the written word afterwards, and counts on from
+  it with the next event.
+* A read returns all 32 bits as they stood in one core cycle, the cycle in
+  which the core does the access: the core captures the whole value into its
+  read-data register at once and holds it while the done level crosses back,
+  so the two halves of one read never come from different cycles.
+* The core does a read and a write of 0x4000 to 0x4007 at the same ``clk``
+  edge, counted from the request: the second edge after the one at which
+  its synchronizer first shows the request level high. A read captures the
+  counter as it stood before that edge, so it leaves out an event counted at
+  that edge, and a write at that edge replaces the same event.
+* The revision register at 0x4005 reads 0x00000101 in release 1.1 and 0 in
+  release 1.0, so software tells the releases apart by reading it. A write to
+  it is acknowledged and changes nothing. 0x4006 and 0x4007 stay reserved and
+  read 0 in both releases.
+
+Each counter counts at most one event a cycle, since its register is clocked
+once per event. The event rates that the block can reach are lower. The
+issue rules of :doc:`specification` start one list, and so one header or one
+error header, at most every three cycles, and the six credits bound what can
+pile up behind a stalled output:
+
+=====================  ========================================  ==============  ============
+counter                worst event rate, and what reaches it     wrap, 16 bits   wrap, 32 bits
+=====================  ========================================  ==============  ============
+headers sent (0x4002)  one in 3 cycles sustained, 300 Mpps       218 us          14.3 s
+                       (back-to-back lists of 1 to 3 bundles);
+                       after a stall the skid buffer and the
+                       realign stages send up to six headers one
+                       in 2 cycles
+malformed (0x4003)     one in 3 cycles sustained, 300 M/s        218 us          14.3 s
+                       (one-beat fragments, each of which
+                       starts an error header); a two-beat
+                       malformed packet followed by a fragment
+                       counts twice in 2 cycles
+list-length errors     one in 3 cycles sustained, 300 M/s        218 us          14.3 s
+(0x4004)               (back-to-back lists whose head holds 0,
+                       run as one bundle)
+=====================  ========================================  ==============  ============
+
+A wrap time is 2^16 or 2^32 events at the sustained rate; a burst adds at
+most six events, which changes no figure above. Software that reads a
+counter at least once every 14 s sees every wrap of a 32-bit counter in
+release 1.1 (a difference of two reads taken modulo 2^32 is then exact). In
+release 1.0 the same holds only for polls at most 218 us apart, which is why
+the counters were widened. At the 150 Mpps of the six-bundle line-rate
+workload the 32-bit headers-sent counter wraps after 28.6 s.
+
+What each reset alone does to the counters in release 1.1:
+
+* The core reset clears all 32 bits of every counter, in every cycle in
+  which it acts. A write still in progress when it acts (``reg_ack`` not yet
+  seen by the host, the request still high) is done again when the core
+  leaves reset and sees the request (see `Requests that meet`_), so the
+  counter then holds the written word.
+* A management reset alone leaves the counters and goes on counting. A
+  write whose request fell before the core did the access has no effect; a
+  write that the core had done stays done.
+
+The first access after either reset ends is served as any other access: a
+read returns the counter as it stands when the core does it, and a write
+loads it.
 
 Requests that meet
 ------------------
@@ -151,6 +228,8 @@ a slot writes a word that another slot of the   the reader sees the word as it s
 same bundle reads
 a counter read while the counter increments     the order is free: the value read may or may not include
                                                 an increment in the same cycle
+a counter write and the counter's event in one  the written word is loaded and the event is not counted
+core cycle (release 1.1)
 management reset during an access               the access is done or not done as a whole; the host repeats
                                                 it after the reset
 core reset during an access                     the core repeats the access after its reset and the host

@@ -351,9 +351,24 @@ request falls first, and raises done only while it sees the request.
 Status counters
 ~~~~~~~~~~~~~~~
 
-Three 16-bit counters in the core domain count headers sent, malformed
-packets and list-length errors. They wrap, and a core reset clears them.
-They are read-only.
+Three counters in the core domain count headers sent, malformed packets and
+list-length errors. They wrap, and a core reset clears them. In release 1.0
+they are 16 bits wide and read-only. In release 1.1 they are 32 bits wide, a
+register write loads them, and a revision register at 0x4005 reads
+0x00000101; :doc:`interface` gives the register map of both releases, the
+event rates and wrap times, and what each reset does to them.
+
+Each counter's lower half (bits 15:0) is clocked through its own clock gate,
+enabled by the counter's event, by a write to the counter (release 1.1) or
+by the core reset. In release 1.1 the upper half (bits 31:16) has a clock
+gate of its own, enabled by the lower half's carry together with the event
+(the event in a cycle in which bits 15:0 are all ones), by a write to the
+counter or by the core reset, so it is clocked once in 65,536 events. A
+write loads both halves from the written word in the same cycle. The reset
+comes first, then the write, then the event: in a cycle in which the core
+reset acts the counter clears, otherwise a write loads the written word,
+otherwise the event counts. The release 1.0 gates keep their 16
+flops each, so their load on the clock tree is unchanged.
 
 Resets
 ------
