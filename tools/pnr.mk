@@ -114,7 +114,8 @@ clock-report-case:
 # the views without a corner. Their stamps and logs stay beside the views.
 VIEW_DIR := $(BUILD)/views
 VIEW_THREADS := 4
-VIEW_DB := $(FLOW_BUILD)/mansoura_ae.odb
+VIEW_BUILD ?= $(FLOW_BUILD)
+VIEW_DB := $(VIEW_BUILD)/mansoura_ae.odb
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SUMS = $(VIEW_DIR)/sums
@@ -131,7 +132,7 @@ $(VIEW_SUMS)/%.sum: % FORCE
 # $(1): log name, $(2): variables, $(3): script
 define view_session
 	@mkdir -p $(VIEW_DIR)/logs
-	@FLOW_BUILD=$(abspath $(FLOW_BUILD)) VIEW_DIR=$(abspath $(VIEW_DIR)) $(2) \
+	@FLOW_BUILD=$(abspath $(VIEW_BUILD)) VIEW_DIR=$(abspath $(VIEW_DIR)) $(2) \
 	  $(PNR) -threads $(VIEW_THREADS) -no_splash -exit $(3) > $(VIEW_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/logs/$(1).log; exit 1; }
 	@grep '^views:' $(VIEW_DIR)/logs/$(1).log
@@ -151,7 +152,7 @@ $(VIEW_DIR)/mansoura_ae_%.lib $(VIEW_DIR)/mansoura_ae_%.spef &: $(call view_sum,
 $(VIEW_DIR)/mansoura_ae_%.sdc: $(call view_sum,flow/views_sdc.tcl flow/settings.tcl $(VIEW_DB) constraints/mansoura_ae_%.sdc $(SDC_COMMON) $(VIEW_SPEFS))
 	$(call view_session,views_sdc_$*,VIEW_MODE=$* VIEW_CONSTRAINTS=$(abspath constraints/mansoura_ae_$*.sdc),flow/views_sdc.tcl)
 
-$(VIEW_DIR)/mansoura_ae.gds: $(FLOW_BUILD)/mansoura_ae.gds
+$(VIEW_DIR)/mansoura_ae.gds: $(VIEW_BUILD)/mansoura_ae.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -169,7 +170,7 @@ define timing_sessions
 	@mkdir -p $(1)
 	@for mode in $(3); do for corner in $(VIEW_CORNERS); do \
 	  log=$(1)/$${mode}_$${corner}.log; echo "sdc timing: $$log"; \
-	  FLOW_BUILD=$(abspath $(FLOW_BUILD)) TIMING_CORNER=$$corner TIMING_SDC=$(abspath $(2))/mansoura_ae_$$mode.sdc \
+	  FLOW_BUILD=$(abspath $(VIEW_BUILD)) TIMING_CORNER=$$corner TIMING_SDC=$(abspath $(2))/mansoura_ae_$$mode.sdc \
 	    TIMING_SPEF=$(abspath $(VIEW_DIR))/mansoura_ae_$$corner.spef \
 	    $(PNR) -threads $(VIEW_THREADS) -no_splash -exit scripts/sdc_timing.tcl > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; \

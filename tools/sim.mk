@@ -3,7 +3,7 @@
 SIM_DIR     := build/tb
 SIM_THREADS := 4
 SIM_PERIOD  := 1.111
-SIM_JSON    = python3 -c 'import json, sys; d = json.load(open("design.json")); print(*eval(sys.argv[1]), sep="\n")'
+SIM_JSON    = python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(*eval(sys.argv[1]), sep="\n")'
 SIM_RTL     := $(shell $(SIM_JSON) 'd["files"]')
 SIM_BENCH   := $(shell $(SIM_JSON) 'd["bench"]["files"]')
 SIM_MODELS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v \
@@ -15,7 +15,7 @@ POPPY_FLAGS     := --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS
 
 .PHONY: bench bench-4state xcheck xcheck-fault
 
-$(SIM_DIR)/runs.txt: design.json
+$(SIM_DIR)/runs.txt: $(DESIGN_JSON)
 	@mkdir -p $(SIM_DIR)
 	@$(SIM_JSON) 'd["bench"]["plusargs"]' > $@
 
@@ -66,6 +66,7 @@ bench-4state: $(SIM_DIR)/poppy.f $(SIM_DIR)/runs.txt
 # XCHECK_RTL lets the fault cases run the same check on a damaged copy
 XCHECK_RTL ?= $(SIM_RTL)
 XCHECK_LOG ?= $(SIM_DIR)/xcheck.log
+XCHECK_TB  ?= tb/mae_xcheck_tb.sv
 
 # A run passes on exit 0 with XCHECK PASS and no failure or error line.
 define xcheck_judge
@@ -73,9 +74,9 @@ define xcheck_judge
 	[ $$code -eq 0 ] && grep -q '^XCHECK PASS' $(1) && ! grep -q '^XCHECK FAIL\|^ERROR\|^Error' $(1)
 endef
 
-xcheck: $(SIM_MODELS) $(XCHECK_RTL) tb/mae_xcheck_tb.sv
+xcheck: $(SIM_MODELS) $(XCHECK_RTL) $(XCHECK_TB)
 	@mkdir -p $(dir $(XCHECK_LOG))
-	@poppy sim $(POPPY_FLAGS) $(SIM_MODELS) $(XCHECK_RTL) tb/mae_xcheck_tb.sv --top mae_xcheck_tb --seed 1 \
+	@poppy sim $(POPPY_FLAGS) $(SIM_MODELS) $(XCHECK_RTL) $(XCHECK_TB) --top mae_xcheck_tb --seed 1 \
 	    > $(XCHECK_LOG) 2>&1 < /dev/null; code=$$?; \
 	$(call xcheck_judge,$(XCHECK_LOG))
 
@@ -95,11 +96,11 @@ $(XCHECK_CELLS): scripts/scan_shift_sim.py $(XCHECK_KIT_CELLS)
 	python3 scripts/scan_shift_sim.py cells --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $@
 
 # The netlist is no prerequisite, so that this check never starts a flow stage.
-xcheck-netlist: $(XCHECK_CELLS) $(XCHECK_MACROS) tb/mae_xcheck_tb.sv
+xcheck-netlist: $(XCHECK_CELLS) $(XCHECK_MACROS) $(XCHECK_TB)
 	@[ -s $(XCHECK_NETLIST) ] || { echo "xcheck: no netlist at $(XCHECK_NETLIST)"; exit 1; }
 	@mkdir -p $(SIM_DIR)/xcheck
 	@log=$(SIM_DIR)/xcheck/$(XCHECK_NAME).log; start=$$(date +%s); \
-	poppy sim $(POPPY_FLAGS) -nospecify $(XCHECK_CELLS) $(XCHECK_MACROS) $(XCHECK_NETLIST) tb/mae_xcheck_tb.sv \
+	poppy sim $(POPPY_FLAGS) -nospecify $(XCHECK_CELLS) $(XCHECK_MACROS) $(XCHECK_NETLIST) $(XCHECK_TB) \
 	    --top mae_xcheck_tb --seed 1 > $$log 2>&1 < /dev/null; code=$$?; \
 	echo "xcheck on $(XCHECK_NETLIST): $$(( $$(date +%s) - start )) s, exit $$code, log $$log"; \
 	$(call xcheck_judge,$$log)

@@ -6,7 +6,7 @@ SYNTH_SDC := constraints/mansoura_ae_func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/mansoura_ae.v
 SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Slow-corner Liberty in the order that synthesis reads it, macros last.
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -29,7 +29,7 @@ FORCE:
 
 synth: $(SYNTH_NETLIST)
 
-SYNTH_INPUTS = design.json $(RTL_FILES) $(SYNTH_SDC) constraints/mansoura_ae_common.sdc \
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) constraints/mansoura_ae_common.sdc \
   tools/synth.tcl $(SIGNOFF_HELPER)
 
 $(SYNTH_DIR)/synth.sha256: FORCE
@@ -58,7 +58,7 @@ EQCHECK_LIBERTY = $(subst $(synth_space),$(strip ,) ,$(strip $(foreach lib,$(ASA
 eqcheck: $(EQCHECK_DIR)/pass
 
 $(EQCHECK_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call update_stamp,$(EQCHECK_NETLIST) $(SYNTH_DIR)/stages/hints.lec design.json $(RTL_FILES) \
+	$(call update_stamp,$(EQCHECK_NETLIST) $(SYNTH_DIR)/stages/hints.lec $(DESIGN_JSON) $(RTL_FILES) \
 	  tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.tcl,N_SLOTS=$(N_SLOTS) $(EQCHECK_BUDGET_S) $(ASAP7_LIBS))
 
 $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha256
