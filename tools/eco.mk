@@ -12,7 +12,7 @@ $(ECO_LOGIC_NETLIST): $(call sum,eco/counter_logic.v tools/eco_synth.tcl)
 	@grep -E 'FLOW-040' $(@D)/synth.log
 
 $(ECO_FLOW)/mansoura_ae.odb $(ECO_FLOW)/mansoura_ae.def $(ECO_FLOW)/mansoura_ae.v $(ECO_FLOW)/scan_chains.txt &: \
-  $(call sum,eco/eco.tcl flow/setup.tcl flow/routed.tcl tools/hooks/eco.tcl $(FLOW_COMMON) $(SDC_FUNC) \
+  $(call sum,eco/eco.tcl flow/setup.tcl flow/routed.tcl $(FLOW_COMMON) $(SDC_FUNC) \
     $(FLOW_BUILD)/mansoura_ae.odb $(FLOW_BUILD)/scan_chains.txt $(ECO_LOGIC_NETLIST))
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	@echo "flow: 1.1 eco"
