@@ -2,6 +2,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 BUILD := build
+DESIGN_JSON ?= design.json
 SYNTH_BUILD ?= $(BUILD)/synth
 FLOW_BUILD ?= $(BUILD)/flow
 NETLIST ?= $(SYNTH_BUILD)/mansoura_ae.v
@@ -22,6 +23,7 @@ FORCE:
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_COMMON)
 
+include eco/eco.mk
 include tools/tools.mk
 
 .PHONY: synth floorplan scan place cts route final gds views clock-report clock-report-case routed-picture unit-picture signoff ci-flow picture check-floorplan check-floorplan-case bump-sources clean
@@ -43,7 +45,8 @@ final: $(FLOW_BUILD)/mansoura_ae.def
 gds: $(FLOW_BUILD)/mansoura_ae.gds
 
 # The whole sign-off: every stage from synthesis to GDS and the views,
-# the sign-off command, then the project's own checks on the final layout.
+# the sign-off command, then the project's own checks on the final layout;
+# then the same for release 1.1, the ECO on that layout.
 # Every check runs, and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff/mansoura_ae
 OWN_CHECKS := bench bench-4state check-floorplan check-floorplan-case clock-report clock-report-case \
@@ -59,6 +62,7 @@ signoff:
 	    $(MAKE) $$check SCAN_ODB=$(FLOW_BUILD)/mansoura_ae.odb SCAN_DEF=$(FLOW_BUILD)/mansoura_ae.def \
 	      || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
+	  $(MAKE) eco-signoff || { echo "signoff: release 1.1 failed"; status=1; }; \
 	  exit $$status
 
 # Synthesis, floorplan and global placement with its gate, and the DEF

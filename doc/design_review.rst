@@ -132,6 +132,66 @@ Findings
      - Bench run ``conflicts`` (a bundle copies scratch and unused header
        bytes into the header before anything writes them): passes.
 
+Release 1.1 findings
+--------------------
+
+The plan's section on release 1.1, the wider counters made as an ECO, was
+read the same way. Runs are numbered as in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO script wires an upper half's carry from the wrong counter. The
+       resynthesized patched RTL is right, so a proof of it against the RTL
+       passes while the layout ships the wrong carry.
+     - not a fault
+     - None needed: sign-off's equiv and rtl checks compare the final
+       netlist of the layout, register by register, with the resynthesized
+       netlist and with the patched RTL, so the ECO's own netlist is the one
+       proved. The plan now says what is compared.
+     - Sign-off's equiv and rtl checks of ``signoff/mansoura_ae_eco.toml``
+       (run 11).
+   * - E2
+     - Bit 16 of headers sent first changes after 65,536 headers, the wrap
+       after 2^32, so no simulation reaches the upper half and a mutant that
+       drops the carry into bit 24 survives.
+     - high
+     - A register write loads a counter, so every run can preset
+       0x0000FFF0 or 0xFFFFFFF0 and check the carry and the wrap. A write and
+       an event in one cycle load the written word and drop the event.
+     - Bench run ``counters`` on the patched copy, mutants and coverage of the
+       patched RTL (``--only lock,design,bench,mutants,coverage`` of the ECO's
+       configuration, in CI), and gate-level runs of the ECO's netlist in
+       sign-off's gatesim (run 11).
+   * - E3
+     - The wrap times were computed at the six-bundle rate (437 us, 28.6 s);
+       short lists send 300 Mpps, so a 16-bit counter wraps in 218 us and a
+       32-bit one in 14.3 s.
+     - medium
+     - The interface document gives each counter's worst event rate and wrap
+       time at 300 M/s sustained, with 14 s as the longest poll period.
+     - The ``counters`` run measures the intervals of back-to-back short
+       lists, one-beat fragments and length-error lists and fails above the
+       table's rates.
+   * - E4
+     - Sixteen more flops on each 1.0 counter gate would raise its delay and
+       slew under a frozen tree, which forbids the only repairs.
+     - medium
+     - Each upper half has its own new gate, hung on the net that clocks the
+       1.0 gate; the 1.0 gates keep their 16 flops. The frozen table excepts
+       only the new gates and their sinks, and the clock shift of every 1.0
+       sink is bounded.
+     - The ECO's clock report (each gate on its own line) and clock shift
+       comparison against the 1.0 database, and sign-off's clocks and slack
+       checks of the ECO's configuration (run 11).
+
 Suspected, not shown
 --------------------
 

@@ -406,3 +406,59 @@ Sign-off's own extraction gives +72.3 ps of setup and +5.1 ps of hold on the
 same layout (run 10).
 All figures here come from the flow's own timer. Every path through a
 fakeram is an estimate, since the macro views are typical only.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 (see :doc:`specification`, "Status counters") is laid out as an
+ECO on the release 1.0 final database, because the chip places the block in
+a fixed slot. ``eco/eco.tcl`` reads that database and adds what the patched
+RTL needs, and nothing of 1.0 moves:
+
+* The 48 upper counter flops (SDFH, of the size of their lower halves) under
+  the names that synthesis of the patched RTL gives them, and the three new
+  clock gates (the 1.0 gates' size), each hung on the clock net of its 1.0
+  gate and on the same ``scan_en`` net.
+* The logic of ``eco/counter_logic.v``, written against the 1.0 nets that it
+  meets and synthesized alone with the design's libraries (354 cells). It
+  takes the write path in front of the 1.0 counters' D and gate-enable pins,
+  the increment and gate enables of the upper halves, and bits 0, 8 and
+  31:16 of the read data in front of the read-data register. Equivalence of
+  the whole netlist with the patched RTL and with its resynthesis is left to
+  sign-off.
+
+The new logic stands in a 20 by 30 um box of the corridor just east of the
+counters, which the first placement left almost empty (1 to 4% of its area
+in cells). Spread along their mean places between the west end and the
+counters, the cells crowded the region where the header inputs enter, and
+the router could not route there again what it tore up. The same happened
+when only the 20 cells on the read path stood by the read-data and state
+registers near the west end. Every 1.0 cell is locked while the placer
+legalizes the new ones, so none moves, and the fill is laid again at the
+end.
+
+Each new flop joins the shortest of the twelve core-domain chains that come
+nearest it, ahead of that chain's nearest flop. Chain 0 (management flops
+and the lockup latch) and the pairs of synchronizer stages are not split.
+The chains go from 347 to 349 flops to 347 to 352 (within 10%), and the ECO
+writes the new chain list for the scan shift simulation.
+
+Repair runs on placement estimates before the route, with every 1.0 cell
+dont_touch, so that it sizes and buffers only the new cells and the nets
+they meet. The router's own repair of a routed layout routes each round
+through an incremental global route, which here moved the nets around the
+new cells and left hundreds of opens on the header inputs, so it took back
+its rounds. The router then lays the nets of the new cells and of the nets
+that lost a pin without a global route, and reroutes any net it leaves with
+a violation.
+
+The ECO's targets stand as goals in ``signoff/mansoura_ae_eco.toml``, derived
+from the patch:
+
+* Cells added at most 810: the 405 cells of the patch and at most one repair
+  cell for each.
+* No 1.0 cell moved or removed, fill aside.
+* The clock arrival of every 1.0 sink moves by at most 5 ps at either corner
+  (``make eco-clock-shift``). A new gate's clock pin and its wire add a few
+  fF to a leaf net that carries some 30 sink pins, about a tenth of its load,
+  on a leaf stage of about 40 ps at SS.

@@ -121,8 +121,10 @@ if {[info exists ::env(CLOCK_DB)]} {
     dict set sink_depth [$inst getName] $depth
   }
 
-  # Every sink's arrival is kept for the gate table.
+  # Every sink's arrival is kept for the gate table, and written out where
+  # CLOCK_SINKS names a file.
   set arrivals {}
+  set sink_lines {}
   set handle [open $figures_file w]
   puts $handle "# clock figures in ps, written by scripts/clock_report.tcl from $::env(CLOCK_DB) ($parasitics parasitics)"
   puts $handle "# clock group corner sinks min_insertion max_insertion skew"
@@ -145,6 +147,7 @@ if {[info exists ::env(CLOCK_DB)]} {
             fail "no clock arrival at [get_full_name $pin] at $corner"
           }
           dict set arrivals "$name $corner" $times
+          lappend sink_lines "$name $clock $group $corner [format {%.2f %.2f} {*}$times]"
           lassign $times middle late
           lappend middles $middle
           lappend lates $late
@@ -170,6 +173,14 @@ if {[info exists ::env(CLOCK_DB)]} {
           $low [tcl::mathfunc::max {*}$lates] [expr {$high - $low}]]
       }
     }
+  }
+
+  if {[info exists ::env(CLOCK_SINKS)]} {
+    set sinks_handle [open $::env(CLOCK_SINKS) w]
+    puts $sinks_handle "# clock arrival of each sink in ps, middle and late, written by scripts/clock_report.tcl from $::env(CLOCK_DB)"
+    puts $sinks_handle "# sink clock group corner middle late"
+    puts $sinks_handle [join $sink_lines \n]
+    close $sinks_handle
   }
 
   # Wire capacitance of a net at SS, its loads' pins, and the pins of the
