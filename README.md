@@ -21,6 +21,46 @@ is flat, so sign-off's timing is its flat timing. Every path through a
 fakeram macro, and the power and IR-drop figures, rest on the macros'
 abstract typical-only models and are estimates.
 
+## Release 1.1 (not made yet)
+
+Release 1.1 widens the status counters at 0x4002 to 0x4004 to 32 bits, lets
+a register write load them and adds a read-only revision register at 0x4005
+(0x00000101); nothing else in the function changes (interface document,
+"Status counters in the two releases"). It is made as an ECO on the release
+1.0 database, so the 1.0 RTL, scripts and `make signoff` stay as they are:
+
+* `eco/` holds the RTL patch (`mae_reg_port` only), the model and bench
+  patches and the four-state check's patch, which `make eco-src` applies to
+  a copy in `build/eco/src`; `eco/design.json` describes that copy.
+* `eco/eco.tcl` is the ECO stage on `build/flow/mansoura_ae.odb` (`make
+  eco-final`), with the added logic in `eco/counter_logic.v`. The floorplan
+  document ("Release 1.1 ECO") gives its placement, scan stitching, repair
+  and routing, and the targets derived from the patch.
+* `signoff/mansoura_ae_eco.toml` is its sign-off configuration: the same
+  locked limits, the patched RTL and bench, the resynthesized patched RTL as
+  `files.synth`, a `[frozen]` table on the 1.0 database and the ECO's goals.
+  `make signoff` now runs `make eco-signoff` after release 1.0.
+
+| target of 1.1 | bound | run 11 | from |
+|---|---|---|---|
+| Setup and hold, every mode and corner | >= 0 | +51.8 / +4.6 ps | `signoff --only frozen,slack`, run 11 |
+| Ports, pins, pin order, outline, clock tree but the new gates and flops, placement | unchanged | pass (7 of 7) | sign-off frozen check, run 11 |
+| Cells added | <= 810 | 626 net (405 patch, 251 repair, 30 rebuilt) | ECO stage, run 11 |
+| 1.0 cells moved | 0 | 0 | sign-off frozen check, run 11 |
+| Clock insertion, flops / macro pins, SS | <= 350 ps | 280.1 / 283.9 ps | clock report, run 11 |
+| Skew, SS | <= 80 ps | 74.0 ps | clock report, run 11 |
+| Clock shift of every 1.0 sink | <= 5 ps | 13.58 ps: **missed** | `make eco-clock-shift`, run 11 |
+| Scan chains within 10% | 347 to 352 flops | pass | ECO stage, run 11 |
+
+Run 11 ([runs/11](runs/11-eco-1-1.rst)) built the ECO in this checkout on
+a rebuilt 1.0 database byte-identical to run 10's. What is open for 1.1: the
+clock shift target above; the whole `make eco-signoff` (only the frozen and
+slack checks were run); the ECO's own checks on its database other than the
+clock report (scan shift, four-state on its netlists, SLVT share,
+floorplan rules, views, standalone SDC, Liberty budgets); the 1.1 views and
+integration notes; and the release run from a clean clone. Until then
+release 1.0 (`743e18e`) is the one to take.
+
 ## Targets and results
 
 | target | specification | measured | from |
