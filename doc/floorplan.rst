@@ -417,8 +417,8 @@ RTL needs, and nothing of 1.0 moves:
 
 * The 48 upper counter flops (SDFH, of the size of their lower halves) under
   the names that synthesis of the patched RTL gives them, and the three new
-  clock gates (the 1.0 gates' size), each hung on the clock net of its 1.0
-  gate and on the same ``scan_en`` net.
+  clock gates (of the 1.0 gates' size), each hung on the clock net of its
+  1.0 gate, beside that gate, and on the same ``scan_en`` net.
 * The logic of ``eco/counter_logic.v``, written against the 1.0 nets that it
   meets and synthesized alone with the design's libraries (354 cells). It
   takes the write path in front of the 1.0 counters' D and gate-enable pins,
@@ -462,3 +462,12 @@ from the patch:
   (``make eco-clock-shift``). A new gate's clock pin and its wire add a few
   fF to a leaf net that carries some 30 sink pins, about a tenth of its load,
   on a leaf stage of about 40 ps at SS.
+
+The last target is missed (run 11). With the new gates in the box, the
+flops of the headers-sent counter's 1.0 gate moved by 13.6 ps at SS; beside
+their 1.0 gates, by 10.6 ps, of which 2.8 ps is the 1.0 gate's own delay
+(its output wire was rerouted) and the rest the leaf net's. Every other 1.0
+sink moved by about 1 ps on average. The router also rerouted part of the
+``clk`` net from the port to the tree's root buffer, which stands in the
+box. With ICGx4 as the new gates, the route failed. The miss stands in
+``signoff/pending``.

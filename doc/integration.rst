@@ -214,3 +214,31 @@ and a LEF, with no layout. Every timing figure on a path through a macro,
 the macro power, the IR drop and the arcs of the block's Liberty views that
 pass through a macro are therefore estimates. The GDS holds the macros as
 empty cells.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the release 1.0 layout, so the block drops into
+the same slot. What changes for the chip team:
+
+* Register map. The counters at 0x4002 to 0x4004 are 32 bits wide and a
+  write loads them; 0x4005 reads the revision 0x00000101 (0 in release 1.0).
+  :doc:`interface` gives both releases' maps, the event rates and the
+  longest poll period (14 s).
+* Scan. The 48 new counter flops join chains 7 to 18, four each, so those
+  twelve chains hold 352 elements; chains 1 to 6 and 19 hold 348, chains 20
+  to 31 hold 347, and chain 0 keeps its 349 (87 management flops, the lockup
+  latch and 261 core flops). The flops behind each inserted one now hold
+  the complement of what they held in 1.0. The chain list is
+  ``build/eco/flow/scan_chains.txt``, and the chip's scan patterns must be
+  generated again.
+* Timing views. ``make eco-views`` writes the Liberty views at SS, TT and
+  FF, the SPEF, netlist, GDS, abstract LEF and the standalone SDC of each
+  mode to ``build/eco/views/`` from the ECO's database, one session a
+  corner. The port groups' figures against the budgets are those of ``make
+  eco-lib-budgets``.
+* Unchanged. Pins, pin order, outline, supply pins and the clock and scan
+  ports are those of release 1.0: sign-off's frozen check compares ports,
+  pins, pin order and outline with the 1.0 database, the rebuilt pin order
+  equals ``views/mansoura_ae.pins``, and ``make eco-lef-compare`` finds the
+  abstract's outline and every pin shape equal to 1.0's.

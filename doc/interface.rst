@@ -170,21 +170,22 @@ counter                worst event rate, and what reaches it     wrap, 16 bits  
 =====================  ========================================  ==============  ============
 headers sent (0x4002)  one in 3 cycles sustained, 300 Mpps       218 us          14.3 s
                        (back-to-back lists of 1 to 3 bundles);
-                       after a stall the skid buffer and the
-                       realign stages send up to six headers one
+                       two events may come 2 cycles apart, and
+                       after a stall the held headers leave one
                        in 2 cycles
 malformed (0x4003)     one in 3 cycles sustained, 300 M/s        218 us          14.3 s
                        (one-beat fragments, each of which
-                       starts an error header); a two-beat
-                       malformed packet followed by a fragment
-                       counts twice in 2 cycles
+                       starts an error header); two events may
+                       come 2 cycles apart
 list-length errors     one in 3 cycles sustained, 300 M/s        218 us          14.3 s
 (0x4004)               (back-to-back lists whose head holds 0,
-                       run as one bundle)
+                       run as one bundle), never closer than 3
+                       cycles
 =====================  ========================================  ==============  ============
 
-A wrap time is 2^16 or 2^32 events at the sustained rate; a burst adds at
-most six events, which changes no figure above. Software that reads a
+A wrap time is 2^16 or 2^32 events at the sustained rate. Closer events
+come only in bursts, which add at most six events over any stretch of one
+event in three cycles (the six credits), and that changes no figure above. Software that reads a
 counter at least once every 14 s sees every wrap of a 32-bit counter in
 release 1.1 (a difference of two reads taken modulo 2^32 is then exact). In
 release 1.0 the same holds only for polls at most 218 us apart, which is why
@@ -206,6 +207,12 @@ The first access after either reset ends is served as any other access: a
 read returns the counter as it stands when the core does it, and a write
 loads it.
 
+After power-up the request registers hold unknown values until the
+management reset acts, so the core may take one access from them (see
+:doc:`specification`, "Resets"). In release 1.1 that access may be a write
+that loads a counter, so software writes each counter (0 clears it) after
+both resets before it relies on the count.
+
 Requests that meet
 ------------------
 
@@ -226,8 +233,9 @@ staged words from different memories            one staging buffer serves all th
 two slots of one bundle write one word          the higher slot's result is written
 a slot writes a word that another slot of the   the reader sees the word as it stood before the bundle
 same bundle reads
-a counter read while the counter increments     the order is free: the value read may or may not include
-                                                an increment in the same cycle
+a counter read while the counter increments     release 1.0: the order is free, the value read may or may not
+                                                include an increment in the same cycle; release 1.1: the read
+                                                leaves out an event counted at its access edge
 a counter write and the counter's event in one  the written word is loaded and the event is not counted
 core cycle (release 1.1)
 management reset during an access               the access is done or not done as a whole; the host repeats

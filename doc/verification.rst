@@ -456,13 +456,57 @@ Where the specification leaves room, the bench takes the reading below.
   output always ready an error header leaves exactly ``1 + 6`` cycles after
   the packet's last beat.
 
+Release 1.1
+-----------
+
+``eco/model.patch`` and ``eco/tb.patch`` carry the bench of release 1.1,
+written from the specification change, and ``make eco-src`` applies them to
+the copy in ``build/eco/src``. The model returns the revision word at
+0x4005, and the bench keeps 32-bit expected counters, which a write loads.
+The sign-off command allows twelve runs, so the 1.1 counter tests run at
+the end of ``registers`` (``+test=counters`` runs them alone):
+
+* Access edge. The interface document fixes the clk edge of a status access
+  only from the core's synchronizer on. The bench calibrates the rest by
+  reads during steady streams of events. The request level rises at the
+  first ``mgmt_clk`` edge after ``reg_req``, and a read leaves out the event
+  of a port transfer at that edge's first clk edge plus 2 (headers sent and
+  list-length errors) or plus 3 (malformed packets). Reads whose access edge
+  is clear of a clk edge by 50 ps are checked exactly, the others between
+  the counts before the request and at ``reg_ack``.
+* Each counter gets a write with one of its events one edge before, on and
+  one edge after the write's edge, which tells a dropped event from one
+  counted on top of the written word and from a lost write.
+* Presets of 0x0000FFF0 and 0xFFFFFFF0, reads placed exactly on the carry
+  into bit 16 and on the wrap, 24 exact reads while counting, the revision
+  word, writes to 0x4005 to 0x4007 that change nothing, and each reset alone
+  in mid-count with the counters preset high, followed by a read and a write
+  in the first cycle after the reset.
+* Event rates. The run measures back-to-back short lists, one-beat
+  fragments, two-beat malformed packets with fragments, length-0 lists and
+  the release after a 300-cycle stall, and fails on events closer than the
+  interface document allows or a burst above it. Measured: 298.9 to
+  301.3 M/s sustained, 2-cycle intervals for headers sent and malformed
+  packets only, bursts of at most three events above one in three cycles.
+
+On the patched copy all twelve runs pass in both simulators (workload
+150.02 Mpps, 13 cycles), sign-off's function checks of
+``signoff/mansoura_ae_eco.toml`` catch 30 of 30 and 20 of 20 mutants for
+the default seed and seeds 2 and 3, and coverage is 380 of 380 lines and
+225 of 225 branches. The counter tests fail, each with its own message, on
+five damaged copies of the patched RTL: carry into bit 16 dropped, an event
+counted on top of a write, an event winning over a write, a wrong revision
+word, and the upper halves kept through a core reset. Not tested: a core or
+management reset that lands during a counter write.
+
 Not covered
 -----------
 
 * Scan shift and scan chains. ``scan_en`` is held at 0 and ``scan_in``
   carries random data, and ``scan_out`` is not checked, since the layout flow
   stitches the chains. The scan shift simulation is a separate script.
-* The counters' 16-bit wrap, which needs 65,536 events.
+* In release 1.0, the counters' 16-bit wrap, which needs 65,536 events
+  (release 1.1 presets the counters by a write instead).
 * A template commit landing exactly between the edge where a header's list
   starts and the edge where its template is read is accepted as either the
   old or the new row, so the exact edge is not pinned down.

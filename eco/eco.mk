@@ -38,7 +38,7 @@ ECO_CLOCK_SHIFT_LIMIT := 5.0
 
 ECO_OWN_CHECKS := eco-bench eco-bench-4state eco-xcheck eco-xcheck-synth eco-xcheck-final eco-xcheck-fault \
   eco-scan-sim eco-slvt-share eco-check-floorplan eco-clock-report eco-clock-shift eco-clock-shift-case \
-  eco-sdc-compare eco-lib-budgets
+  eco-sdc-compare eco-lib-budgets eco-lef-compare eco-lef-compare-case
 
 .PHONY: eco-signoff eco-views $(ECO_OWN_CHECKS)
 
@@ -126,6 +126,20 @@ eco-sdc-compare: eco-views
 
 eco-lib-budgets: eco-views
 	@$(MAKE) --no-print-directory lib-budgets $(ECO_VIEW_VARS)
+
+# The 1.1 abstract keeps 1.0's outline and pins, and the comparison must
+# fail on a moved pin.
+eco-lef-compare: eco-views $(BUILD)/views/mansoura_ae.lef
+	@python3 scripts/compare_lef.py $(BUILD)/views/mansoura_ae.lef $(ECO_VIEWS)/mansoura_ae.lef
+
+eco-lef-compare-case: eco-views
+	@sed -f tests/cases/lef_compare/pin_moved.sed $(ECO_VIEWS)/mansoura_ae.lef > $(ECO_BUILD)/pin_moved.lef
+	@! cmp -s $(ECO_BUILD)/pin_moved.lef $(ECO_VIEWS)/mansoura_ae.lef || { echo "lef compare case: the sed changed nothing"; exit 1; }
+	@! python3 scripts/compare_lef.py $(ECO_VIEWS)/mansoura_ae.lef $(ECO_BUILD)/pin_moved.lef > $(ECO_BUILD)/lef_case.log \
+	  || { echo "lef compare case: a moved pin passed"; exit 1; }
+	@grep -q 'pin hdr_in_tdata\[0\] changed' $(ECO_BUILD)/lef_case.log \
+	  || { echo "lef compare case: failed, but not on the moved pin"; exit 1; }
+	@echo "lef compare case: a moved pin fails"
 
 # Sign-off of release 1.1: the ECO's layout and views, the sign-off
 # command on its configuration, then every own check. All checks run, and
