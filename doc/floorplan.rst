@@ -458,6 +458,11 @@ from the patch:
 * Cells added at most 810: the 405 cells of the patch and at most one repair
   cell for each.
 * No 1.0 cell moved or removed, fill aside.
+* Nets rerouted at most 3,700: the nets that the patch and its repair touch
+  (913 in run 11, all listed by the ECO in ``eco_touched_nets.txt``) and up
+  to three neighbours for each, which the router may move to make way. The
+  allowance for neighbours was set after the trials of run 11, in which the
+  router moved about 2.4 of them for each touched net.
 * The clock arrival of every 1.0 sink moves by at most 5 ps at either corner
   (``make eco-clock-shift``). A new gate's clock pin and its wire add a few
   fF to a leaf net that carries some 30 sink pins, about a tenth of its load,
