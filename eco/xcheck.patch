@@ -7,7 +7,7 @@
  `timescale 1ns/1ps
  
  module mae_xcheck_tb;
-@@ -225,12 +226,53 @@
+@@ -225,12 +226,55 @@
              end
          end
  
@@ -15,6 +15,7 @@
 +    // Once both resets have acted the host reads 0x4002 to 0x4005 through the
 +    // register port: the counters' 96 bits must be known and zero, and the
 +    // revision 0x101. Status reads reach no macro, so the enables stay judged.
++    // The host drives its write data known for them, as it does in a system.
 +    localparam int STATUS_READS = 4;
 +    localparam logic [31:0] STATUS_EXPECTED [STATUS_READS] = '{32'h0, 32'h0, 32'h0, 32'h0000_0101};
 +    logic [31:0] status_read [STATUS_READS];
@@ -28,6 +29,7 @@
 +            @(posedge mgmt_clk);
 +            #0.1;
 +            reg_we = 1'b0;
++            reg_wdata = '0;
 +            reg_addr = 16'h4002 + read;
 +            reg_req = 1'b1;
 +            fork
@@ -62,7 +64,7 @@
          for (int macro = 0; macro < MACROS; macro++) begin
              if (macro_probes[macro] != 1) begin
                  missing++;
-@@ -248,7 +290,7 @@
+@@ -248,7 +292,7 @@
                   address_unknown, data_unknown);
  
          if (failures == 0 && checks > 200 && macro_failures == 0 && missing == 0 && unsampled == 0

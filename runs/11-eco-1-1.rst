@@ -7,8 +7,8 @@ database (run 10). The 1.0 flow was rebuilt first in this checkout: its
 final DEF is byte-identical to run 10's. The ECO script ``eco/eco.tcl``
 then adds the 48 upper flops, their three clock gates and the 354 cells of
 ``eco/counter_logic.v`` (synthesized alone), stitches the new flops into
-the chains, repairs, routes the touched nets and fills. Six attempts were
-needed, all in this session, at eight threads.
+the chains, repairs, routes the touched nets and fills. Eight attempts were
+made, all in this session, at eight threads.
 
 Attempts
 --------
@@ -51,7 +51,17 @@ Attempts
      - the box
      - repair before the route, on placement estimates, every 1.0 cell
        dont_touch and locked; detailed route alone
-     - 0 violations, setup +39.2 ps, hold +5.1 ps at the ECO stage
+     - 0 violations, setup +39.2 ps, hold +5.1 ps at the ECO stage; the 1.0
+       sinks' clock moved by 13.6 ps at most
+   * - g
+     - as f, the new gates beside their 1.0 gates
+     - as f
+     - 0 violations; clock shift 10.6 ps at most. This is the database
+       signed off below
+   * - h
+     - as g, with ICGx4 as the new gates
+     - as f
+     - 1,903 violations at the first call, opens at the west edge again
 
 The cause of a, b, c and e is the same. Whenever new cells or new branches
 stood in the crowded west end, where the header inputs come in, or a global
@@ -65,99 +75,149 @@ the routed repair could not do.
 Before and after
 ----------------
 
+Figures of try g, the final ECO database. Sign-off ran as ``make
+eco-signoff SIGNOFF_FLAGS=--record`` in this checkout (commit ``b4ca311``
+with its working tree, whose only differences are the goals on removed and
+rerouted cells and these records), and gave SIGNOFF PASS for
+``signoff/mansoura_ae_eco.toml``, 30 checks, its figures written to
+``runs/signoff.csv``.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run 10 (release 1.0)
-     - Run 11 (ECO, try f)
+     - Run 11 (release 1.1 ECO)
      - Source of the run 11 figure
-   * - Cells (standard cells, no fill)
-     - 65,627
-     - 66,253 (+626)
-     - ECO stage log
-   * - Cells added by the patch and by repair
+   * - Placed cells (no fill)
+     - 65,628
+     - 66,261
+     - sign-off
+   * - Cells added, moved, removed, resized
      - 
-     - 405 and 251 (61 of them hold buffers); 30 patch cells rebuilt by
-       repair
-     - ``reports/eco_repair_cells.txt``
-   * - 1.0 cells moved, removed
+     - 633, 0, 0, 0 (405 from the patch, 253 repair cells of which 63 hold
+       buffers, 25 patch cells rebuilt by repair)
+     - sign-off frozen check; ``reports/eco_repair_cells.txt``
+   * - Nets rerouted
      - 
-     - none (fill laid again)
-     - sign-off frozen check, 7 of 7 items
-   * - Nets routed again
-     - 
-     - 898
-     - ``eco_touched_nets.txt``
+     - 3,076 (913 touched by the ECO, the rest moved by the router)
+     - sign-off frozen check; ``eco_touched_nets.txt``
    * - Setup, worst mode and corner
      - +72.3 ps
-     - +51.8 ps (+39.2 ps in the ECO stage's own extraction)
-     - sign-off slack check, 36 of 36 items
+     - +54.1 ps
+     - sign-off
    * - Hold, worst mode and corner
      - +5.1 ps
-     - +4.6 ps
-     - sign-off slack check
-   * - Clock insertion, flops, SS
-     - 217.6 to 264.9 ps
-     - 219.2 to 280.1 ps
-     - clock report
-   * - Clock insertion, macro pins, SS
-     - 187.0 to 279.8 ps
-     - 188.7 to 283.9 ps
-     - clock report
+     - +4.2 ps (shift mode, FF)
+     - sign-off
+   * - Clock insertion, flops / macro pins, SS
+     - 217.6 to 264.9 / 187.0 to 279.8 ps
+     - 218.2 to 273.3 / 187.7 to 282.9 ps
+     - clock report (each gate on its own line)
    * - Skew, flops and macro pins, SS / FF
      - 71.9 / 45.7 ps
      - 74.0 / 46.7 ps
      - clock report
-   * - Hold-buffer share of cell area
-     - 4.17%
-     - 4.19%
+   * - Hold-buffer share, flops / macro pins
+     - 4.05% / 0.12%
+     - 4.06% / 0.13%
      - clock report
-   * - Shift of the 1.0 sinks' clock arrival
+   * - Shift of the 1.0 sinks' clock
      - 
-     - flops +1.96 ps mean, +13.58 ps at most (SS); macro pins +1.93 and
-       +4.06 ps
+     - 10.60 ps at most (SS, the headers-sent counter's lower half), mean
+       +0.96 ps; macro pins +3.13 ps at most
      - ``make eco-clock-shift``, target 5 ps: missed
    * - Scan chains
-     - 347 to 349 flops
-     - 347 to 352 flops
-     - ECO stage log
-   * - Detailed-route violations
-     - 0
-     - 0
-     - ECO stage log
+     - 347 to 349 elements
+     - 347 to 352 elements (chains 7 to 18 take four new flops each)
+     - ECO chain list
+   * - Power, IR drop
+     - 96.7 mW, 1.82%
+     - 96.8 mW, 1.83%
+     - sign-off (estimates, see the README)
+   * - Die, pins, pin order
+     - 285.12 x 190.08 um
+     - unchanged
+     - sign-off frozen and rebuilt checks
 
 Lines from the reports::
 
     eco: 405 cells added, 48 flops and 3 clock gates among them
     eco: scan chains of 347 to 352 elements
-    eco_repaired: setup WNS 63.8 ps, TNS 0.0 ps at slow
-    eco: 898 nets touched, wires of 69 nets that lost a pin removed
+    eco: 913 nets touched, wires of 69 nets that lost a pin removed
     eco: the route leaves 0 violations
-    eco: setup WNS 39.2 ps, TNS 0.0 ps at slow
-    eco: hold WNS 5.1 ps, TNS 0.0 ps at fast
-    PASS  frozen       7 of 7 items passed, 184 s
+    PASS  equiv        6 of 6 items passed, 395 s
+    PASS  frozen       7 of 7 items passed, 437 s
             note: clock_tree: frozen.except allows 51 changes
-    PASS  slack        36 of 36 items passed, 502 s
-    figures: period_ns=1.111 setup_slack_ns=0.051785 hold_slack_ns=0.004618
-    clock report: pass (18 groups judged, hold buffers 4.19% of the cell area)
-    clock shift: clk flop slow 11037 +1.96 +13.58 u_reg_port.g_counter\[0\].value\[11\]$_DFF_P_
-    clock shift: FAIL: a start sink moved by 13.58 ps, over 5.0 ps
+    PASS  rtl          6 of 6 items passed, 491 s
+    PASS  gatesim      24 of 24 items passed, 688 s
+    PASS  slack        36 of 36 items passed, 729 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS mansoura_ae_eco: 30 passed; not applicable: antenna, levels, faults, record
+    clock shift: clk flop slow 11037 +0.96 +10.60 u_reg_port.g_counter\[0\].value\[10\]$_DFF_P_
+    clock shift: FAIL: a start sink moved by 10.60 ps, over 5.0 ps
+
+The frozen check's figures, from ``report.json``: cells_added 633,
+cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 3076. The
+goals check judged cells added (at most 810) and moved (0); the goals on
+removed and rerouted cells were added after this run.
+
+Own checks
+----------
+
+``make eco-signoff`` ran every own check after sign-off; the floorplan
+check and the four-state netlist runs were run again after the changes
+named below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench, Verilator and four-state (``eco-bench``, ``eco-bench-4state``)
+     - 12 of 12 runs pass in each; workload 150.02 Mpps, 13 cycles
+   * - Four-state reset check on the patched RTL (``eco-xcheck``) and its
+       fault (``eco-xcheck-fault``)
+     - pass (status reads 0, 0, 0 and 0x101, every macro enable known and
+       low); the fault case fails as it must
+   * - Four-state reset check on the synthesized and routed netlists
+     - **fail**: from the first status read on, ``reg_ack`` and the macro
+       enables are unknown. The 1.0 synthesized netlist fails the same way
+       with the same reads, so the cause is a register access in a
+       four-state netlist run, not the ECO; listed in ``signoff/pending``
+   * - Scan shift simulation through every chain at its new length
+     - pass
+   * - SLVT share
+     - 8.90% (limit 25%)
+   * - Floorplan and scan rules (``eco-check-floorplan``)
+     - failed at first on chain wiring: the check did not follow clock
+       inverters (CKINV) on a chain link, and fails the same way on the 1.0
+       final DEF. With that fixed, 30 of 30 pass on both final DEFs, and its
+       bad case still fails
+   * - Clock report, each gate on its own line
+     - pass; insertion and skew as in the table above
+   * - Clock shift against run 10 (``eco-clock-shift``) and its case
+     - **fail**, 10.60 ps over the 5 ps target; the case fails as it must
+   * - Standalone SDC against the project's constraints
+     - pass, 114 figures within 1.0 ps, no warning
+   * - Liberty views against the port budgets
+     - pass, 18 groups; worst payload out at SS, 712.1 ps left of 500
+   * - Abstract LEF against 1.0's (``eco-lef-compare``) and its case
+     - pass, outline and 2,408 pins equal; the moved-pin case fails
 
 Open
 ----
 
-* The clock shift of the 1.0 sinks misses its 5 ps target. The largest
-  moves are the lower halves of counter 0 (13.6 ps at SS): their 1.0 gate's
-  clock net now also reaches the new gate in the box, some 10 to 20 um
-  away. Every sink moved by 0.5 ps or more (mean +2 ps), which a new gate's
-  load on three leaf nets alone does not explain and was not traced. A new
-  gate placed beside its 1.0 gate is the fix to try next. Insertion and
-  skew stay within 350 and 80 ps.
-* The whole sign-off of release 1.1 (``make eco-signoff``) was not run; only
-  ``signoff run signoff/mansoura_ae_eco.toml --only frozen,slack`` was
-  (SIGNOFF PARTIAL, both passed). The ECO's own checks other than the clock report
-  and clock shift (scan shift, four-state on the netlists, SLVT share,
-  floorplan, views, standalone SDC, Liberty budgets) were not run on this
-  database.
-* Release 1.1 is not made.
+* The clock shift of the 1.0 sinks misses its 5 ps target (10.6 ps), after
+  three placements of the new gates (f, g, h); it stands in
+  ``signoff/pending``. Of the 10.6 ps, 2.8 ps is the 1.0 gate's own delay,
+  whose output wire the router rerouted, and the rest the leaf net's, which
+  now also feeds the new gate. The router also rerouted part of the ``clk``
+  net from the port to the tree's root buffer, which stands in the box, and
+  every sink moved by about 1 ps on average. Insertion and skew stay within
+  350 and 80 ps.
+* The four-state check's netlist runs fail once a register access is
+  made (see above); it stands in ``signoff/pending``.
+* Release 1.1 is not made: the release run from a clean clone (``make
+  signoff``, then ``signoff run signoff/mansoura_ae_eco.toml --release``)
+  was not run, and the pending rows block it.

@@ -372,10 +372,10 @@ def trace(design, pins_on, source, target):
             return True, flips
         for instance, pin in connections:
             master = design["components"].get(instance, ("",))[0] if instance != "PIN" else ""
-            if pin == "A" and re.match(r"^(BUF|INV|HB)", master):
+            if pin == "A" and re.match(r"^(BUF|INV|HB|CKINV)", master):
                 output = pins_on.get((instance, "Y"))
                 if output:
-                    frontier.append((output, flips ^ master.startswith("INV")))
+                    frontier.append((output, flips ^ bool(re.match(r"^(INV|CKINV)", master))))
     return False, 0
 
 

@@ -39,27 +39,32 @@ a register write load them and adds a read-only revision register at 0x4005
 * `signoff/mansoura_ae_eco.toml` is its sign-off configuration: the same
   locked limits, the patched RTL and bench, the resynthesized patched RTL as
   `files.synth`, a `[frozen]` table on the 1.0 database and the ECO's goals.
-  `make signoff` now runs `make eco-signoff` after release 1.0.
+  `make signoff` now runs `make eco-signoff` after release 1.0, which
+  builds the ECO, its views (`build/eco/views/`) and runs sign-off and the
+  ECO's own checks.
 
 | target of 1.1 | bound | run 11 | from |
 |---|---|---|---|
-| Setup and hold, every mode and corner | >= 0 | +51.8 / +4.6 ps | `signoff --only frozen,slack`, run 11 |
+| Every sign-off check of `signoff/mansoura_ae_eco.toml` | SIGNOFF PASS | PASS, 30 checks | `make eco-signoff`, run 11 |
+| Setup and hold, every mode and corner | >= 0 | +54.1 / +4.2 ps | sign-off, run 11 |
 | Ports, pins, pin order, outline, clock tree but the new gates and flops, placement | unchanged | pass (7 of 7) | sign-off frozen check, run 11 |
-| Cells added | <= 810 | 626 net (405 patch, 251 repair, 30 rebuilt) | ECO stage, run 11 |
-| 1.0 cells moved | 0 | 0 | sign-off frozen check, run 11 |
-| Clock insertion, flops / macro pins, SS | <= 350 ps | 280.1 / 283.9 ps | clock report, run 11 |
-| Skew, SS | <= 80 ps | 74.0 ps | clock report, run 11 |
-| Clock shift of every 1.0 sink | <= 5 ps | 13.58 ps: **missed** | `make eco-clock-shift`, run 11 |
-| Scan chains within 10% | 347 to 352 flops | pass | ECO stage, run 11 |
+| Cells added / moved / removed | <= 810 / 0 / 0 | 633 / 0 / 0 | sign-off frozen check, run 11 |
+| Nets rerouted | <= 3,700 | 3,076 | sign-off frozen check, run 11 |
+| Clock insertion, flops / macro pins, SS | <= 350 ps | 273.3 / 282.9 ps | clock report, run 11 |
+| Skew, SS / FF | <= 80 ps | 74.0 / 46.7 ps | clock report, run 11 |
+| Clock shift of every 1.0 sink | <= 5 ps | 10.60 ps: **missed** | `make eco-clock-shift`, run 11 |
+| Scan chains within 10% | | 347 to 352 elements | ECO chain list, run 11 |
+| Mutants, coverage of the patched RTL | all caught, 100% | 30/30 and 20/20 (seeds default, 2, 3); 380/380 lines, 225/225 branches | sign-off function checks |
+| Own checks: bench, scan shift, SLVT, floorplan, clock report, SDC, Liberty budgets, LEF | pass | pass (SLVT 8.90%, payload out 712.1 ps left of 500) | `make eco-signoff`, run 11 |
+| Own check: four-state reset check, RTL / netlists | pass | pass / **fail** | `make eco-xcheck*`, run 11 |
 
 Run 11 ([runs/11](runs/11-eco-1-1.rst)) built the ECO in this checkout on
-a rebuilt 1.0 database byte-identical to run 10's. What is open for 1.1: the
-clock shift target above; the whole `make eco-signoff` (only the frozen and
-slack checks were run); the ECO's own checks on its database other than the
-clock report (scan shift, four-state on its netlists, SLVT share,
-floorplan rules, views, standalone SDC, Liberty budgets); the 1.1 views and
-integration notes; and the release run from a clean clone. Until then
-release 1.0 (`743e18e`) is the one to take.
+a rebuilt 1.0 database byte-identical to run 10's, and its figures come
+from that run. What is open for 1.1: the clock shift target above (listed
+in `signoff/pending` after three placements of the new gates), the
+four-state check on the netlists (below), and the release run from a clean
+clone. Until then release 1.0 (`743e18e`) is the
+one to take.
 
 ## Targets and results
 
@@ -121,6 +126,16 @@ coverage, with the two unit invariants bound in as testbench assertions),
 constraints for both modes, the flow from synthesis to GDS with its ECO
 stage, the hand-off views, the integration notes, and the whole sign-off
 with the project's own checks.
+
+Open for release 1.1 (run 11), both in `signoff/pending`: the ECO's clock
+shift of the 1.0 sinks, 10.6 ps against its 5 ps target; and the four-state
+reset check on the netlists, whose status reads through the register port
+leave `reg_ack` and the macro enables unknown from the first read on (the
+patched RTL passes; the 1.0 synthesized netlist fails the same way with the
+same reads, which the 1.0 check never made, so this is a weakness of both
+releases' netlists in four-state runs from power-up, cause not traced). The
+release run from a clean clone was not made. The whole `make signoff`
+therefore fails at present, on those own checks alone.
 
 Open weaknesses, each described in the documents:
 
