@@ -100,7 +100,7 @@ xcheck-netlist: $(XCHECK_CELLS) $(XCHECK_MACROS) $(XCHECK_TB)
 	@[ -s $(XCHECK_NETLIST) ] || { echo "xcheck: no netlist at $(XCHECK_NETLIST)"; exit 1; }
 	@mkdir -p $(SIM_DIR)/xcheck
 	@log=$(SIM_DIR)/xcheck/$(XCHECK_NAME).log; start=$$(date +%s); \
-	poppy sim $(POPPY_FLAGS) -nospecify $(XCHECK_CELLS) $(XCHECK_MACROS) $(XCHECK_NETLIST) $(XCHECK_TB) \
+	poppy sim $(POPPY_FLAGS) -nospecify -D XCHECK_NETLIST $(XCHECK_CELLS) $(XCHECK_MACROS) $(XCHECK_NETLIST) $(XCHECK_TB) \
 	    --top mae_xcheck_tb --seed 1 > $$log 2>&1 < /dev/null; code=$$?; \
 	echo "xcheck on $(XCHECK_NETLIST): $$(( $$(date +%s) - start )) s, exit $$code, log $$log"; \
 	$(call xcheck_judge,$$log)
