@@ -499,17 +499,18 @@ counted on top of a write, an event winning over a write, a wrong revision
 word, and the upper halves kept through a core reset. Not tested: a core or
 management reset that lands during a counter write.
 
-The four-state reset check of release 1.1 (``eco/xcheck.patch``) also reads
-0x4002 to 0x4005 through the register port once both resets have acted,
-and requires 0, 0, 0 and 0x101, all bits known. It passes on the patched
-RTL and fails, as it must, on a copy whose upper halves lose their reset.
-On the synthesized and routed netlists the reads leave ``reg_ack`` and the
-macro enables unknown from the first read on. The 1.0 synthesized netlist
-does the same with the same reads, which the 1.0 check never made, so a
-register access in a four-state netlist run from power-up is the cause; it
-is suspected to be the template-busy path of the synthesis four-state
-warning (see above) and was not traced. The miss stands in
-``signoff/pending``.
+The four-state reset check of release 1.1 (``eco/xcheck.patch``) also
+judges the counters once both resets have acted. On the RTL it reads 0x4002
+to 0x4005 through the register port and requires 0, 0, 0 and 0x101, all
+bits known; it passes, and fails, as it must, on a copy whose upper halves
+lose their reset. On the netlists (``-D XCHECK_NETLIST``) it reads the 96
+counter flops' QN pins by their synthesized names instead, since status
+reads through the register port left ``reg_ack`` and the macro enables
+unknown there, on the 1.0 synthesized netlist too, which the 1.0 check never
+tried. On both 1.1 netlists every control output and macro enable is known
+and low, but all 96 counter flops are unknown. The cause was not traced; an
+unknown counter event at the gates' enables in the four-state netlist run
+is suspected. The miss stands in ``signoff/pending``.
 
 Not covered
 -----------

@@ -181,10 +181,12 @@ named below.
      - pass (status reads 0, 0, 0 and 0x101, every macro enable known and
        low); the fault case fails as it must
    * - Four-state reset check on the synthesized and routed netlists
-     - **fail**: from the first status read on, ``reg_ack`` and the macro
-       enables are unknown. The 1.0 synthesized netlist fails the same way
-       with the same reads, so the cause is a register access in a
-       four-state netlist run, not the ECO; listed in ``signoff/pending``
+     - **fail**. Status reads through the register port left ``reg_ack``
+       and the macro enables unknown from the first read on, and the 1.0
+       synthesized netlist fails the same way with the same reads. Judged
+       instead at the 96 counter flops' QN pins, every control output and
+       macro enable is known and low, but all 96 counter flops are unknown
+       after both resets. Cause not traced; listed in ``signoff/pending``
    * - Scan shift simulation through every chain at its new length
      - pass
    * - SLVT share
@@ -216,8 +218,8 @@ Open
   net from the port to the tree's root buffer, which stands in the box, and
   every sink moved by about 1 ps on average. Insertion and skew stay within
   350 and 80 ps.
-* The four-state check's netlist runs fail once a register access is
-  made (see above); it stands in ``signoff/pending``.
+* The four-state check's netlist runs find the 96 counter flops unknown
+  after both resets (see above); it stands in ``signoff/pending``.
 * Release 1.1 is not made: the release run from a clean clone (``make
   signoff``, then ``signoff run signoff/mansoura_ae_eco.toml --release``)
   was not run, and the pending rows block it.

@@ -129,11 +129,11 @@ with the project's own checks.
 
 Open for release 1.1 (run 11), both in `signoff/pending`: the ECO's clock
 shift of the 1.0 sinks, 10.6 ps against its 5 ps target; and the four-state
-reset check on the netlists, whose status reads through the register port
-leave `reg_ack` and the macro enables unknown from the first read on (the
-patched RTL passes; the 1.0 synthesized netlist fails the same way with the
-same reads, which the 1.0 check never made, so this is a weakness of both
-releases' netlists in four-state runs from power-up, cause not traced). The
+reset check on the netlists, which finds all 96 counter flops unknown after
+both resets while the patched RTL passes (status reads through the register
+port, tried first, left `reg_ack` unknown on the netlists, the 1.0
+synthesized netlist included, which the 1.0 check never tried; cause not
+traced). The
 release run from a clean clone was not made. The whole `make signoff`
 therefore fails at present, on those own checks alone.
 
