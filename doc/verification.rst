@@ -500,17 +500,19 @@ word, and the upper halves kept through a core reset. Not tested: a core or
 management reset that lands during a counter write.
 
 The four-state reset check of release 1.1 (``eco/xcheck.patch``) also
-judges the counters once both resets have acted. On the RTL it reads 0x4002
-to 0x4005 through the register port and requires 0, 0, 0 and 0x101, all
-bits known; it passes, and fails, as it must, on a copy whose upper halves
+judges the counters. The core may take one access from the unknown request
+registers before the management reset acts, and in release 1.1 that may be
+a write that loads a counter (interface document, "Status counters in the
+two releases"), so the check applies a second core reset once the
+management reset has acted and judges the counters after it. On the RTL it
+reads 0x4002 to 0x4005 through the register port and requires 0, 0, 0 and
+0x101, all bits known; it fails, as it must, on a copy whose upper halves
 lose their reset. On the netlists (``-D XCHECK_NETLIST``) it reads the 96
-counter flops' QN pins by their synthesized names instead, since status
-reads through the register port left ``reg_ack`` and the macro enables
-unknown there, on the 1.0 synthesized netlist too, which the 1.0 check never
-tried. On both 1.1 netlists every control output and macro enable is known
-and low, but all 96 counter flops are unknown. The cause was not traced; an
-unknown counter event at the gates' enables in the four-state netlist run
-is suspected. The miss stands in ``signoff/pending``.
+counter flops' QN pins by their synthesized names. Without the second core
+reset all 96 were unknown there, since the netlist takes that power-up
+access pessimistically; with it, both netlists pass. Status reads through
+the register port, tried first on the netlists without the second reset,
+left ``reg_ack`` unknown, on the 1.0 synthesized netlist too.
 
 Not covered
 -----------

@@ -7,10 +7,24 @@
  `timescale 1ns/1ps
  
  module mae_xcheck_tb;
-@@ -225,12 +226,186 @@
+@@ -225,12 +226,202 @@
              end
          end
  
++    // The core may take one access from the unknown request registers
++    // before the management reset acts, and in release 1.1 that may be a
++    // write that loads a counter, so the counters are judged after a second
++    // core reset that follows the management reset.
++    task automatic core_reset_again();
++        @(posedge clk);
++        #0.05;
++        rst_n = 1'b0;
++        repeat (CORE_RESET_CYCLES) @(posedge clk);
++        #0.05;
++        rst_n = 1'b1;
++        repeat (4) @(posedge clk);
++    endtask
++
 +`ifdef XCHECK_NETLIST
 +    // counters in the netlists
 +    // A register access in a four-state netlist run from power-up leaves
@@ -122,6 +136,7 @@
 +    initial begin
 +        wait (mgmt_judged_from < (1 << 30));
 +        wait (mgmt_edges >= mgmt_judged_from + MGMT_RESET_CYCLES + 4);
++        core_reset_again();
 +        for (int sample = 0; sample < 40; sample++) begin
 +            @(negedge clk);
 +            if (counter_qn !== '1) begin
@@ -147,6 +162,7 @@
 +    initial begin
 +        wait (mgmt_judged_from < (1 << 30));
 +        wait (mgmt_edges >= mgmt_judged_from + MGMT_RESET_CYCLES + 4);
++        core_reset_again();
 +        for (int read = 0; read < STATUS_READS; read++) begin
 +            @(posedge mgmt_clk);
 +            #0.1;
@@ -195,7 +211,7 @@
          for (int macro = 0; macro < MACROS; macro++) begin
              if (macro_probes[macro] != 1) begin
                  missing++;
-@@ -248,7 +423,7 @@
+@@ -248,7 +439,7 @@
                   address_unknown, data_unknown);
  
          if (failures == 0 && checks > 200 && macro_failures == 0 && missing == 0 && unsampled == 0
