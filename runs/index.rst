@@ -139,14 +139,14 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
        with faults and the die-area goal, pending list empty; final DEF
        byte-identical to run 09's; every own check passes
    * - 11
-     - release 1.1 ECO on the run 10 database, to the final DEF
-     - +51.8
+     - release 1.1 ECO on the run 10 database, whole ECO sign-off
+     - +54.1
      - 0
-     - +4.6
+     - +4.2
      - none (no global route)
      - 0
-     - 9,954.6
-     - Six placements and routes of the ECO in one session; the last closed
-       the route and timing. Sign-off's frozen and slack checks pass; the
-       whole sign-off of release 1.1 was not run. Clock shift
-       of the 1.0 sinks 13.6 ps at most, over its 5 ps target
+     - 9,955.1
+     - Eight placements and routes of the ECO in one session; the last
+       routed clean. ``make eco-signoff``: SIGNOFF PASS for the ECO's
+       configuration (30 checks, record written); every own check passes
+       but the clock shift of the 1.0 sinks, 10.6 ps against 5 ps
