@@ -40,7 +40,7 @@ ECO_OWN_CHECKS := eco-bench eco-bench-4state eco-xcheck eco-xcheck-synth eco-xch
   eco-scan-sim eco-slvt-share eco-check-floorplan eco-clock-report eco-clock-shift eco-clock-shift-case \
   eco-sdc-compare eco-lib-budgets eco-lef-compare eco-lef-compare-case
 
-.PHONY: eco-signoff eco-views $(ECO_OWN_CHECKS)
+.PHONY: eco-signoff eco-views eco-picture $(ECO_OWN_CHECKS)
 
 eco-bench eco-bench-4state: eco-bench%: eco-src
 	@$(ECO_SUB) bench$* SIM_DIR=$(ECO_BUILD)/tb
@@ -155,3 +155,11 @@ eco-signoff:
 	    $(MAKE) $$check || { echo "eco signoff: $$check failed"; status=1; }; \
 	  done; \
 	  exit $$status
+
+# Picture of the ECO's routed layout, by the same script as 1.0's
+eco-picture: runs/11-routed.png
+
+runs/11-routed.png: $(call sum,flow/routed_picture.py $(ECO_FLOW_DIR)/mansoura_ae.def)
+	@FLOW_DEF=$(abspath $(ECO_FLOW_DIR)/mansoura_ae.def) FLOW_PICTURE=$(abspath $@) $(PYTHON_EXE) flow/routed_picture.py \
+	  > $(ECO_BUILD)/routed_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/routed_picture.log; exit 1; }
+	@grep '^routed picture:' $(ECO_BUILD)/routed_picture.log | tail -1

@@ -140,7 +140,10 @@ rerouted cells and these records), and gave SIGNOFF PASS for
      - unchanged
      - sign-off frozen and rebuilt checks
 
-Lines from the reports::
+The routed ECO layout is drawn in ``runs/11-routed.png`` (``make
+eco-picture``, the 1.0 picture's script on the ECO's DEF), and
+``runs/11-signoff-excerpt.txt`` holds the sign-off lines. Lines from the
+reports::
 
     eco: 405 cells added, 48 flops and 3 clock gates among them
     eco: scan chains of 347 to 352 elements
