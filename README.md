@@ -59,8 +59,9 @@ a register write load them and adds a read-only revision register at 0x4005
 | Own check: four-state reset check, RTL / both netlists | pass | pass / pass (after a second core reset, see the verification document) | `make eco-xcheck*`, run 11 |
 
 Run 11 ([runs/11](runs/11-eco-1-1.rst)) built the ECO in this checkout on
-a rebuilt 1.0 database byte-identical to run 10's, and its figures come
-from that run. What is open for 1.1: the clock shift target above (listed
+a rebuilt 1.0 database byte-identical to run 10's, from the RTL patch, ECO
+logic, ECO script and tool rules of commit `b4ca311` (unchanged since), and
+the figures above come from that run. What is open for 1.1: the clock shift target above (listed
 in `signoff/pending` after three placements of the new gates), and the
 release run from a clean clone. Until then release 1.0 (`743e18e`) is the
 one to take.
