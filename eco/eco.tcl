@@ -175,6 +175,16 @@ foreach bit $rdata_bits {
 }
 
 # counters: the 1.0 lower halves, and the new upper halves with their gates
+#
+# The new gates hang on the leaf net that clocks the three 1.0 counter
+# gates and nothing else (clknet_leaf_104_clk: three ICGx6p67DC clock pins,
+# about 11 fF at SS). Three more clock pins of that cell (5.7 fF each) about
+# doubled the net's load, so its leaf buffer and, through the slower edge,
+# the 1.0 gates came 8 to 10 ps later (run 11). ICGx5 has 2.1 fF on its
+# clock pin, the least of the kit's gates that synthesis may use (ICGx1 to
+# ICGx3 are dont_use), and drives 16 flops with a slew and delay near those
+# of the 1.0 gates.
+set upper_gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 set new_cells {}
 set new_flops {}
 set new_gates {}
@@ -184,7 +194,7 @@ for {set counter 0} {$counter < 3} {incr counter} {
   bind_input old_lower_enable\[$counter\] [$ena getNet]
   bind_output lower_enable\[$counter\] $ena
 
-  set upper_gate [odb::dbInst_create $block [$gate getMaster] \
+  set upper_gate [odb::dbInst_create $block $upper_gate_master \
     [escaped "u_reg_port.g_counter\[$counter\].u_upper_gate.u_icg"]]
   [$upper_gate findITerm CLK] connect [pin_net $gate CLK]
   [$upper_gate findITerm SE] connect [pin_net $gate SE]
@@ -349,12 +359,17 @@ foreach inst $boxed {
   $inst setLocation [dict get $place_x $inst] [dict get $place_y $inst]
 }
 
-# Each new gate stands by its 1.0 gate, so that the 1.0 clock net that
-# feeds both grows by a short branch only. In the box, 10 to 20 um away, the
-# branch moved the 1.0 counter flops' clock by 13.6 ps at SS.
+# Each new gate stands on the row of its 1.0 gate, just east of the leaf
+# buffer that drives both, so that the 1.0 leaf net grows by three short
+# branches only. In the box, 10 to 20 um away, the branches moved the 1.0
+# counter flops' clock by 13.6 ps at SS, and on the 1.0 gates' own places
+# (legalized beside them) the branches carried 1.3 fF of wire, about a
+# quarter of the load added to the net (run 12 record).
 foreach pair $new_gates {
   lassign $pair upper_gate gate
-  $upper_gate setLocation {*}[$gate getLocation]
+  set leaf [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  $upper_gate setLocation [[$leaf getBBox] xMax] $gate_y
 }
 
 remove_fillers
@@ -502,6 +517,10 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $start_names]
+# The new gates keep their cell, which was chosen for its clock pin's load
+# on the 1.0 leaf net.
+set upper_gate_names [lmap pair $new_gates {[lindex $pair 0] getName}]
+set_dont_touch [get_cells $upper_gate_names]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -514,6 +533,7 @@ repair_hold eco_1_1 -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 unset_dont_touch [get_cells $start_names]
+unset_dont_touch [get_cells $upper_gate_names]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_status $name]} {
@@ -575,6 +595,114 @@ dict for {name net} $cut_nets {
   }
 }
 puts "eco: [dict size $touched] nets touched, wires of $destroyed nets that lost a pin removed"
+write_db $build_dir/eco_unrouted.odb
+
+# Held nets. Once the router had no violation left, it tore up the wires of
+# every net with a port, 1,900 of them, and laid them again, or left them
+# open (run 11 and its trials). That also moved the wire from the clk port
+# to the tree's root buffer, and with it the clock of every 1.0 sink. For
+# the route, the wires of the 1.0 nets with a port are made special wiring
+# of the same shapes, which the router keeps clear of and never moves, and
+# they get their own wires back after it. Such a net is held only where
+# none of its shapes on M1 to M3 comes within 0.1 um of a new cell, whose
+# pins the router must be able to reach. The clock nets are not held: held
+# so, they lose their standing as clocks in the router, which then laid new
+# wires beside them and moved the 1.0 sinks' clock by up to 11.6 ps (run 12
+# record).
+set hold_margin_dbu [dbu 0.1]
+set hold_grid [dbu 2.0]
+set new_boxes {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $hold_margin_dbu}]
+  set y0 [expr {[$box yMin] - $hold_margin_dbu}]
+  set x1 [expr {[$box xMax] + $hold_margin_dbu}]
+  set y1 [expr {[$box yMax] + $hold_margin_dbu}]
+  for {set gx [expr {$x0 / $hold_grid}]} {$gx <= $x1 / $hold_grid} {incr gx} {
+    for {set gy [expr {$y0 / $hold_grid}]} {$gy <= $y1 / $hold_grid} {incr gy} {
+      dict lappend new_boxes "$gx,$gy" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+proc near_new_cell {box} {
+  global hold_grid new_boxes
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  for {set gx [expr {$x0 / $hold_grid}]} {$gx <= $x1 / $hold_grid} {incr gx} {
+    for {set gy [expr {$y0 / $hold_grid}]} {$gy <= $y1 / $hold_grid} {incr gy} {
+      if {![dict exists $new_boxes "$gx,$gy"]} {
+        continue
+      }
+      foreach other [dict get $new_boxes "$gx,$gy"] {
+        lassign $other a b c d
+        if {$x0 < $c && $x1 > $a && $y0 < $d && $y1 > $b} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set shape_itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held_wires {}
+set released 0
+set held_shapes 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $touched $name] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getBTerms]] == 0} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set items {}
+  set near 0
+  $shape_itr begin $wire
+  while {[$shape_itr next $shape]} {
+    set box [$shape getBox]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend items [list via $via {*}[$shape getViaXY]]
+      set layer [[$via getBottomLayer] getName]
+    } else {
+      lappend items [list box [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {!$near && $layer in {M1 M2 M3} && [near_new_cell $box]} {
+      set near 1
+    }
+  }
+  if {$near} {
+    incr released
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach item $items {
+    if {[lindex $item 0] eq "via"} {
+      lassign $item - via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      lassign $item - layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+    }
+    incr held_shapes
+  }
+  $wire detach
+  $net setSpecial
+  dict set held_wires $name $wire
+}
+puts "eco: [dict size $held_wires] nets with a port held ($held_shapes shapes), $released left free near new cells"
+
 # The router lays the new nets without a global route. An incremental
 # global route here moved nets around the new cells, and the detailed
 # route then left hundreds of opens on header input nets at the west edge.
@@ -583,8 +711,8 @@ detailed_route -output_drc $build_dir/reports/eco_route.drc.rpt \
 set violations [route_violations $build_dir/reports/eco_route.drc.rpt]
 puts "eco: the route leaves $violations violations"
 
-# A call that leaves violations, opens on untouched nets among them, is
-# followed by one on which the nets of those violations lose their wires.
+# A call that leaves violations is followed by one on which the free nets
+# of those violations lose their wires.
 proc violation_nets {report} {
   set names {}
   set handle [open $report]
@@ -605,7 +733,7 @@ for {set call 1} {$call <= 3 && $violations > 0} {incr call} {
   set cleared 0
   foreach name [violation_nets $build_dir/reports/eco_route.drc.rpt] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       dict set touched $name $net
       incr cleared
@@ -616,6 +744,20 @@ for {set call 1} {$call <= 3 && $violations > 0} {incr call} {
     -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer -verbose 1
   set violations [route_violations $build_dir/reports/eco_route.drc.rpt]
   puts "eco: detailed route call $call after it leaves $violations violations"
+}
+
+# The held nets get their own wires back, and the whole layout is checked.
+dict for {name wire} $held_wires {
+  set net [$block findNet $name]
+  odb::dbNet_destroySWires $net
+  $net clearSpecial
+  $wire attach $net
+}
+detailed_route -check_only -output_drc $build_dir/reports/eco_route.drc.rpt
+set violations [route_violations $build_dir/reports/eco_route.drc.rpt]
+puts "eco: [dict size $held_wires] held nets back on their wires, the layout has $violations router violations"
+if {$violations > 0} {
+  error "eco: the routed layout has $violations router violations"
 }
 set handle [open $build_dir/eco_touched_nets.txt w]
 puts $handle "# nets of the new cells, nets that lost a pin and nets routed again for violations, written by the ECO"
