@@ -147,8 +147,9 @@ eco-lef-compare-case: eco-views
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/mansoura_ae_eco
 
 eco-signoff:
+	$(MAKE) eco-src
 	$(MAKE) $(ECO_BUILD)/synth/mansoura_ae.v DESIGN_JSON=$(ECO_JSON) SYNTH_DIR=$(ECO_BUILD)/synth
-	$(MAKE) eco-src $(ECO_FLOW_DIR)/mansoura_ae.gds eco-views
+	$(MAKE) $(ECO_FLOW_DIR)/mansoura_ae.gds eco-views
 	@status=0; \
 	  signoff run signoff/mansoura_ae_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	  for check in $(ECO_OWN_CHECKS); do \
