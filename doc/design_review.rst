@@ -190,7 +190,11 @@ read the same way. Runs are numbered as in the runs table.
        sink is bounded.
      - The ECO's clock report (each gate on its own line) and clock shift
        comparison against the 1.0 database, and sign-off's clocks and slack
-       checks of the ECO's configuration (run 11).
+       checks of the ECO's configuration (runs 11 and 12). Case seen: the
+       new gates' clock pins load the 1.0 gates' leaf net, which carries
+       only those three gates, so the new gates are ICGx5, the kit's gate
+       with the lightest clock pin that synthesis may use (run 12, 4.95 ps
+       against the 5 ps bound).
 
 Suspected, not shown
 --------------------

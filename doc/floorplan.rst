@@ -417,8 +417,9 @@ RTL needs, and nothing of 1.0 moves:
 
 * The 48 upper counter flops (SDFH, of the size of their lower halves) under
   the names that synthesis of the patched RTL gives them, and the three new
-  clock gates (of the 1.0 gates' size), each hung on the clock net of its
-  1.0 gate, beside that gate, and on the same ``scan_en`` net.
+  clock gates (ICGx5), each hung on the clock net of its 1.0 gate, on that
+  gate's row just east of the leaf buffer that drives both, and on the same
+  ``scan_en`` net.
 * The logic of ``eco/counter_logic.v``, written against the 1.0 nets that it
   meets and synthesized alone with the design's libraries (354 cells). It
   takes the write path in front of the 1.0 counters' D and gate-enable pins,
@@ -444,13 +445,25 @@ The chains go from 347 to 349 flops to 347 to 352 (within 10%), and the ECO
 writes the new chain list for the scan shift simulation.
 
 Repair runs on placement estimates before the route, with every 1.0 cell
-dont_touch, so that it sizes and buffers only the new cells and the nets
-they meet. The router's own repair of a routed layout routes each round
-through an incremental global route, which here moved the nets around the
-new cells and left hundreds of opens on the header inputs, so it took back
-its rounds. The router then lays the nets of the new cells and of the nets
-that lost a pin without a global route, and reroutes any net it leaves with
-a violation.
+and the three new gates dont_touch, so that it sizes and buffers only the
+other new cells and the nets they meet. The router's own repair of a routed
+layout routes each round through an incremental global route, which here
+moved the nets around the new cells and left hundreds of opens on the header
+inputs, so it took back its rounds. The router then lays the nets of the new
+cells and of the nets that lost a pin without a global route, and reroutes
+any net it leaves with a violation.
+
+During that route the 1.0 nets with a port keep their wires as special
+wiring of the same shapes, which the router neither moves nor crosses, and
+get their own wires back after it; the whole layout is then checked again.
+Without this, the router, once it had no violation left, tore up every net
+with a port (1,900 of them, the ``clk`` net among them) and either laid them
+again or left them open; whether it recovered decided tries g and h of run
+11 and the first try of run 12. Nets with a port whose shapes on M1 to M3
+come within 0.1 um of a new cell stay free (23), so that the new pins can be
+reached. The clock nets are not held that way: held, they lost their
+standing as clocks in the router, new wires came beside them, and the 1.0
+sinks' clock moved by up to 11.6 ps.
 
 The ECO's targets stand as goals in ``signoff/mansoura_ae_eco.toml``, derived
 from the patch:
@@ -464,15 +477,32 @@ from the patch:
   allowance for neighbours was set after the trials of run 11, in which the
   router moved about 2.4 of them for each touched net.
 * The clock arrival of every 1.0 sink moves by at most 5 ps at either corner
-  (``make eco-clock-shift``). A new gate's clock pin and its wire add a few
-  fF to a leaf net that carries some 30 sink pins, about a tenth of its load,
-  on a leaf stage of about 40 ps at SS.
+  (``make eco-clock-shift``). This bound was set in run 11 on the belief that
+  the new gates' clock pins join a leaf net of some 30 sink pins, a tenth
+  more load on a leaf stage of about 40 ps at SS. That was wrong: the net
+  that clocks the 1.0 counter gates (``clknet_leaf_104_clk``) carries their
+  three clock pins and nothing else, about 11 fF at SS, and its buffer's
+  stage takes 27 ps. The bound stands as it was set.
 
-The last target is missed (run 11). With the new gates in the box, the
-flops of the headers-sent counter's 1.0 gate moved by 13.6 ps at SS; beside
-their 1.0 gates, by 10.6 ps, of which 2.8 ps is the 1.0 gate's own delay
-(its output wire was rerouted) and the rest the leaf net's. Every other 1.0
-sink moved by about 1 ps on average. The router also rerouted part of the
-``clk`` net from the port to the tree's root buffer, which stands in the
-box. With ICGx4 as the new gates, the route failed. The miss stands in
-``signoff/pending``.
+The last target was missed in run 11 (10.6 ps) and is met in run 12 (4.95
+ps, the headers-sent counter's lower flops at SS). Run 12 read the clock
+path of those flops stage by stage (``runs/12-eco-clock-shift.rst``):
+
+* Three more ICGx6p67DC clock pins (5.7 fF each, 3.5 fF at the low end of
+  their range) doubled the leaf net's load. Its buffer came 5 ps later, and
+  the slower edge made the 1.0 gates 2.5 ps slower; the 1.0 gates' output
+  wires were not the cause, as run 11 had read. ICGx5 has 2.1 fF (1.4 fF)
+  on its clock pin, the least of the kit's gates that synthesis may use
+  (ICGx1 to ICGx3 are dont_use), and drives 16 flops with a slew and delay
+  near those of the 1.0 gates.
+* Beside their 1.0 gates the three branches still carried 1.3 fF of wire;
+  on the gates' rows just east of the leaf buffer they carry 0.6 fF.
+* Everything above the leaf net moved by 0.8 ps: the root net, the ``clk``
+  net and the branch nets down to the counters pick up coupling from the
+  new wires of the box, through which the tree's trunk runs. A box south of
+  the trunk halved that mean shift but put more new wire beside the
+  counters' own clock nets and took 25 ps of setup (run 12, tries L1, N1).
+
+What is left of the 4.95 ps is the load of three clock pins on a net of
+three, which the plan (a gate for each upper half, on the net of the 1.0
+gates) and the frozen tree (no buffer added or resized) fix.

@@ -237,6 +237,10 @@ the same slot. What changes for the chip team:
   mode to ``build/eco/views/`` from the ECO's database, one session a
   corner. The port groups' figures against the budgets are those of ``make
   eco-lib-budgets``.
+* Clock. No 1.0 sink's clock arrival moved by more than 4.95 ps (mean 0.74
+  ps at SS, 0.43 ps at FF; run 12), and the 48 new flops arrive at 248.8 to
+  251.1 ps at SS, inside the 1.0 range; insertion and skew stay within 350
+  and 80 ps. The block's tree, its gates' cells aside, is that of 1.0.
 * Unchanged. Pins, pin order, outline, supply pins and the clock and scan
   ports are those of release 1.0: sign-off's frozen check compares ports,
   pins, pin order and outline with the 1.0 database, the rebuilt pin order

@@ -158,9 +158,9 @@ eco-signoff:
 	  exit $$status
 
 # Picture of the ECO's routed layout, by the same script as 1.0's
-eco-picture: runs/11-routed.png
+eco-picture: runs/12-routed.png
 
-runs/11-routed.png: $(call sum,flow/routed_picture.py $(ECO_FLOW_DIR)/mansoura_ae.def)
+runs/12-routed.png: $(call sum,flow/routed_picture.py $(ECO_FLOW_DIR)/mansoura_ae.def)
 	@FLOW_DEF=$(abspath $(ECO_FLOW_DIR)/mansoura_ae.def) FLOW_PICTURE=$(abspath $@) $(PYTHON_EXE) flow/routed_picture.py \
 	  > $(ECO_BUILD)/routed_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/routed_picture.log; exit 1; }
 	@grep '^routed picture:' $(ECO_BUILD)/routed_picture.log | tail -1

@@ -220,7 +220,9 @@ Open
   three placements of the new gates (f, g, h); it stands in
   ``signoff/pending``. Of the 10.6 ps, 2.8 ps is the 1.0 gate's own delay,
   whose output wire the router rerouted, and the rest the leaf net's, which
-  now also feeds the new gate. The router also rerouted part of the ``clk``
+  now also feeds the new gate. (Corrected in run 12: the 1.0 gate was slower
+  because its input edge was, on a leaf net whose load the new gates'
+  clock pins had doubled; its output wire barely changed.) The router also rerouted part of the ``clk``
   net from the port to the tree's root buffer, which stands in the box, and
   every sink moved by about 1 ps on average. Insertion and skew stay within
   350 and 80 ps.

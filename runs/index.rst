@@ -150,3 +150,15 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
        routed clean. ``make eco-signoff``: SIGNOFF PASS for the ECO's
        configuration (30 checks, record written); every own check passes
        but the clock shift of the 1.0 sinks, 10.6 ps against 5 ps
+   * - 12
+     - release 1.1 ECO again, whole ECO sign-off
+     - +57.5
+     - 0
+     - +5.1
+     - none (no global route)
+     - 0
+     - 9,953.9
+     - The clock path of the worst 1.0 sinks read stage by stage; new gates
+       of ICGx5 east of the leaf buffer, nets with a port held through the
+       route. Clock shift 4.95 ps against 5 ps, nets rerouted 1,538.
+       ``make eco-signoff``: SIGNOFF PASS (30 checks, record written)

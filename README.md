@@ -21,7 +21,15 @@ is flat, so sign-off's timing is its flat timing. Every path through a
 fakeram macro, and the power and IR-drop figures, rest on the macros'
 abstract typical-only models and are estimates.
 
-## Release 1.1 (not made yet)
+**Release 1.1 is this commit.** It is release 1.0 with the 32-bit
+writable status counters and the revision register, made as an ECO on the
+release 1.0 database (below). The figures of release 1.1 below come from
+run 12 ([runs/12](runs/12-eco-clock-shift.rst)), made in the working tree
+of this commit's parent with the same files (this commit adds only records,
+documents, the picture's make target and this README). The release run of
+this commit, from a clean clone, is run 13.
+
+## Release 1.1
 
 Release 1.1 widens the status counters at 0x4002 to 0x4004 to 32 bits, lets
 a register write load them and adds a read-only revision register at 0x4005
@@ -43,28 +51,29 @@ a register write load them and adds a read-only revision register at 0x4005
   builds the ECO, its views (`build/eco/views/`) and runs sign-off and the
   ECO's own checks.
 
-| target of 1.1 | bound | run 11 | from |
+| target of 1.1 | bound | run 12 | from |
 |---|---|---|---|
-| Every sign-off check of `signoff/mansoura_ae_eco.toml` | SIGNOFF PASS | PASS, 30 checks | `make eco-signoff`, run 11 |
-| Setup and hold, every mode and corner | >= 0 | +54.1 / +4.2 ps | sign-off, run 11 |
-| Ports, pins, pin order, outline, clock tree but the new gates and flops, placement | unchanged | pass (7 of 7) | sign-off frozen check, run 11 |
-| Cells added / moved / removed | <= 810 / 0 / 0 | 633 / 0 / 0 | sign-off frozen check, run 11 |
-| Nets rerouted | <= 3,700 | 3,076 | sign-off frozen check, run 11 |
-| Clock insertion, flops / macro pins, SS | <= 350 ps | 273.3 / 282.9 ps | clock report, run 11 |
-| Skew, SS / FF | <= 80 ps | 74.0 / 46.7 ps | clock report, run 11 |
-| Clock shift of every 1.0 sink | <= 5 ps | 10.60 ps: **missed** | `make eco-clock-shift`, run 11 |
-| Scan chains within 10% | | 347 to 352 elements | ECO chain list, run 11 |
+| Every sign-off check of `signoff/mansoura_ae_eco.toml` | SIGNOFF PASS | PASS, 30 checks | `make eco-signoff`, run 12 |
+| Setup and hold, every mode and corner | >= 0 | +57.5 / +5.1 ps | sign-off, run 12 |
+| Ports, pins, pin order, outline, clock tree but the new gates and flops, placement | unchanged | pass (7 of 7) | sign-off frozen check, run 12 |
+| Cells added / moved / removed | <= 810 / 0 / 0 | 633 / 0 / 0 | sign-off frozen check, run 12 |
+| Nets rerouted | <= 3,700 | 1,538 | sign-off frozen check, run 12 |
+| Clock insertion, flops / macro pins, SS | <= 350 ps | 218.1 to 274.8 / 187.6 to 282.7 ps | clock report, run 12 |
+| Skew, SS / FF | <= 80 ps | 74.0 / 46.6 ps | clock report, run 12 |
+| Clock shift of every 1.0 sink | <= 5 ps | 4.95 ps (headers-sent counter's lower flops, SS); mean 0.74 ps | `make eco-clock-shift`, run 12 |
+| Scan chains within 10% | | 347 to 352 elements | ECO chain list, run 12 |
 | Mutants, coverage of the patched RTL | all caught, 100% | 30/30 and 20/20 (seeds default, 2, 3); 380/380 lines, 225/225 branches | sign-off function checks |
-| Own checks: bench, scan shift, SLVT, floorplan, clock report, SDC, Liberty budgets, LEF | pass | pass (SLVT 8.90%, payload out 712.1 ps left of 500) | `make eco-signoff`, run 11 |
-| Own check: four-state reset check, RTL / both netlists | pass | pass / pass (after a second core reset, see the verification document) | `make eco-xcheck*`, run 11 |
+| Own checks: bench, scan shift, SLVT, floorplan, clock report, SDC, Liberty budgets, LEF | pass | pass (SLVT 8.93%, floorplan 30 of 30, payload out 718.4 ps left of 500 at SS) | `make eco-signoff`, run 12 |
+| Own check: four-state reset check, RTL / both netlists | pass | pass / pass (after a second core reset, see the verification document) | `make eco-xcheck*`, run 12 |
 
-Run 11 ([runs/11](runs/11-eco-1-1.rst)) built the ECO in this checkout on
-a rebuilt 1.0 database byte-identical to run 10's, from the RTL patch, ECO
-logic, ECO script and tool rules of commit `b4ca311` (unchanged since), and
-the figures above come from that run. What is open for 1.1: the clock shift target above (listed
-in `signoff/pending` after three placements of the new gates), and the
-release run from a clean clone. Until then release 1.0 (`743e18e`) is the
-one to take.
+Run 11 ([runs/11](runs/11-eco-1-1.rst)) built the first ECO database; its
+clock shift of the 1.0 sinks was 10.6 ps. Run 12 found the causes (the new
+gates' clock pins doubled the load of a leaf net that carries only the
+three 1.0 counter gates, and the router tore up and rerouted every net with
+a port, the clock's included) and changed the ECO stage for them: the new
+gates are ICGx5, whose clock pin has 2.1 fF instead of 5.7, they stand just
+east of the leaf buffer, and the nets with a port keep their wires during
+the route. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -127,14 +136,14 @@ constraints for both modes, the flow from synthesis to GDS with its ECO
 stage, the hand-off views, the integration notes, and the whole sign-off
 with the project's own checks.
 
-Open for release 1.1 (run 11): the ECO's clock shift of the 1.0 sinks,
-10.6 ps against its 5 ps target, which stands in `signoff/pending`, and the
-release run from a clean clone. The whole `make signoff` therefore fails at
-present, on that own check alone. Found on the way and recorded in the
-verification document: status reads through the register port leave
-`reg_ack` unknown in four-state netlist runs from power-up, the 1.0
-synthesized netlist included, so the netlists' four-state check judges the
-counters at their flops.
+Closed for release 1.1 (run 12): the ECO, its sign-off and every own check,
+with `signoff/pending` empty. Its release run from a clean clone of this
+commit is run 13; until its record lands, release 1.0 (`743e18e`) stays
+the one to take. Found on the way and recorded in the verification
+document: status reads through the register port leave `reg_ack` unknown
+in four-state netlist runs from power-up, the 1.0 synthesized netlist
+included, so the netlists' four-state check judges the counters at their
+flops. Not tested: a reset that lands during a counter write.
 
 Open weaknesses, each described in the documents:
 
@@ -182,7 +191,8 @@ of its inputs changes.
 | `make views` | the hand-off views above |
 | `make routed-picture unit-picture` | `runs/routed.png` and `runs/units.png` from the final DEF |
 | `make bench` | the testbench's twelve runs (two-state) |
-| `make signoff` | every stage from synthesis to GDS, views and pictures, the sign-off command, and the project's own checks |
+| `make signoff` | every stage from synthesis to GDS, views and pictures, the sign-off command, and the project's own checks; then the same for release 1.1 (`make eco-signoff`) |
+| `make eco-final eco-views` | release 1.1: the ECO stage on the 1.0 database and its views (`build/eco/`) |
 | `bash scripts/ci.sh` | the test command that CI runs (`.ci/run`): function checks with mutants and coverage, the flow through global placement with its gate, equivalence, early sign-off and the own checks with their bad inputs |
 
 The sign-off command `signoff` (installed on the machine, version 1.6d) is a
