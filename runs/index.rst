@@ -162,3 +162,17 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
        of ICGx5 east of the leaf buffer, nets with a port held through the
        route. Clock shift 4.95 ps against 5 ps, nets rerouted 1,538.
        ``make eco-signoff``: SIGNOFF PASS (30 checks, record written)
+   * - 13
+     - release 1.1: whole sign-off of both releases and release run, clean
+       clone
+     - +57.5
+     - 0
+     - +5.1
+     - none (no global route)
+     - 0
+     - 9,953.9
+     - ``make signoff`` and ``signoff run signoff/mansoura_ae_eco.toml
+       --release`` in a clean clone of ``676d575`` (release 1.1): SIGNOFF
+       PASS for 1.0 and 1.1 (31 checks each), pending list empty, every own
+       check passes; both final DEFs byte-identical to those of run 12's
+       checkout

@@ -21,13 +21,15 @@ is flat, so sign-off's timing is its flat timing. Every path through a
 fakeram macro, and the power and IR-drop figures, rest on the macros'
 abstract typical-only models and are estimates.
 
-**Release 1.1 is this commit.** It is release 1.0 with the 32-bit
+**Release 1.1 is commit `676d575`.** It is release 1.0 with the 32-bit
 writable status counters and the revision register, made as an ECO on the
-release 1.0 database (below). The figures of release 1.1 below come from
-run 12 ([runs/12](runs/12-eco-clock-shift.rst)), made in the working tree
-of this commit's parent with the same files (this commit adds only records,
-documents, the picture's make target and this README). The release run of
-this commit, from a clean clone, is run 13.
+release 1.0 database (below). Run 13 signed it off in a clean clone: `make
+signoff` (both releases, with every own check) and `signoff run
+signoff/mansoura_ae_eco.toml --release` both gave SIGNOFF PASS with nothing
+pending ([runs/13](runs/13-release-1-1.rst)). The figures of release 1.1
+below come from run 12 ([runs/12](runs/12-eco-clock-shift.rst)), whose
+layout run 13 rebuilt byte for byte. Later commits add only run 13's
+record and this README's wording.
 
 ## Release 1.1
 
@@ -106,7 +108,13 @@ sign-off command's size check judges the design against it.
 
 ## Release run
 
-Run 10 signed the release off with two commands in a clean clone of
+Run 13 signed release 1.1 off with two commands in a clean clone of
+`676d575`: `make signoff` (release 1.0, then the ECO of 1.1, each with its
+sign-off and own checks, 6,064 s) and `signoff run
+signoff/mansoura_ae_eco.toml --release` with its own `--out` (1,880 s).
+Both passed with `signoff/pending` empty.
+
+Run 10 signed release 1.0 off with two commands in a clean clone of
 `743e18e`: `make signoff SIGNOFF_FLAGS=--record` (every stage from
 synthesis to GDS, the hand-off views and pictures, the sign-off command and
 the project's own checks, 2,553 s) and `signoff run signoff/mansoura_ae.toml
@@ -136,14 +144,14 @@ constraints for both modes, the flow from synthesis to GDS with its ECO
 stage, the hand-off views, the integration notes, and the whole sign-off
 with the project's own checks.
 
-Closed for release 1.1 (run 12): the ECO, its sign-off and every own check,
-with `signoff/pending` empty. Its release run from a clean clone of this
-commit is run 13; until its record lands, release 1.0 (`743e18e`) stays
-the one to take. Found on the way and recorded in the verification
+Closed for release 1.1: the ECO, its sign-off and every own check (run 12),
+and the release run from a clean clone of `676d575` (run 13), with
+`signoff/pending` empty. Found on the way and recorded in the verification
 document: status reads through the register port leave `reg_ack` unknown
 in four-state netlist runs from power-up, the 1.0 synthesized netlist
 included, so the netlists' four-state check judges the counters at their
-flops. Not tested: a reset that lands during a counter write.
+flops. Not tested: a reset that lands during a counter write. The ECO's
+clock shift (4.95 ps) lies 0.05 ps inside its 5 ps target.
 
 Open weaknesses, each described in the documents:
 
