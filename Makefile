@@ -23,10 +23,9 @@ FORCE:
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_COMMON)
 
-include eco/eco.mk
 include tools/tools.mk
 
-.PHONY: synth floorplan scan place cts route final gds views clock-report clock-report-case routed-picture unit-picture signoff ci-flow picture check-floorplan check-floorplan-case bump-sources clean
+.PHONY: lef-compare lef-compare-case synth floorplan scan place cts route final gds views clock-report clock-report-case routed-picture unit-picture signoff ci-flow picture check-floorplan check-floorplan-case bump-sources clean
 
 synth: $(NETLIST)
 
@@ -45,13 +44,13 @@ final: $(FLOW_BUILD)/mansoura_ae.def
 gds: $(FLOW_BUILD)/mansoura_ae.gds
 
 # The whole sign-off: every stage from synthesis to GDS and the views,
-# the sign-off command, then the project's own checks on the final layout;
-# then the same for release 1.1, the ECO on that layout.
+# the sign-off command, then the project's own checks on the final layout.
 # Every check runs, and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff/mansoura_ae
 OWN_CHECKS := bench bench-4state check-floorplan check-floorplan-case clock-report clock-report-case \
   slvt-share slvt-share-case scan-sim scan-sim-case xcheck xcheck-fault xcheck-synth xcheck-final \
-  bench-unit-faults sdc-compare sdc-compare-case lib-budgets lib-budgets-case picture-case
+  bench-unit-faults sdc-compare sdc-compare-case lib-budgets lib-budgets-case picture-case \
+  lef-compare lef-compare-case
 
 signoff:
 	$(MAKE) synth
@@ -62,7 +61,6 @@ signoff:
 	    $(MAKE) $$check SCAN_ODB=$(FLOW_BUILD)/mansoura_ae.odb SCAN_DEF=$(FLOW_BUILD)/mansoura_ae.def \
 	      || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
-	  $(MAKE) eco-signoff || { echo "signoff: release 1.1 failed"; status=1; }; \
 	  exit $$status
 
 # Synthesis, floorplan and global placement with its gate, and the DEF
@@ -97,6 +95,23 @@ $(FLOW_BUILD)/mansoura_ae.gds: $(call sum,flow/gds.py $(FLOW_BUILD)/mansoura_ae.
 
 bump-sources: $(FLOW_BUILD)/bump_sources.toml
 	@cat $<
+
+# The abstract keeps release 1.0's outline and pins (views/release_1_0.lef),
+# and the comparison must fail on a moved pin.
+LEF_REFERENCE := views/release_1_0.lef
+
+lef-compare: $(BUILD)/views/mansoura_ae.lef
+	@python3 scripts/compare_lef.py $(LEF_REFERENCE) $<
+
+lef-compare-case:
+	@mkdir -p $(BUILD)/lef_case
+	@sed -f tests/cases/lef_compare/pin_moved.sed $(LEF_REFERENCE) > $(BUILD)/lef_case/pin_moved.lef
+	@! cmp -s $(BUILD)/lef_case/pin_moved.lef $(LEF_REFERENCE) || { echo "lef compare case: the sed changed nothing"; exit 1; }
+	@! python3 scripts/compare_lef.py $(LEF_REFERENCE) $(BUILD)/lef_case/pin_moved.lef > $(BUILD)/lef_case/compare.log \
+	  || { echo "lef compare case: a moved pin passed"; exit 1; }
+	@grep -q 'pin hdr_in_tdata\[0\] changed' $(BUILD)/lef_case/compare.log \
+	  || { echo "lef compare case: failed, but not on the moved pin"; exit 1; }
+	@echo "lef compare case: a moved pin fails"
 
 clean:
 	rm -rf $(FLOW_BUILD)

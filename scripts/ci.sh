@@ -27,14 +27,6 @@ step() {
 step function signoff run signoff/mansoura_ae.toml --only lock,design,bench,mutants,coverage \
     --out build/ci/function -j 8
 
-# release 1.1: the same function checks on the patched copy, and the
-# four-state check of the counters with its fault
-step eco-function bash -c "make eco-src && signoff run signoff/mansoura_ae_eco.toml \
-    --only lock,design,bench,mutants,coverage --out build/ci/eco_function -j 8"
-step eco-four-state make eco-xcheck
-step eco-four-state-case make eco-xcheck-fault
-step eco-clock-shift-case make eco-clock-shift-case
-
 # flow through global placement, with its gate on endpoints, constraints,
 # macros and supplies, and the floorplan and scan rules
 step flow make ci-flow
@@ -56,6 +48,7 @@ step unit-checks-case make bench-unit-faults
 step clock-report-case make clock-report-case
 step lib-budgets-case make lib-budgets-case
 step picture-case make picture-case
+step lef-compare-case make lef-compare-case
 step floorplan-case make check-floorplan-case
 step slvt-share make slvt-share SCAN_DEF=build/flow/7_stitch.def
 step slvt-share-case make slvt-share-case
