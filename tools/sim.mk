@@ -113,10 +113,12 @@ xcheck-final:
 
 # The check must fail on each damaged copy of the RTL, with the message given
 # beside its case: a control flop without its reset, a template write enable
-# taken from the unreset write flag, and template macros under another name.
+# taken from the unreset write flag, template macros under another name, and
+# upper event counter halves without their reset.
 XCHECK_FAULTS := 'xcheck_missing_reset|hdr_out_tlast x' \
   'xcheck_template_write_enable|macro u_template_mem.g_half\[0\].u_sram.u_macro: ce_in 0 we_in x' \
-  'xcheck_macro_renamed|macro u_template_mem.g_half\[1\].u_sram.u_macro found 0 times'
+  'xcheck_macro_renamed|macro u_template_mem.g_half\[1\].u_sram.u_macro found 0 times' \
+  'xcheck_counter_upper_no_reset|status register 00004002 read xxxx0000'
 
 xcheck-fault:
 	@status=0; \

@@ -3,4 +3,3 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/scan.mk
-include tools/eco.mk
