@@ -110,14 +110,10 @@ address          target                   access
                                           word 15 commits
 0x4000           identification           read only, 0x4D414531
 0x4001           ``N_SLOTS``              read only
-0x4002           headers sent             1.0: read only, 16 bits, wraps;
-                                          1.1: read and write, 32 bits, wraps
-0x4003           malformed packets        1.0: read only, 16 bits, wraps;
-                                          1.1: read and write, 32 bits, wraps
-0x4004           list-length errors       1.0: read only, 16 bits, wraps;
-                                          1.1: read and write, 32 bits, wraps
-0x4005           revision                 1.0: reserved, reads 0; 1.1: read only,
-                                          0x00000101 (major 1, minor 1)
+0x4002           headers sent             read and write, 32 bits, wraps
+0x4003           malformed packets        read and write, 32 bits, wraps
+0x4004           list-length errors       read and write, 32 bits, wraps
+0x4005           revision                 read only, 0x00000101 (major 1, minor 1)
 all others       reserved                 writes are ignored, reads return 0
 ===============  =======================  ===========================================
 
@@ -128,36 +124,28 @@ word, reserved bundle words included, reads the row from the macros and
 returns that word, or 0 for a reserved word. Writes to read-only and
 reserved addresses are acknowledged and have no effect.
 
+Status counters
+~~~~~~~~~~~~~~~
+
 The headers-sent counter counts every header, error headers included, whose
 second output beat has moved. The malformed counter counts every malformed
 packet when its last beat moves. The list-length counter counts every list
 whose head bundle holds a length of 0 or 7, when the bundle is read.
 
-Status counters in the two releases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.0 has 16-bit counters: bits 31:16 of a counter read as 0 and a
-write to a counter has no effect. Release 1.1 widens each counter to 32 bits
-and lets a write load it:
+Each counter is 32 bits wide and wraps. The core does every read and write of
+0x4000 to 0x4007 at the second ``clk`` edge after the one at which its
+synchronizer first shows the request level high. We call it the access edge
+below.
 
 * A write to 0x4002, 0x4003 or 0x4004 loads the counter with the whole
-  written word, in the core cycle in which the core does the access. Software
-  clears a counter by writing 0. An event in that same cycle is not counted:
-  the counter holds exactly the written word afterwards, and counts on from
-  it with the next event.
-* A read returns all 32 bits as they stood in one core cycle, the cycle in
-  which the core does the access: the core captures the whole value into its
-  read-data register at once and holds it while the done level crosses back,
-  so the two halves of one read never come from different cycles.
-* The core does a read and a write of 0x4000 to 0x4007 at the same ``clk``
-  edge, counted from the request: the second edge after the one at which
-  its synchronizer first shows the request level high. A read captures the
-  counter as it stood before that edge, so it leaves out an event counted at
-  that edge, and a write at that edge replaces the same event.
-* The revision register at 0x4005 reads 0x00000101 in release 1.1 and 0 in
-  release 1.0, so software tells the releases apart by reading it. A write to
-  it is acknowledged and changes nothing. 0x4006 and 0x4007 stay reserved and
-  read 0 in both releases.
+  written word at the access edge. Software clears a counter by writing 0.
+  An event at the same edge is not counted, so the counter holds exactly the
+  written word afterwards and counts on from it with the next event.
+* A read captures all 32 bits into the core's read-data register at the
+  access edge, as they stood before that edge, and holds them while the done
+  level crosses back. The value read therefore leaves out an event counted
+  at the access edge, and the two halves of one read always come from the
+  same cycle.
 
 Each counter counts at most one event a cycle, since its register is clocked
 once per event. The event rates that the block can reach are lower. The
@@ -165,53 +153,72 @@ issue rules of :doc:`specification` start one list, and so one header or one
 error header, at most every three cycles, and the six credits bound what can
 pile up behind a stalled output:
 
-=====================  ========================================  ==============  ============
-counter                worst event rate, and what reaches it     wrap, 16 bits   wrap, 32 bits
-=====================  ========================================  ==============  ============
-headers sent (0x4002)  one in 3 cycles sustained, 300 Mpps       218 us          14.3 s
-                       (back-to-back lists of 1 to 3 bundles);
-                       two events may come 2 cycles apart, and
+=====================  ========================================  ==========
+counter                worst event rate, and what reaches it     wrap time
+=====================  ========================================  ==========
+headers sent (0x4002)  one in 3 cycles sustained, 300 Mpps       14.3 s
+                       (back-to-back lists of 1 to 3 bundles).
+                       Two events may come 2 cycles apart, and
                        after a stall the held headers leave one
-                       in 2 cycles
-malformed (0x4003)     one in 3 cycles sustained, 300 M/s        218 us          14.3 s
+                       in 2 cycles.
+malformed (0x4003)     one in 3 cycles sustained, 300 M/s        14.3 s
                        (one-beat fragments, each of which
-                       starts an error header); two events may
-                       come 2 cycles apart
-list-length errors     one in 3 cycles sustained, 300 M/s        218 us          14.3 s
+                       starts an error header). Two events may
+                       come 2 cycles apart.
+list-length errors     one in 3 cycles sustained, 300 M/s        14.3 s
 (0x4004)               (back-to-back lists whose head holds 0,
                        run as one bundle), never closer than 3
                        cycles
-=====================  ========================================  ==============  ============
+=====================  ========================================  ==========
 
-A wrap time is 2^16 or 2^32 events at the sustained rate. Closer events
-come only in bursts, which add at most six events over any stretch of one
-event in three cycles (the six credits), and that changes no figure above. Software that reads a
-counter at least once every 14 s sees every wrap of a 32-bit counter in
-release 1.1 (a difference of two reads taken modulo 2^32 is then exact). In
-release 1.0 the same holds only for polls at most 218 us apart, which is why
-the counters were widened. At the 150 Mpps of the six-bundle line-rate
-workload the 32-bit headers-sent counter wraps after 28.6 s.
+A wrap time is 2^32 events at the sustained rate. Closer events come only in
+bursts, which add at most six events (the six credits) over any stretch of
+one event in three cycles, and that changes no figure above. Software that
+reads a counter at least once every 14 s sees every wrap, and the difference
+of two reads taken modulo 2^32 is then exact. At the 150 Mpps of the
+six-bundle line-rate workload the headers-sent counter wraps after 28.6 s.
 
-What each reset alone does to the counters in release 1.1:
+Each reset alone acts on the counters as follows:
 
 * The core reset clears all 32 bits of every counter, in every cycle in
-  which it acts. A write still in progress when it acts (``reg_ack`` not yet
-  seen by the host, the request still high) is done again when the core
-  leaves reset and sees the request (see `Requests that meet`_), so the
-  counter then holds the written word.
-* A management reset alone leaves the counters and goes on counting. A
-  write whose request fell before the core did the access has no effect; a
-  write that the core had done stays done.
+  which it acts. A counter write that meets it lands either before the reset,
+  and is cleared with the counter, or after it, when the core leaves reset
+  and sees the request still high, and the counter then holds the written
+  word. The host sees one acknowledge either way. Which of the two happens
+  depends on whether the done level of the access had reached the management
+  side's synchronizer before the reset cleared it:
 
-The first access after either reset ends is served as any other access: a
+  - A reset that acts in the core cycle of the access or earlier finds the
+    write not done, and the counter holds the written word after the reset.
+  - A reset that acts two or more ``mgmt_clk`` cycles after the access
+    (8 ns, about 7 core cycles) finds the write done, and clears it.
+  - Between the two the order is free, so software that resets the core
+    writes each counter again after the reset before it relies on it.
+* A management reset alone does not touch the counters, which go on
+  counting. A write whose request fell before the core did the access has no
+  effect, and a write that the core had done stays done.
+
+The first access after either reset ends is served as any other access. A
 read returns the counter as it stands when the core does it, and a write
 loads it.
 
 After power-up the request registers hold unknown values until the
 management reset acts, so the core may take one access from them (see
-:doc:`specification`, "Resets"). In release 1.1 that access may be a write
-that loads a counter, so software writes each counter (0 clears it) after
-both resets before it relies on the count.
+:doc:`specification`, "Resets"). That access may be a write that loads a
+counter, so software writes each counter (0 clears it) after both resets
+before it relies on the count.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+The revision register at 0x4005 reads 0x00000101, and a write to it is
+acknowledged and changes nothing. The word names the revision of the
+function (major 1, minor 1), not the release of the layout, so it stays
+0x00000101 in release 1.2. Release 1.0 reads 0 at this address, and software
+tells it from later releases by reading the register. Releases 1.1 and 1.2
+read the same word and cannot be told apart by software. They need not be,
+because they behave identically at the ports (see `Releases`_). 0x4006 and
+0x4007 are reserved and read 0.
 
 Requests that meet
 ------------------
@@ -233,15 +240,15 @@ staged words from different memories            one staging buffer serves all th
 two slots of one bundle write one word          the higher slot's result is written
 a slot writes a word that another slot of the   the reader sees the word as it stood before the bundle
 same bundle reads
-a counter read while the counter increments     release 1.0: the order is free, the value read may or may not
-                                                include an increment in the same cycle; release 1.1: the read
-                                                leaves out an event counted at its access edge
+a counter read while the counter increments     the read leaves out an event counted at its access edge
 a counter write and the counter's event in one  the written word is loaded and the event is not counted
-core cycle (release 1.1)
+core cycle
 management reset during an access               the access is done or not done as a whole; the host repeats
                                                 it after the reset
-core reset during an access                     the core repeats the access after its reset and the host
-                                                sees one acknowledge; staged words survive
+core reset during an access                     the core repeats the access after its reset unless the done
+                                                level had reached the management side (see "Status
+                                                counters" for a counter write); the host sees one
+                                                acknowledge; staged words survive
 ==============================================  ==============================================================
 
 Payload pass-through
@@ -258,3 +265,22 @@ In functional mode ``scan_en`` is 0 and ``scan_in`` has no effect. In the
 RTL ``scan_out`` is tied low. The layout flow stitches the 32 chains and
 connects ``scan_in[i]`` and ``scan_out[i]`` to chain ``i``. The chain order
 is written by the flow for the scan shift simulation.
+
+Releases
+--------
+
+The releases share the outline, pins, pin order and supply pins, and differ
+in function only at the register port.
+
+=======  ========  ============================  =================================================
+release  commit    implementation                register port
+=======  ========  ============================  =================================================
+1.0      743e18e   original layout               counters 16 bits wide and read only, bits 31:16
+                                                 read 0, and writes to the counters have no
+                                                 effect. 0x4005 is reserved and reads 0. A
+                                                 counter wraps in 218 us at the sustained rate,
+                                                 so only polls at most 218 us apart see every
+                                                 wrap.
+1.1      676d575   ECO of the 1.0 layout         as described in this document
+1.2      pending   new layout for lower power    unchanged from 1.1
+=======  ========  ============================  =================================================

@@ -306,7 +306,10 @@ template       2 fakeram7_256x256         both macros give one 512-bit row      
 The bundle macros of slice ``t`` hold bundle bits ``64t+63:64t``. Template
 half 0 holds bits 255:0 and half 1 bits 511:256. A macro's read data is valid
 only in the cycle after the read, so every read is captured into a register
-at once. The memories have no reset and power up unknown, so the host loads
+at once. Each macro's clock passes through a clock gate of its own,
+enabled by the macro's chip enable, so a macro sees a clock edge only in a
+cycle in which it reads or writes. Its clock pin draws power at every edge,
+and at full traffic 15 of the 18 macros are idle in over 93% of the cycles. The memories have no reset and power up unknown, so the host loads
 every row that a list can reach before traffic starts.
 
 Once both resets have acted, a macro's chip enable and write enable are low
@@ -352,23 +355,23 @@ Status counters
 ~~~~~~~~~~~~~~~
 
 Three counters in the core domain count headers sent, malformed packets and
-list-length errors. They wrap, and a core reset clears them. In release 1.0
-they are 16 bits wide and read-only. In release 1.1 they are 32 bits wide, a
-register write loads them, and a revision register at 0x4005 reads
-0x00000101; :doc:`interface` gives the register map of both releases, the
-event rates and wrap times, and what each reset does to them.
+list-length errors. They are 32 bits wide and wrap. A register write loads a
+counter, and a core reset clears it. Beside them, a read-only revision
+register at 0x4005 reads 0x00000101. :doc:`interface` gives the register
+map, the event rates and wrap times, what each reset does to the counters,
+and how earlier releases differ.
 
-Each counter's lower half (bits 15:0) is clocked through its own clock gate,
-enabled by the counter's event, by a write to the counter (release 1.1) or
-by the core reset. In release 1.1 the upper half (bits 31:16) has a clock
-gate of its own, enabled by the lower half's carry together with the event
-(the event in a cycle in which bits 15:0 are all ones), by a write to the
-counter or by the core reset, so it is clocked once in 65,536 events. A
-write loads both halves from the written word in the same cycle. The reset
-comes first, then the write, then the event: in a cycle in which the core
-reset acts the counter clears, otherwise a write loads the written word,
-otherwise the event counts. The release 1.0 gates keep their 16
-flops each, so their load on the clock tree is unchanged.
+The lower half of each counter (bits 15:0) is clocked through its own clock
+gate, enabled by the counter's event, by a write to the counter or by the
+core reset. The upper half (bits 31:16) has a gate of its own, enabled by the
+lower half's carry together with the event (the event in a cycle in which
+bits 15:0 are all ones), by a write to the counter or by the core reset, so
+it is clocked once in 65,536 events. Each gate drives 16 flops. A write loads
+both halves from the written word in the same cycle.
+
+The core reset takes priority over a write, and a write over the event. In a
+cycle in which the core reset acts the counter clears. Otherwise a write
+loads the written word, and otherwise the event counts.
 
 Resets
 ------
@@ -432,8 +435,8 @@ netlist and take ``clk``.
 Clocks, scan and test
 ---------------------
 
-``clk`` (1,111 ps) clocks the whole core domain, the 18 macros and the
-payload stages. ``mgmt_clk`` (4.0 ns, asynchronous to ``clk``) clocks the
+``clk`` (1,111 ps) clocks the whole core domain, the 18 macros (each
+through its own clock gate) and the payload stages. ``mgmt_clk`` (4.0 ns, asynchronous to ``clk``) clocks the
 management side of the register port. Wide registers load through clock
 gates, at most about 32 flops to a gate, and a gate that feeds flops with a
 reset is enabled by the load condition or the reset.
