@@ -45,6 +45,8 @@ step four-state make xcheck
 step four-state-netlist make xcheck-synth
 step four-state-case make xcheck-fault
 step unit-checks-case make bench-unit-faults
+step reset-write make bench-reset-write
+step reset-write-case make bench-reset-write-fault
 step clock-report-case make clock-report-case
 step lib-budgets-case make lib-budgets-case
 step picture-case make picture-case

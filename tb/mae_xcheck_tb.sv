@@ -226,10 +226,11 @@ module mae_xcheck_tb;
             end
         end
 
-    // The core may take one access from the unknown request registers
-    // before the management reset acts, and in release 1.1 that may be a
-    // write that loads a counter, so the counters are judged after a second
-    // core reset that follows the management reset.
+    // A second core reset follows the management reset, because before it the core
+    // may have taken an access, a counter write among them, from the unknown request
+    // registers. In the netlists that access leaves the port's state flops unknown,
+    // and the x-pessimism of their enable-feedback multiplexers holds them so until a
+    // reset.
     task automatic core_reset_again();
         @(posedge clk);
         #0.05;
@@ -240,129 +241,6 @@ module mae_xcheck_tb;
         repeat (4) @(posedge clk);
     endtask
 
-`ifdef XCHECK_NETLIST
-    // counters in the netlists
-    // A register access in a four-state netlist run from power-up leaves
-    // reg_ack unknown, so the netlists are judged at the 96 counter flops,
-    // by the names that synthesis gives them. QN holds the complement, so a
-    // cleared counter reads all ones there.
-    wire [95:0] counter_qn = {
-        dut.\u_reg_port.g_counter[2].upper[15]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[14]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[13]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[12]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[11]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[10]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[9]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[8]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[7]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[6]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[5]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[4]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[3]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[2]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[1]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].upper[0]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[15]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[14]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[13]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[12]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[11]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[10]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[9]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[8]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[7]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[6]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[5]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[4]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[3]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[2]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[1]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[2].value[0]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[15]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[14]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[13]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[12]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[11]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[10]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[9]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[8]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[7]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[6]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[5]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[4]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[3]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[2]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[1]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].upper[0]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[15]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[14]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[13]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[12]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[11]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[10]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[9]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[8]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[7]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[6]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[5]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[4]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[3]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[2]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[1]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[1].value[0]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[15]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[14]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[13]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[12]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[11]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[10]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[9]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[8]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[7]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[6]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[5]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[4]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[3]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[2]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[1]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].upper[0]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[15]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[14]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[13]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[12]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[11]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[10]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[9]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[8]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[7]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[6]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[5]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[4]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[3]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[2]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[1]$_DFF_P_ .QN,
-        dut.\u_reg_port.g_counter[0].value[0]$_DFF_P_ .QN
-    };
-    localparam int STATUS_READS = 0;
-    int status_done = 0;
-    int status_failures = 0;
-
-    initial begin
-        wait (mgmt_judged_from < (1 << 30));
-        wait (mgmt_edges >= mgmt_judged_from + MGMT_RESET_CYCLES + 4);
-        core_reset_again();
-        for (int sample = 0; sample < 40; sample++) begin
-            @(negedge clk);
-            if (counter_qn !== '1) begin
-                status_failures++;
-                if (status_failures <= 3)
-                    $error("counter flops' QN %h after both resets, expected all ones", counter_qn);
-            end
-            status_done++;
-        end
-    end
-`else
     // status registers
     // Once both resets have acted the host reads 0x4002 to 0x4005 through the
     // register port: the counters' 96 bits must be known and zero, and the
@@ -399,20 +277,12 @@ module mae_xcheck_tb;
         end
     end
 
-`endif
-
     // verdict
     int missing = 0;
     int unsampled = 0;
 
     initial begin
         #700.0;
-`ifdef XCHECK_NETLIST
-        if (status_done < 40)
-            status_failures++;
-        $display("XCHECK counters: %0d samples of the 96 counter flops, %0d unknown or not cleared",
-                 status_done, status_failures);
-`else
         for (int read = 0; read < STATUS_READS; read++)
             if (read >= status_done || status_read[read] !== STATUS_EXPECTED[read]) begin
                 status_failures++;
@@ -421,7 +291,6 @@ module mae_xcheck_tb;
             end
         $display("XCHECK status: %0d of %0d reads done, %0d wrong or unknown", status_done, STATUS_READS,
                  status_failures);
-`endif
         for (int macro = 0; macro < MACROS; macro++) begin
             if (macro_probes[macro] != 1) begin
                 missing++;

@@ -1,0 +1,663 @@
+// Resets that land during a status counter write (release 1.1 counters)
+`timescale 1ns/1ps
+
+module mae_reset_write_tb;
+
+    localparam bit [15:0] ADDR_ID       = 16'h4000;
+    localparam bit [15:0] ADDR_COUNTER  = 16'h4002;
+    localparam bit [15:0] ADDR_REVISION = 16'h4005;
+    localparam int CORE_RESET_CYCLES = 4;
+    localparam int MGMT_RESET_CYCLES = 8;
+    localparam longint MGMT_FIRST_PS = 2370;
+    localparam longint MGMT_PERIOD_PS = 4000;
+    localparam longint DRIVE_PS = 50;
+    localparam longint SAMPLE_PS = 50;
+    localparam longint HOST_PS = 100;
+    localparam longint MARGIN_PS = 100;
+    localparam int ACK_LIMIT = 400;
+
+    // ports
+    logic         clk = 1'b0;
+    logic         mgmt_clk = 1'b0;
+    logic         rst_n = 1'b0;
+    logic         mgmt_rst_n = 1'b0;
+    logic         scan_en = 1'b0;
+    logic [31:0]  scan_in = '0;
+    wire  [31:0]  scan_out;
+    logic [511:0] hdr_in_tdata = '0;
+    logic [63:0]  hdr_in_tkeep = '0;
+    logic [19:0]  hdr_in_tuser = '0;
+    logic         hdr_in_tlast = 1'b0;
+    logic         hdr_in_tvalid = 1'b0;
+    wire          hdr_in_tready;
+    wire  [511:0] hdr_out_tdata;
+    wire  [63:0]  hdr_out_tkeep;
+    wire  [19:0]  hdr_out_tuser;
+    wire          hdr_out_tlast;
+    wire          hdr_out_tvalid;
+    logic         hdr_out_tready = 1'b0;
+    logic [511:0] pay_in_data = '0;
+    logic [15:0]  pay_in_side = '0;
+    wire  [511:0] pay_out_data;
+    wire  [15:0]  pay_out_side;
+    logic         reg_req = 1'b0;
+    logic         reg_we = 1'b0;
+    logic [15:0]  reg_addr = '0;
+    logic [31:0]  reg_wdata = '0;
+    wire          reg_ack;
+    wire  [31:0]  reg_rdata;
+
+    mansoura_ae dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .mgmt_clk       (mgmt_clk),
+        .mgmt_rst_n     (mgmt_rst_n),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .hdr_in_tdata   (hdr_in_tdata),
+        .hdr_in_tkeep   (hdr_in_tkeep),
+        .hdr_in_tuser   (hdr_in_tuser),
+        .hdr_in_tlast   (hdr_in_tlast),
+        .hdr_in_tvalid  (hdr_in_tvalid),
+        .hdr_in_tready  (hdr_in_tready),
+        .hdr_out_tdata  (hdr_out_tdata),
+        .hdr_out_tkeep  (hdr_out_tkeep),
+        .hdr_out_tuser  (hdr_out_tuser),
+        .hdr_out_tlast  (hdr_out_tlast),
+        .hdr_out_tvalid (hdr_out_tvalid),
+        .hdr_out_tready (hdr_out_tready),
+        .pay_in_data    (pay_in_data),
+        .pay_in_side    (pay_in_side),
+        .pay_out_data   (pay_out_data),
+        .pay_out_side   (pay_out_side),
+        .reg_req        (reg_req),
+        .reg_we         (reg_we),
+        .reg_addr       (reg_addr),
+        .reg_wdata      (reg_wdata),
+        .reg_ack        (reg_ack),
+        .reg_rdata      (reg_rdata)
+    );
+
+    // run settings
+    int          seed = 1;
+    real         period_ns = 1.111;
+    longint      clk_period_ps;
+    longint      clk_low_ps;
+    int          errors = 0;
+    int          checks = 0;
+    bit [31:0]   rng_state;
+
+    function automatic void fail(string message);
+        errors++;
+        $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    endfunction
+
+    function automatic bit [31:0] random32();
+        rng_state ^= rng_state << 13;
+        rng_state ^= rng_state >> 17;
+        rng_state ^= rng_state << 5;
+        return rng_state;
+    endfunction
+
+    function automatic int random_below(int limit);
+        return int'(random32() % limit);
+    endfunction
+
+    // clocks
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        clk_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+        clk_low_ps = clk_period_ps - clk_period_ps / 2;
+        forever begin
+            #(clk_low_ps / 1000.0) clk = 1'b1;
+            #((clk_period_ps / 2) / 1000.0) clk = 1'b0;
+        end
+    end
+
+    initial begin
+        #(MGMT_FIRST_PS / 1000.0 - 2.0);
+        forever #(MGMT_PERIOD_PS / 2000.0) mgmt_clk = ~mgmt_clk;
+    end
+
+    // edge arithmetic
+    // clk edge e (from 1) and mgmt_clk edge m (from 0), in ps
+    // The time goes through a real variable first, because Verilator 5.046 reads
+    // $realtime as whole ns where it stands in a product inside a function.
+    function automatic longint now_ps();
+        real now = $realtime;
+        return $rtoi(now * 1000.0 + 0.5);
+    endfunction
+
+    function automatic longint clk_time(int e);
+        return clk_low_ps + longint'(e - 1) * clk_period_ps;
+    endfunction
+
+    function automatic longint mgmt_time(int m);
+        return MGMT_FIRST_PS + longint'(m) * MGMT_PERIOD_PS;
+    endfunction
+
+    function automatic int clk_edge_after(longint t);
+        int e = int'((t - clk_low_ps) / clk_period_ps) + 1;
+        while (clk_time(e) <= t)
+            e++;
+        while (e > 1 && clk_time(e - 1) > t)
+            e--;
+        return e;
+    endfunction
+
+    function automatic int mgmt_edge_at_or_before(longint t);
+        return int'((t - MGMT_FIRST_PS) / MGMT_PERIOD_PS);
+    endfunction
+
+    // A mgmt_clk edge is clear of the clk edges around it by MARGIN_PS.
+    function automatic bit mgmt_edge_clear(int m);
+        longint t = mgmt_time(m);
+        int e = clk_edge_after(t);
+        return clk_time(e) - t >= MARGIN_PS && t - clk_time(e - 1) >= MARGIN_PS;
+    endfunction
+
+    task automatic wait_until_ps(longint t);
+        longint now = now_ps();
+        if (t > now)
+            #((t - now) / 1000.0);
+    endtask
+
+    // resets
+    // The pin falls DRIVE_PS after edge e and rises DRIVE_PS after edge e + length, so
+    // the reset acts in the cycles after edges e + 2 to e + length + 1.
+    int mgmt_acting_from = 0;
+    int mgmt_acting_to = 0;
+    bit core_pulse_busy = 1'b0;
+    bit mgmt_pulse_busy = 1'b0;
+
+    task automatic core_reset_pulse(int e, int length);
+        wait_until_ps(clk_time(e) + DRIVE_PS);
+        rst_n = 1'b0;
+        wait_until_ps(clk_time(e + length) + DRIVE_PS);
+        rst_n = 1'b1;
+        core_pulse_busy = 1'b0;
+    endtask
+
+    task automatic mgmt_reset_pulse(int m, int length);
+        wait_until_ps(mgmt_time(m) + DRIVE_PS);
+        mgmt_rst_n = 1'b0;
+        mgmt_acting_from = m + 2;
+        mgmt_acting_to = m + length + 1;
+        wait_until_ps(mgmt_time(m + length) + DRIVE_PS);
+        mgmt_rst_n = 1'b1;
+        mgmt_pulse_busy = 1'b0;
+    endtask
+
+    // register port monitor
+    // reg_ack is sampled SAMPLE_PS after each mgmt_clk edge; that sample is what the
+    // host sees, and the host acts HOST_PS after the edge.
+    logic   ack_now = 1'b0;
+    logic   ack_before = 1'b0;
+    logic [31:0] rdata_now;
+    int     ack_rises = 0;
+    longint ack_seen_ps = 0;
+    bit     judging = 1'b0;
+
+    always @(posedge mgmt_clk) begin
+        int m;
+        #(SAMPLE_PS / 1000.0);
+        m = mgmt_edge_at_or_before(now_ps());
+        ack_now = reg_ack;
+        rdata_now = reg_rdata;
+        if (judging && $isunknown(ack_now))
+            fail($sformatf("reg_ack is %b after mgmt_clk edge %0d", ack_now, m));
+        if (judging && m >= mgmt_acting_from && m <= mgmt_acting_to && ack_now !== 1'b0)
+            fail($sformatf("reg_ack is %b after mgmt_clk edge %0d while the management reset acts", ack_now, m));
+        if (ack_now === 1'b1 && ack_before !== 1'b1) begin
+            ack_rises++;
+            ack_seen_ps = now_ps();
+        end
+        ack_before = ack_now;
+    end
+
+    task automatic host_step();
+        @(posedge mgmt_clk);
+        #(HOST_PS / 1000.0);
+    endtask
+
+    // one whole four-phase access; returns the read data and the reg_ack rises it saw
+    task automatic reg_access(bit we, bit [15:0] addr, bit [31:0] data, output bit [31:0] rdata, output int acks);
+        int waited = 0;
+        int rises_before;
+        host_step();
+        while (ack_now !== 1'b0 || mgmt_rst_n !== 1'b1
+               || mgmt_edge_at_or_before(now_ps()) <= mgmt_acting_to + 1) begin
+            host_step();
+            if (++waited > ACK_LIMIT) begin
+                fail("reg_ack stayed high before an access");
+                $finish;
+            end
+        end
+        rises_before = ack_rises;
+        reg_we = we;
+        reg_addr = addr;
+        reg_wdata = data;
+        reg_req = 1'b1;
+        waited = 0;
+        while (ack_now !== 1'b1) begin
+            host_step();
+            if (++waited > ACK_LIMIT) begin
+                fail($sformatf("no reg_ack for address %h after %0d mgmt_clk cycles", addr, ACK_LIMIT));
+                $finish;
+            end
+        end
+        rdata = rdata_now;
+        release_request();
+        acks = ack_rises - rises_before;
+    endtask
+
+    // drop the request and wait for reg_ack to fall
+    task automatic release_request();
+        int waited = 0;
+        reg_req = 1'b0;
+        reg_we = random32();
+        reg_addr = random32();
+        reg_wdata = random32();
+        while (ack_now !== 1'b0) begin
+            host_step();
+            if (++waited > ACK_LIMIT) begin
+                fail("reg_ack stayed high after the request fell");
+                $finish;
+            end
+        end
+    endtask
+
+    task automatic reg_write(bit [15:0] addr, bit [31:0] data);
+        bit [31:0] unused;
+        int acks;
+        reg_access(1'b1, addr, data, unused, acks);
+        if (acks != 1)
+            fail($sformatf("write of %h saw %0d reg_ack pulses", addr, acks));
+    endtask
+
+    task automatic reg_read(bit [15:0] addr, output bit [31:0] data);
+        int acks;
+        reg_access(1'b0, addr, 32'd0, data, acks);
+        if (acks != 1)
+            fail($sformatf("read of %h saw %0d reg_ack pulses", addr, acks));
+    endtask
+
+    // core side: source, sink and counted port events
+    // expected counters: 0 headers sent, 1 malformed packets, 2 list-length errors
+    bit [31:0] expected [3];
+    int        headers_in = 0;
+    int        headers_out = 0;
+    logic      in_ready, out_valid, out_last;
+
+    always @(negedge clk) begin
+        in_ready = hdr_in_tready;
+        out_valid = hdr_out_tvalid;
+        out_last = hdr_out_tlast;
+    end
+
+    always @(posedge clk)
+        if (out_valid === 1'b1 && hdr_out_tready && out_last === 1'b1) begin
+            headers_out++;
+            expected[0]++;
+        end
+
+    // one packet: a one-beat packet (malformed) or a two-beat header for the
+    // length-0 list at row 0 (a list-length error)
+    task automatic send_packet(bit one_beat);
+        int beats = one_beat ? 1 : 2;
+        int waited = 0;
+        for (int beat = 0; beat < beats; beat++) begin
+            hdr_in_tdata = {16{random32()}};
+            hdr_in_tkeep = beat == 0 ? 64'h0000_0000_0000_00FF : '0;
+            hdr_in_tuser = '0;
+            hdr_in_tlast = beat == beats - 1;
+            hdr_in_tvalid = 1'b1;
+            forever begin
+                @(posedge clk);
+                if (in_ready === 1'b1)
+                    break;
+                if (++waited > 200) begin
+                    fail("the receiver took no beat in 200 cycles");
+                    $finish;
+                end
+            end
+            #(DRIVE_PS / 1000.0);
+        end
+        hdr_in_tvalid = 1'b0;
+        hdr_in_tlast = 1'b0;
+        headers_in++;
+        if (one_beat)
+            expected[1]++;
+        else
+            expected[2]++;
+    endtask
+
+    // a few events on every counter, after which the block is empty again
+    task automatic send_events();
+        int waited = 0;
+        int packets = 2 + random_below(3);
+        @(posedge clk);
+        #(DRIVE_PS / 1000.0);
+        for (int packet = 0; packet < packets; packet++)
+            send_packet(packet == 0 ? 1'b1 : packet == 1 ? 1'b0 : random32() & 1);
+        while (headers_out < headers_in) begin
+            @(posedge clk);
+            if (++waited > 500) begin
+                fail($sformatf("%0d headers in, %0d out after 500 cycles", headers_in, headers_out));
+                $finish;
+            end
+        end
+        repeat (12) @(posedge clk);
+    endtask
+
+    // counters
+    function automatic string counter_name(int counter);
+        return $sformatf("%h", ADDR_COUNTER + 16'(counter));
+    endfunction
+
+    task automatic check_counters(string when, int written = -1, bit [31:0] other_outcome = '0);
+        bit [31:0] data;
+        for (int counter = 0; counter < 3; counter++) begin
+            reg_read(ADDR_COUNTER + 16'(counter), data);
+            checks++;
+            if (data !== expected[counter]) begin
+                string note = "";
+                if (counter == written && data === other_outcome)
+                    note = " (the other outcome)";
+                else if (counter == written && data[31:16] === expected[counter][31:16])
+                    note = " (upper half as expected, lower half not)";
+                else if (counter == written && data[15:0] === expected[counter][15:0])
+                    note = " (lower half as expected, upper half not)";
+                fail($sformatf("%s: counter %s read %h, expected %h%s", when, counter_name(counter),
+                               data, expected[counter], note));
+            end
+        end
+    endtask
+
+    task automatic preset_counters();
+        for (int counter = 0; counter < 3; counter++) begin
+            expected[counter] = {random32() | 32'h0001_0000};
+            reg_write(ADDR_COUNTER + 16'(counter), expected[counter]);
+        end
+        check_counters("preset");
+    endtask
+
+    // case setup
+    // Wait for a mgmt_clk edge m such that the request level rises at edge m + lead and
+    // the edges first and second after that one are clear of the clk edges.
+    task automatic wait_for_clear_edge(int lead, int first, int second, output int request_edge);
+        int skip = random_below(3);
+        forever begin
+            int m;
+            host_step();
+            m = mgmt_edge_at_or_before(now_ps());
+            if (mgmt_edge_clear(m + lead + first) && mgmt_edge_clear(m + lead + second)) begin
+                if (skip == 0) begin
+                    request_edge = m + lead;
+                    return;
+                end
+                skip--;
+            end
+        end
+    endtask
+
+    // The request level rises at the first mgmt_clk edge after reg_req, the synchronizer
+    // shows it after the second clk edge, and the core does a status access at the second
+    // edge after that one.
+    function automatic int access_edge(int request_edge);
+        return clk_edge_after(mgmt_time(request_edge)) + 3;
+    endfunction
+
+    function automatic string phase_name(int offset);
+        string side = "after";
+        if (offset < 0)
+            side = "before";
+        if (offset == 0)
+            return "the access cycle";
+        if (offset == 1 || offset == -1)
+            return {"1 cycle ", side, " the access cycle"};
+        return $sformatf("%0d cycles %s the access cycle", offset < 0 ? -offset : offset, side);
+    endfunction
+
+    function automatic string request_phase_name(int lead);
+        if (lead < 0)
+            return "the mgmt_clk edge before the request edge";
+        if (lead == 0)
+            return "the request edge";
+        if (lead == 1)
+            return "1 mgmt_clk edge after the request edge";
+        return $sformatf("%0d mgmt_clk edges after the request edge", lead);
+    endfunction
+
+    // core reset during a counter write
+    // offset counts the first cycle in which the reset acts from the cycle that ends at
+    // the access edge. A reset acting in that cycle or earlier finds the write not done,
+    // and one acting two mgmt_clk cycles or more later finds it done. In between, the
+    // counter may hold either the written word or 0.
+    task automatic core_reset_case(int counter, int offset);
+        int request_edge, access, pin_edge, acts_from, acks, rises_before, waited;
+        bit [31:0] word = random32() | 32'h0002_0000;
+        bit [31:0] data;
+        bit cleared, free;
+        bit [15:0] addr = ADDR_COUNTER + 16'(counter);
+        string name, outcome;
+
+        preset_counters();
+        wait_for_clear_edge(1, 0, 0, request_edge);
+        access = access_edge(request_edge);
+        pin_edge = access - 3 + offset;
+        acts_from = pin_edge + 2;
+        cleared = longint'(offset) * clk_period_ps >= 2 * MGMT_PERIOD_PS;
+        free = offset > 0 && !cleared;
+        name = $sformatf("core reset acting from %s, write %h to %s", phase_name(offset), word,
+                         counter_name(counter));
+
+        rises_before = ack_rises;
+        reg_we = 1'b1;
+        reg_addr = addr;
+        reg_wdata = word;
+        reg_req = 1'b1;
+        core_pulse_busy = 1'b1;
+        fork
+            core_reset_pulse(pin_edge, CORE_RESET_CYCLES + random_below(2));
+        join_none
+        waited = 0;
+        while (ack_now !== 1'b1) begin
+            host_step();
+            if (++waited > ACK_LIMIT) begin
+                fail($sformatf("%s: no reg_ack", name));
+                $finish;
+            end
+        end
+        release_request();
+        wait (!core_pulse_busy);
+        acks = ack_rises - rises_before;
+        checks++;
+        if (acks != 1)
+            fail($sformatf("%s: the host saw %0d reg_ack pulses", name, acks));
+
+        for (int other = 0; other < 3; other++)
+            expected[other] = 0;
+        if (!cleared)
+            expected[counter] = word;
+        repeat (4) host_step();
+
+        // free window, either outcome counts on
+        outcome = cleared ? "must be cleared" : "must hold the written word";
+        if (free) begin
+            reg_read(addr, data);
+            checks++;
+            if (data === word)
+                outcome = "free window, took the written word";
+            else if (data === 32'd0)
+                outcome = "free window, took cleared";
+            else begin
+                outcome = "free window, took neither";
+                fail($sformatf("%s: counter %s read %h, neither the written word nor 0", name,
+                               counter_name(counter), data));
+            end
+            expected[counter] = data;
+        end
+        $display("%s: access edge %0d at %0.3f ns, reset acts from edge %0d at %0.3f ns, reg_ack seen at %0.3f ns, %s",
+                 name, access, clk_time(access) / 1000.0, acts_from, clk_time(acts_from) / 1000.0,
+                 ack_seen_ps / 1000.0, outcome);
+        check_counters(name, counter, cleared ? word : 32'd0);
+
+        send_events();
+        check_counters({name, ", then events"});
+    endtask
+
+    // management reset alone during a counter write
+    // The reset acts from edge request_edge + lead. Its synchronized level is up after
+    // that edge, so the request registers clear at the next one: at edge request_edge it
+    // still takes the request when lead is 0 or more.
+    task automatic mgmt_reset_case(int counter, int lead);
+        int request_edge, reset_edge, access, fall_seen, acks, rises_before;
+        bit [31:0] word = random32() | 32'h0002_0000;
+        bit [31:0] kept [3];
+        bit done, aborted;
+        bit [15:0] addr = ADDR_COUNTER + 16'(counter);
+        string name, outcome;
+
+        preset_counters();
+        kept = expected;
+        wait_for_clear_edge(4, 0, lead + 1, request_edge);
+        reset_edge = request_edge + lead;
+        access = access_edge(request_edge);
+
+        // The core sees the request fall after the second clk edge that follows its fall.
+        fall_seen = clk_edge_after(mgmt_time(reset_edge + 1)) + 1;
+        done = lead >= 0 && fall_seen >= access;
+        name = $sformatf("management reset acting from %s, write %h to %s", request_phase_name(lead), word,
+                         counter_name(counter));
+
+        mgmt_pulse_busy = 1'b1;
+        fork
+            mgmt_reset_pulse(reset_edge - 2, MGMT_RESET_CYCLES + random_below(2));
+        join_none
+        repeat (3) host_step();
+        rises_before = ack_rises;
+        reg_we = 1'b1;
+        reg_addr = addr;
+        reg_wdata = word;
+        reg_req = 1'b1;
+
+        // The host drops the request once the reset acts or the access is acknowledged.
+        aborted = 1'b0;
+        forever begin
+            host_step();
+            if (ack_now === 1'b1)
+                break;
+            if (mgmt_edge_at_or_before(now_ps()) >= reset_edge) begin
+                aborted = 1'b1;
+                break;
+            end
+        end
+        release_request();
+        outcome = "write not done";
+        if (done)
+            outcome = "write done";
+        if (!aborted)
+            outcome = {outcome, ", acknowledged before the reset"};
+        if (lead < 0)
+            $display("%s: the request level never rises, %s", name, outcome);
+        else
+            $display("%s: access edge %0d at %0.3f ns, request level cleared at %0.3f ns, core sees it low from edge %0d, %s",
+                     name, access, clk_time(access) / 1000.0, mgmt_time(reset_edge + 1) / 1000.0, fall_seen, outcome);
+
+        // events while the reset acts, clear of the access edge
+        wait_until_ps(clk_time(access + 4));
+        if (done)
+            expected[counter] = word;
+        send_events();
+        wait (!mgmt_pulse_busy);
+        acks = ack_rises - rises_before;
+        checks++;
+        if (acks != (aborted ? 0 : 1))
+            fail($sformatf("%s: the host saw %0d reg_ack pulses", name, acks));
+        check_counters(name, counter, done ? kept[counter] + (expected[counter] - word) : word + (expected[counter] - kept[counter]));
+
+        // the host repeats the write
+        reg_write(addr, word);
+        expected[counter] = word;
+        check_counters({name, ", write repeated"});
+    endtask
+
+    // memories: the length-0 list at row 0, the row read after it and action-data row 0
+    task automatic load_memories();
+        for (int word = 0; word < 6; word++) begin
+            reg_write(16'h0000 + 16'(word), 32'd0);
+            reg_write(16'h0008 + 16'(word), 32'd0);
+        end
+        for (int word = 0; word < 4; word++)
+            reg_write(16'h2000 + 16'(word), 32'd0);
+    endtask
+
+    initial begin
+        bit [31:0] data;
+        int order [3];
+        void'($value$plusargs("seed=%d", seed));
+        rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
+        if (rng_state == 0)
+            rng_state = 1;
+        $display("reset and counter write bench, seed %0d, clk period %0d ps", seed, clk_period_ps);
+
+        // both resets from time 0; the core leaves its reset after the management reset
+        // has acted, so it takes no access from the power-up request registers
+        wait_until_ps(mgmt_time(10) + DRIVE_PS);
+        mgmt_rst_n = 1'b1;
+        mgmt_acting_from = 0;
+        mgmt_acting_to = 11;
+        wait_until_ps(mgmt_time(12));
+        @(posedge clk);
+        #(DRIVE_PS / 1000.0);
+        rst_n = 1'b1;
+        repeat (4) @(posedge clk);
+        hdr_out_tready = 1'b1;
+        judging = 1'b1;
+
+        reg_read(ADDR_ID, data);
+        if (data !== 32'h4D41_4531)
+            fail($sformatf("identification register read %h", data));
+        reg_read(ADDR_REVISION, data);
+        if (data !== 32'h0000_0101)
+            fail($sformatf("revision register read %h, expected 00000101 (writable 32-bit counters)", data));
+        load_memories();
+        expected = '{0, 0, 0};
+        check_counters("after both resets");
+
+        for (int i = 0; i < 3; i++)
+            order[i] = i;
+        for (int i = 2; i > 0; i--) begin
+            int j, swap;
+            j = random_below(i + 1);
+            swap = order[i];
+            order[i] = order[j];
+            order[j] = swap;
+        end
+
+        foreach (order[i])
+            for (int offset = -3; offset <= 12; offset++)
+                core_reset_case(order[i], offset);
+
+        foreach (order[i])
+            for (int lead = -1; lead <= 3; lead++)
+                mgmt_reset_case(order[i], lead);
+
+        $display("%0d checks, %0d headers through the block", checks, headers_out);
+        if (errors == 0 && checks > 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d errors", errors);
+        $finish;
+    end
+
+    // watchdog
+    initial begin
+        #(500000.0);
+        fail("watchdog: the run did not finish in 500 us");
+        $finish;
+    end
+
+endmodule
