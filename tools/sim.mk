@@ -184,3 +184,44 @@ $(addprefix bench-unit-fault-,$(UNIT_FAULTS)): bench-unit-fault-%: tests/cases/%
 	    fi; \
 	done; \
 	exit $$result
+
+# Resets during counter writes: the bench of its own, in both simulators, and
+# its damaged copy (the lower counter gates without their reset term), on
+# which every run must fail.
+RESET_WRITE_TB    := tb/mae_reset_write_tb.sv
+RESET_WRITE_SEEDS := 1 2 3
+RESET_WRITE_FAULT := reset_write_lower_gate
+
+.PHONY: bench-reset-write bench-reset-write-fault
+
+define reset_write_runs
+	@status=0; dir=$(1); mkdir -p $$dir; \
+	verilator $(VERILATOR_FLAGS) --top-module mae_reset_write_tb --Mdir $$dir/verilator -o bench \
+	    $(SIM_MODELS) $(2) $(RESET_WRITE_TB) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	for seed in $(RESET_WRITE_SEEDS); do \
+	    for simulator in verilator poppy; do \
+	        args="+seed=$$seed"; log=$$dir/$$simulator.$$seed.log; start=$$(date +%s.%N); \
+	        if [ $$simulator = verilator ]; then \
+	            $$dir/verilator/bench $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	        else \
+	            poppy sim $(POPPY_FLAGS) $(SIM_MODELS) $(2) $(RESET_WRITE_TB) --top mae_reset_write_tb --seed 1 \
+	                $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	        fi; \
+	        seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); args="$$simulator +seed=$$seed"; \
+	        $(sim_judge); \
+	    done; \
+	done
+endef
+
+bench-reset-write: $(SIM_MODELS) $(SIM_RTL) $(RESET_WRITE_TB)
+	$(call reset_write_runs,$(SIM_DIR)/reset_write,$(SIM_RTL)); \
+	exit $$status
+
+bench-reset-write-fault: tests/cases/$(RESET_WRITE_FAULT).patch $(SIM_MODELS) $(RESET_WRITE_TB)
+	@copy=$(SIM_DIR)/reset_write_fault; rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ \
+	    && (cd $$copy && patch -s -p1 < $(CURDIR)/$<) || { echo "reset write fault: the patch does not apply"; exit 1; }
+	$(call reset_write_runs,$(SIM_DIR)/reset_write_fault,$(addprefix $(SIM_DIR)/reset_write_fault/,$(SIM_RTL))); \
+	if [ $$status -eq 0 ]; then echo "reset write fault: every run passed on the damaged copy"; exit 1; fi; \
+	if grep -L 'BENCH FAIL' $(SIM_DIR)/reset_write_fault/*.log | grep -v build.log | grep -q .; then \
+	    echo "reset write fault: some runs passed on the damaged copy"; exit 1; fi; \
+	echo "reset write fault: every run fails on the damaged copy, as it must"
