@@ -6,15 +6,26 @@ load_stage $build_dir/8_place.odb
 set block [ord::get_db_block]
 
 # The tree builder would give the macros a tree of their own, clocked
-# well before the flops. Their clock pins are taken off the clock net
-# here and hung on leaf nets of the register tree once it is built.
+# well before the flops. Each macro's clock gate is taken off the clock
+# net here and hung on a leaf net of the register tree once it is built.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend macro_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set pin [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "cts: [$inst getName]/clk is not driven by a clock gate"
+  }
+  set iterm [$gate findITerm CLK]
+  lappend macro_clock_pins [list $iterm $pin]
+  $iterm disconnect
 }
 
 # Clock wires are estimated on M5, where the tree is routed, and not at
@@ -57,16 +68,16 @@ proc clock_port {net} {
 }
 
 # Leaf nets that feed clock gates arrive a gate's delay ahead of the
-# flops. A macro hangs on the nearest of them through a buffer of its own,
-# placed beside its clock pin: the buffer makes up most of the gate's
-# delay, and the 25 fF pin and its wire load no other sink.
+# flops. A macro's own gate hangs on the nearest of them, placed beside the
+# macro's clock pin, so that the macro sits a gate's delay behind the leaf
+# net as the gated flops do, and the 25 fF pin and its wire load nothing else.
 set gate_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $gate_nets [$net getName]] || [clock_port $net] ne "clk"} {
+  if {$net eq "NULL" || [dict exists $gate_nets [$net getName]] || [clock_port $net] ne "clk"} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -78,15 +89,15 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $gate_nets] leaf nets of clk feed clock gates"
 
-set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-set index 0
 foreach item $macro_clock_pins {
-  lassign $item iterm old_net
-  set macro [$iterm getInst]
+  lassign $item iterm pin
+  set gate [$iterm getInst]
+  set macro [$pin getInst]
   set box [$macro getBBox]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set gate_height [[$gate getMaster] getHeight]
   if {$pin_y > ([$box yMin] + [$box yMax]) / 2 && [$box yMax] > [[$block getCoreArea] yMax] - [dbu 1]} {
-    set y [expr {[$box yMin] - [dbu [expr {$macro_halo + 0.5}]]}]
+    set y [expr {[$box yMin] - [dbu [expr {$macro_halo + 0.5}]] - $gate_height}]
   } else {
     set y [expr {[$box yMax] + [dbu [expr {$macro_halo + 0.5}]]}]
   }
@@ -101,19 +112,12 @@ foreach item $macro_clock_pins {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex [dict get $gate_nets $best] 0]
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/clk through %s on %s, driver %.1f um from the buffer" [$macro getName] \
-    [$buffer getName] $best [microns $best_distance]]
-  incr index
+  $iterm connect [lindex [dict get $gate_nets $best] 0]
+  [$pin getNet] setSigType CLOCK
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s/clk through %s on %s, driver %.1f um from the gate" [$macro getName] \
+    [$gate getName] $best [microns $best_distance]]
 }
 detailed_placement
 

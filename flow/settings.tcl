@@ -68,7 +68,6 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_tree_skew 40
 set hold_margin 5
 set eco_hold_margin 0
-set macro_clock_buffer BUFx6f_ASAP7_75t_L
 
 # global route
 set routing_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.25 M6 0.2 M7 0.2}

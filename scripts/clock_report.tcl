@@ -127,7 +127,11 @@ if {[info exists ::env(CLOCK_DB)]} {
   set sink_lines {}
   set handle [open $figures_file w]
   puts $handle "# clock figures in ps, written by scripts/clock_report.tcl from $::env(CLOCK_DB) ($parasitics parasitics)"
-  puts $handle "# clock group corner sinks min_insertion max_insertion skew"
+  puts $handle "# Each sink's nominal arrival is the midpoint of its early and late arrival"
+  puts $handle "# with OCV. A row gives the range of the nominal arrivals, the latest late"
+  puts $handle "# arrival of any sink beside it, and the skew as the spread of the nominal"
+  puts $handle "# arrivals, as sign-off takes it."
+  puts $handle "# clock group corner sinks nominal_min nominal_max latest_late skew"
   foreach corner {slow fast} {
     foreach clock {clk mgmt_clk} {
       set all {}
@@ -154,8 +158,8 @@ if {[info exists ::env(CLOCK_DB)]} {
         }
         set low [tcl::mathfunc::min {*}$middles]
         set high [tcl::mathfunc::max {*}$middles]
-        puts $handle [format "%s %s %s %d %.1f %.1f %.1f" $clock $group $corner [llength $middles] \
-          $low [tcl::mathfunc::max {*}$lates] [expr {$high - $low}]]
+        puts $handle [format "%s %s %s %d %.1f %.1f %.1f %.1f" $clock $group $corner [llength $middles] \
+          $low $high [tcl::mathfunc::max {*}$lates] [expr {$high - $low}]]
         lappend all {*}$middles
         lappend all_late {*}$lates
         if {$group ne "macro"} {
@@ -169,8 +173,8 @@ if {[info exists ::env(CLOCK_DB)]} {
         }
         set low [tcl::mathfunc::min {*}$middles]
         set high [tcl::mathfunc::max {*}$middles]
-        puts $handle [format "%s %s %s %d %.1f %.1f %.1f" $clock $group $corner [llength $middles] \
-          $low [tcl::mathfunc::max {*}$lates] [expr {$high - $low}]]
+        puts $handle [format "%s %s %s %d %.1f %.1f %.1f %.1f" $clock $group $corner [llength $middles] \
+          $low $high [tcl::mathfunc::max {*}$lates] [expr {$high - $low}]]
       }
     }
   }
@@ -289,6 +293,7 @@ if {[info exists ::env(CLOCK_DB)]} {
     }
     lassign [clock_source [[$inst findITerm CLK] getNet]] clock
     set flops {}
+    set macros {}
     set levels {}
     set buffers 0
     set nested 0
@@ -312,13 +317,20 @@ if {[info exists ::env(CLOCK_DB)]} {
         } elseif {[string match ICG* $load_master]} {
           incr nested
         } elseif {[dict exists $sink_pin [$load getName]]} {
-          lappend flops [$load getName]
+          if {[[$load getMaster] isBlock]} {
+            lappend macros [$load getName]
+          } else {
+            lappend flops [$load getName]
+          }
           lappend levels $level
         }
       }
     }
-    if {[llength $flops] == 0} {
-      fail "clock gate $name clocks no flop"
+    if {[llength $flops] + [llength $macros] == 0} {
+      fail "clock gate $name clocks no flop and no macro"
+    }
+    if {[llength $flops] > 0 && [llength $macros] > 0} {
+      fail "clock gate $name clocks flops and a macro"
     }
     if {$nested > 0} {
       fail "clock gate $name drives $nested further clock gates"
@@ -337,7 +349,7 @@ if {[info exists ::env(CLOCK_DB)]} {
     set lates {}
     set xs {}
     set ys {}
-    foreach flop $flops {
+    foreach flop [concat $flops $macros] {
       lassign [dict get $arrivals "$flop slow"] middle late
       lappend middles $middle
       lappend lates $late
@@ -372,7 +384,8 @@ if {[info exists ::env(CLOCK_DB)]} {
     set own_slew_typical [table_value [gate_table $master TT rise_transition] $input_slew $direct_load]
 
     lappend gate_rows [dict create name $name clock $clock master $master cell $cell \
-      flops [llength $flops] direct $direct buffered [expr {[llength $flops] - $direct}] \
+      flops [llength $flops] macros [llength $macros] direct $direct \
+      buffered [expr {[llength $flops] + [llength $macros] - $direct}] \
       levels [tcl::mathfunc::max {*}$levels] buffers $buffers \
       load [expr {$output_pins + $output_wire}] slew $output_slew \
       delay [expr {$output_late - $input_late}] input_late $input_late input_middle $input_middle \
@@ -632,19 +645,19 @@ foreach line $lines {
       [regexp "^gate_direct \\S+ (ICGx4|present) \\d+ \\d+( $number){6}\$" $line]} {
     continue
   }
-  if {![regexp {^(\S+) (free|gated|macro|flop|all) (slow|fast) (\d+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $line \
-        -> clock group corner sinks low high skew]} {
+  if {![regexp {^(\S+) (free|gated|macro|flop|all) (slow|fast) (\d+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $line \
+        -> clock group corner sinks low high late skew]} {
     fail "unread line '$line' in $figures_file"
   }
   incr judged
   if {$group eq "gated" && $corner eq "slow"} {
     dict set gated_sinks $clock $sinks
   }
-  if {$high > $clock_insertion_limit} {
-    lappend broken "$clock $group at $corner: insertion $high ps over $clock_insertion_limit ps"
+  if {$late > $clock_insertion_limit} {
+    lappend broken "$clock $group at $corner: insertion $late ps over $clock_insertion_limit ps"
   }
-  if {$group eq "all" && $skew > $clock_skew_limit} {
-    lappend broken "$clock at $corner: skew $skew ps over $clock_skew_limit ps"
+  if {$group in {flop macro all} && $skew > $clock_skew_limit} {
+    lappend broken "$clock [expr {$group eq "all" ? "" : "$group "}]at $corner: skew $skew ps over $clock_skew_limit ps"
   }
 }
 if {$judged == 0} {
