@@ -30,8 +30,6 @@ set channel_mouth_density 50
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_corner_keepout 3.0
-# Width of the payload stages' strips by the west and east pins (um)
-set payload_strip_width 20
 
 # power grid
 set tap_distance 25
