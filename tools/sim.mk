@@ -139,20 +139,23 @@ xcheck-fault:
 
 # Unit checks and their fault cases
 
-# The checks bound into mae_execute and mae_realign join the RTL runs of bench and bench-4state.
+# The checks bound into mae_execute, mae_realign and the SRAM wrappers join the RTL runs of
+# bench and bench-4state.
 # They stay out of design.json, because the sign-off command counts a bind as reaching inside
 # the design.
-SIM_UNIT_CHECKS := tb/mae_unit_checks.sv
+SIM_UNIT_CHECKS := tb/mae_unit_checks.sv tb/mae_sram_clock_checks.sv
 SIM_BENCH += $(SIM_UNIT_CHECKS)
 
 $(SIM_DIR)/verilator/bench $(SIM_DIR)/poppy.f: $(SIM_UNIT_CHECKS)
 
 # each case: the run that meets the fault, and the message that the run must print
-UNIT_FAULTS := execute_early_load realign_extra_credit
+UNIT_FAULTS := execute_early_load realign_extra_credit sram_gate_always_on
 unit_fault_run_execute_early_load := +test=short +seed=1
 unit_fault_says_execute_early_load := mae_execute check: a load met a bundle that is not the last of its list
 unit_fault_run_realign_extra_credit := +test=stalls +seed=1
 unit_fault_says_realign_extra_credit := mae_realign check: a load found the input register still holding a header
+unit_fault_run_sram_gate_always_on := +test=short +seed=1
+unit_fault_says_sram_gate_always_on := a macro clock edge without its enable
 
 .PHONY: bench-unit-faults $(addprefix bench-unit-fault-,$(UNIT_FAULTS))
 
