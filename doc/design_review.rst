@@ -196,6 +196,90 @@ read the same way. Runs are numbered as in the runs table.
        with the lightest clock pin that synthesis may use (run 12, 4.95 ps
        against the 5 ps bound).
 
+Release 1.2 findings
+--------------------
+
+The plan's section on release 1.2, a new implementation of the 1.1 function
+for lower power at full traffic, was read the same way before any work on
+it (P1 to P3). The macro clock gates that run 15 then chose were described
+to a second reviewer, who had only the requirements, the plan and a note
+of the change with its figures (G1 to G3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock table gave macro pins 187.0 to 279.8 ps at SS, read as
+       92.8 ps of skew against 80; the range joined the earliest early
+       arrival to the latest late one, while the skew (71.9 ps) is the
+       spread of nominal arrivals. The macros set both ends, so a tree cut
+       for power at the flops alone moves them against the macros.
+     - medium
+     - The clock report gives each group's range of nominal arrivals (the
+       midpoint of early and late) beside the latest late arrival, and
+       states that skew is the spread of nominal arrivals. A tree change
+       must bring the macro branches with it.
+     - The clock report of run 14 (macros 209.3 to 284.5 ps nominal, 75.2
+       ps of skew at SS) and of run 16; sign-off's clocks and slack checks.
+   * - P2
+     - The whole-run average hides the traffic; if the idle core drew
+       60 mW, the window would draw about 205 mW and the static drop reach
+       about 3.9%, and no measure touches the grid.
+     - high
+     - Sign-off's power window is the traffic; run 14 measures the drop
+       there before any measure is chosen, and a grid measure stands ready.
+     - Sign-off's ir check with the traffic window: 1.73% at 104.8 mW in run
+       14, so the grid stays; run 16.
+   * - P3
+     - An RTL gating change is proved only against the new RTL; a
+       register-by-register comparison with 1.1 fails on a new enable in
+       states that reset never reaches.
+     - medium
+     - Each changed unit is proved sequentially equal to its 1.1 RTL from
+       reset; a change whose proof does not decide waits.
+     - The sequential proofs of the three SRAM wrappers (verification
+       document, "Release 1.2"); the locked bench, mutants and coverage on
+       the new RTL.
+   * - G1
+     - The saving of the macro clock gates lies wholly in the fakeram
+       Liberty's clock-pin power (2.42 mW a macro, the same for every
+       size and above the whole estimate of a 256x64), on top of which
+       sign-off adds the 36 mW of estimates. The standard cells do not
+       move.
+     - high
+     - The run records and the README give the power split into macro
+       estimates, the macros' Liberty figures (an estimate of the kit's
+       abstract model) and standard cells, and the figure with each macro
+       counted once. The goal stays on sign-off's figure, as the plan
+       measures it.
+     - Runs 15 and 16 and the README's power rows.
+   * - G2
+     - Nothing tests the gate's enable: tied to 1, the macro is clocked at
+       every edge again, and the bench, the proof (which takes the model's
+       unknown read data as free) and sign-off's equivalence all pass.
+     - medium
+     - A check bound into each SRAM wrapper for the project's RTL runs
+       requires one macro clock edge in each enabled cycle and none in any
+       other.
+     - ``tb/mae_sram_clock_checks.sv`` in ``make bench`` and
+       ``bench-4state``; it fails on ``sram_gate_always_on`` (``make
+       bench-unit-faults``).
+   * - G3
+     - The 1.1 clock row (macros 187.0 to 279.8 ps, skew 71.9 ps) mixes
+       early and late arrivals, so a before-and-after table on it compares
+       unlike figures.
+     - low
+     - The 1.1 database was measured again by the new clock report, and the
+       tables use those figures.
+     - Runs 14 and 16 (release 1.1: macros 187.6 to 261.6 ps nominal,
+       latest 282.7 ps, skew 74.0 ps at SS).
+
 Suspected, not shown
 --------------------
 

@@ -94,12 +94,12 @@ second at the east end, with the wires cut halfway in the gap. The placer,
 which has no region for them, spread both stages along the route instead
 (final layout, run 10):
 
-=================  ========  =========  ===========  ==========  ========
-Payload flops      x < 47    47 to 137  137 to 159   159 to 235  x > 235
-=================  ========  =========  ===========  ==========  ========
-First stage (528)  327       75         124          2           0
-Second stage (528) 52        92         188          47          149
-=================  ========  =========  ===========  ==========  ========
+==================  ========  =========  ===========  ==========  ========
+Payload flops       x < 47    47 to 137  137 to 159   159 to 235  x > 235
+==================  ========  =========  ===========  ==========  ========
+First stage (528)   327       75         124          2           0
+Second stage (528)  52        92         188          47          149
+==================  ========  =========  ===========  ==========  ========
 
 Both stages still meet their budgets. The worst output, ``pay_out_data[70]``,
 is clocked at x = 19 um and reaches the east pin through five repair
@@ -288,13 +288,16 @@ would make the builder spend insertion delay on wire that is not there.
 
 The macros are taken off ``clk`` before the tree is built, because the
 builder would put them on a tree of their own, clocked well ahead of the
-flops. Each macro then gets a BUFx6f of its own beside its clock pin,
-driven from the nearest leaf net that feeds clock gates. Such a net arrives
-about one gate delay ahead of the flops, and the buffer takes most of that
-back. The macro pin (25 fF) and its wire load no other sink. The bundle
-macros have their clock pin at the top corner, against the north core edge,
-so their buffer stands at the foot of the pin channel and drives about
-42 um of wire up the channel.
+flops. Each macro's clock comes through a clock gate of its own (ICGx4 in
+the SRAM wrapper, enabled by the chip enable), and the flow takes that
+gate's clock pin off ``clk`` instead. Once the tree is built, it places
+the gate beside the macro's clock pin and hangs it on the nearest leaf net
+that feeds clock gates. Such a net arrives about one gate delay ahead of
+the flops, so the macro sits a gate's delay behind it, as the gated flops
+do, and the macro pin (25 fF) and its wire load nothing else. Release 1.1
+had a BUFx6f in the gate's place. The bundle macros have their clock pin
+at the top corner, against the north core edge, so their gate stands at
+the foot of the pin channel and drives about 42 um of wire up the channel.
 
 Review finding R8 asks for each clock gate to drive its flops directly,
 as the leaf driver, with at most about 32 flops under it. The RTL meets the
@@ -407,102 +410,32 @@ same layout (run 10).
 All figures here come from the flow's own timer. Every path through a
 fakeram is an estimate, since the macro views are typical only.
 
-Release 1.1 ECO
----------------
+Releases 1.1 and 1.2
+--------------------
 
-Release 1.1 (see :doc:`specification`, "Status counters") is laid out as an
-ECO on the release 1.0 final database, because the chip places the block in
-a fixed slot. ``eco/eco.tcl`` reads that database and adds what the patched
-RTL needs, and nothing of 1.0 moves:
+Release 1.1 (commit ``676d575``) was laid out as an ECO on the release 1.0
+database: the upper counter flops, their three clock gates and 354 cells of
+logic were added with every 1.0 cell locked, and the floorplan document of
+that commit gives its stage. Release 1.2 is laid out afresh by this flow
+from the 1.1 function, in the same outline with the same pins, pin order
+and supply pins. The only change to the flow is the macro clock gates of
+`Clock tree`_.
 
-* The 48 upper counter flops (SDFH, of the size of their lower halves) under
-  the names that synthesis of the patched RTL gives them, and the three new
-  clock gates (ICGx5), each hung on the clock net of its 1.0 gate, on that
-  gate's row just east of the leaf buffer that drives both, and on the same
-  ``scan_en`` net.
-* The logic of ``eco/counter_logic.v``, written against the 1.0 nets that it
-  meets and synthesized alone with the design's libraries (354 cells). It
-  takes the write path in front of the 1.0 counters' D and gate-enable pins,
-  the increment and gate enables of the upper halves, and bits 0, 8 and
-  31:16 of the read data in front of the read-data register. Equivalence of
-  the whole netlist with the patched RTL and with its resynthesis is left to
-  sign-off.
+Its power target comes from run 14, the 1.1 function through the release
+1.0 flow, measured over the workload's traffic (11,814 to 15,870 ns of the
+workload run, 600 headers of six-bundle lists at 150 Mpps with new payload
+data every cycle). Sign-off gave 104.774 mW there: 22.72 mW in standard
+cells, 46.06 mW in the macros' Liberty figures (43.60 mW of it clock-pin
+power, drawn at every edge whether a macro is enabled or not) and the
+36.00 mW of macro estimates, which sign-off adds to each macro. The goal
+``power_mw`` is 90% of the baseline, 94.29 mW, and is never raised. The
+estimates cannot move, so the other 68.77 mW must lose 10.48 mW, 15.2% of
+themselves, and the standard cells alone would have to lose 46%. The
+macros are idle in most cycles at full traffic (15 of 18 in over 93% of
+them), so their clock pins are where the power goes, and run 15 chose the
+macro clock gates from the six measures of the plan
+(``runs/15-power-measures.rst``). The figure rests on the kit's abstract
+macro model, so it is an estimate.
 
-The new logic stands in a 20 by 30 um box of the corridor just east of the
-counters, which the first placement left almost empty (1 to 4% of its area
-in cells). Spread along their mean places between the west end and the
-counters, the cells crowded the region where the header inputs enter, and
-the router could not route there again what it tore up. The same happened
-when only the 20 cells on the read path stood by the read-data and state
-registers near the west end. Every 1.0 cell is locked while the placer
-legalizes the new ones, so none moves, and the fill is laid again at the
-end.
-
-Each new flop joins the shortest of the twelve core-domain chains that come
-nearest it, ahead of that chain's nearest flop. Chain 0 (management flops
-and the lockup latch) and the pairs of synchronizer stages are not split.
-The chains go from 347 to 349 flops to 347 to 352 (within 10%), and the ECO
-writes the new chain list for the scan shift simulation.
-
-Repair runs on placement estimates before the route, with every 1.0 cell
-and the three new gates dont_touch, so that it sizes and buffers only the
-other new cells and the nets they meet. The router's own repair of a routed
-layout routes each round through an incremental global route, which here
-moved the nets around the new cells and left hundreds of opens on the header
-inputs, so it took back its rounds. The router then lays the nets of the new
-cells and of the nets that lost a pin without a global route, and reroutes
-any net it leaves with a violation.
-
-During that route the 1.0 nets with a port keep their wires as special
-wiring of the same shapes, which the router neither moves nor crosses, and
-get their own wires back after it; the whole layout is then checked again.
-Without this, the router, once it had no violation left, tore up every net
-with a port (1,900 of them, the ``clk`` net among them) and either laid them
-again or left them open; whether it recovered decided tries g and h of run
-11 and the first try of run 12. Nets with a port whose shapes on M1 to M3
-come within 0.1 um of a new cell stay free (23), so that the new pins can be
-reached. The clock nets are not held that way: held, they lost their
-standing as clocks in the router, new wires came beside them, and the 1.0
-sinks' clock moved by up to 11.6 ps.
-
-The ECO's targets stand as goals in ``signoff/mansoura_ae_eco.toml``, derived
-from the patch:
-
-* Cells added at most 810: the 405 cells of the patch and at most one repair
-  cell for each.
-* No 1.0 cell moved or removed, fill aside.
-* Nets rerouted at most 3,700: the nets that the patch and its repair touch
-  (913 in run 11, all listed by the ECO in ``eco_touched_nets.txt``) and up
-  to three neighbours for each, which the router may move to make way. The
-  allowance for neighbours was set after the trials of run 11, in which the
-  router moved about 2.4 of them for each touched net.
-* The clock arrival of every 1.0 sink moves by at most 5 ps at either corner
-  (``make eco-clock-shift``). This bound was set in run 11 on the belief that
-  the new gates' clock pins join a leaf net of some 30 sink pins, a tenth
-  more load on a leaf stage of about 40 ps at SS. That was wrong: the net
-  that clocks the 1.0 counter gates (``clknet_leaf_104_clk``) carries their
-  three clock pins and nothing else, about 11 fF at SS, and its buffer's
-  stage takes 27 ps. The bound stands as it was set.
-
-The last target was missed in run 11 (10.6 ps) and is met in run 12 (4.95
-ps, the headers-sent counter's lower flops at SS). Run 12 read the clock
-path of those flops stage by stage (``runs/12-eco-clock-shift.rst``):
-
-* Three more ICGx6p67DC clock pins (5.7 fF each, 3.5 fF at the low end of
-  their range) doubled the leaf net's load. Its buffer came 5 ps later, and
-  the slower edge made the 1.0 gates 2.5 ps slower; the 1.0 gates' output
-  wires were not the cause, as run 11 had read. ICGx5 has 2.1 fF (1.4 fF)
-  on its clock pin, the least of the kit's gates that synthesis may use
-  (ICGx1 to ICGx3 are dont_use), and drives 16 flops with a slew and delay
-  near those of the 1.0 gates.
-* Beside their 1.0 gates the three branches still carried 1.3 fF of wire;
-  on the gates' rows just east of the leaf buffer they carry 0.6 fF.
-* Everything above the leaf net moved by 0.8 ps: the root net, the ``clk``
-  net and the branch nets down to the counters pick up coupling from the
-  new wires of the box, through which the tree's trunk runs. A box south of
-  the trunk halved that mean shift but put more new wire beside the
-  counters' own clock nets and took 25 ps of setup (run 12, tries L1, N1).
-
-What is left of the 4.95 ps is the load of three clock pins on a net of
-three, which the plan (a gate for each upper half, on the net of the 1.0
-gates) and the frozen tree (no buffer added or resized) fix.
+At run 14's traffic power the static IR drop is 1.73% on VDD and 1.29% on
+VSS, so the supply grid stays as release 1.0 built it.

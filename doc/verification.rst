@@ -30,8 +30,16 @@ file                               contents
 ``tb/models/*.v``                  behavioral models of the three fakeram macros
 ``tb/cells/ICGx4_ASAP7_75t_L.v``   behavioral model of the kit's clock gate, for our own
                                    simulations only (sign-off brings its own)
+``tb/mae_sram_clock_checks.sv``    the macro clock-gate check, bound into the three SRAM
+                                   wrappers (see `Release 1.2`_)
+``tb/mae_reset_write_tb.sv``       the bench of resets during counter writes (see
+                                   `Resets during counter writes`_)
 ``tb/mae_xcheck_tb.sv``            the four-state reset check
 =================================  ==========================================================
+
+The bench, the model, the unit checks and the macro models are locked as
+they stand: ``signoff lock`` compares them with the locked copies, and new
+tests go into benches beside them.
 
 The bench loads every memory row that a run uses through the register port
 before traffic starts, and mirrors each acknowledged write in the model. It
@@ -291,20 +299,28 @@ Running the benches
 
 The make targets are in the simulation rules under ``tools/``:
 
-==========================  ============================================================
-target                      action
-==========================  ============================================================
-``make bench``              builds the bench in Verilator and runs every run of
-                            ``design.json``, printing one line per run
-``make bench-4state``       the same runs in the four-state simulator
-``make xcheck``             the four-state reset check on the RTL
-``make xcheck-synth``,      the same check on the synthesized and the final routed
-``make xcheck-final``       netlist, with the kit's cell models
-``make xcheck-fault``       the reset check on three patched copies of the RTL,
-                            each of which must fail with its own message
-``make bench-unit-faults``  the unit checks on the two patched copies of the RTL, in
-                            both simulators, each run failing with its check's message
-==========================  ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - action
+   * - ``make bench``
+     - builds the bench in Verilator and runs every run of ``design.json``, printing one line per run
+   * - ``make bench-4state``
+     - the same runs in the four-state simulator
+   * - ``make xcheck``
+     - the four-state reset check on the RTL
+   * - ``make xcheck-synth``, ``make xcheck-final``
+     - the same check on the synthesized and the final routed netlist, with the kit's cell models
+   * - ``make xcheck-fault``
+     - the reset check on four patched copies of the RTL, each of which must fail with its own message
+   * - ``make bench-unit-faults``
+     - the unit checks on three patched copies of the RTL, in both simulators, each run failing with its check's message
+   * - ``make bench-reset-write``
+     - the bench of resets during counter writes, seeds 1 to 3, in both simulators
+   * - ``make bench-reset-write-fault``
+     - the same bench on a copy whose lower counter gates lose their reset term, where every run must fail
 
 ``make bench`` and ``make bench-4state`` build the bench with the unit checks
 (see `Unit checks`_), which the sign-off command's bench leaves out.
@@ -456,15 +472,13 @@ Where the specification leaves room, the bench takes the reading below.
   output always ready an error header leaves exactly ``1 + 6`` cycles after
   the packet's last beat.
 
-Release 1.1
------------
+Status counters
+---------------
 
-``eco/model.patch`` and ``eco/tb.patch`` carry the bench of release 1.1,
-written from the specification change, and ``make eco-src`` applies them to
-the copy in ``build/eco/src``. The model returns the revision word at
-0x4005, and the bench keeps 32-bit expected counters, which a write loads.
-The sign-off command allows twelve runs, so the 1.1 counter tests run at
-the end of ``registers`` (``+test=counters`` runs them alone):
+The model returns the revision word at 0x4005, and the bench keeps 32-bit
+expected counters, which a write loads. The sign-off command allows twelve
+runs, so the counter tests run at the end of ``registers`` (``+test=counters``
+runs them alone):
 
 * Access edge. The interface document fixes the clk edge of a status access
   only from the core's synchronizer on. The bench calibrates the rest by
@@ -489,30 +503,92 @@ the end of ``registers`` (``+test=counters`` runs them alone):
   301.3 M/s sustained, 2-cycle intervals for headers sent and malformed
   packets only, bursts of at most three events above one in three cycles.
 
-On the patched copy all twelve runs pass in both simulators (workload
-150.02 Mpps, 13 cycles), sign-off's function checks of
-``signoff/mansoura_ae_eco.toml`` catch 30 of 30 and 20 of 20 mutants for
-the default seed and seeds 2 and 3, and coverage is 380 of 380 lines and
-225 of 225 branches. The counter tests fail, each with its own message, on
-five damaged copies of the patched RTL: carry into bit 16 dropped, an event
-counted on top of a write, an event winning over a write, a wrong revision
-word, and the upper halves kept through a core reset. Not tested: a core or
-management reset that lands during a counter write.
+These tests came with release 1.1 and were written from the specification
+change by someone other than the author of the RTL change. All twelve runs
+pass in both simulators (workload 150.02 Mpps, 13 cycles), sign-off's
+function checks catch 30 of 30 and 20 of 20 mutants for the default seed
+and seeds 2 and 3, and coverage is 380 of 380 lines and 225 of 225
+branches. The counter tests fail, each with its own message, on five
+damaged copies of the RTL: carry into bit 16 dropped, an event counted on
+top of a write, an event winning over a write, a wrong revision word, and
+the upper halves kept through a core reset (release 1.1, runs 11 to 13).
 
-The four-state reset check of release 1.1 (``eco/xcheck.patch``) also
-judges the counters. The core may take one access from the unknown request
-registers before the management reset acts, and in release 1.1 that may be
-a write that loads a counter (interface document, "Status counters in the
-two releases"), so the check applies a second core reset once the
-management reset has acted and judges the counters after it. On the RTL it
-reads 0x4002 to 0x4005 through the register port and requires 0, 0, 0 and
-0x101, all bits known; it fails, as it must, on a copy whose upper halves
-lose their reset. On the netlists (``-D XCHECK_NETLIST``) it reads the 96
-counter flops' QN pins by their synthesized names. Without the second core
-reset all 96 were unknown there, since the netlist takes that power-up
-access pessimistically; with it, both netlists pass. Status reads through
-the register port, tried first on the netlists without the second reset,
-left ``reg_ack`` unknown, on the 1.0 synthesized netlist too.
+Resets during counter writes
+----------------------------
+
+``tb/mae_reset_write_tb.sv`` is a bench of its own beside the locked one,
+written from the interface document. It writes each counter and lets a core
+reset act from 3 cycles before the core's access cycle to 12 after it, at
+the reset's minimum length, and a management reset from the ``mgmt_clk``
+edge before the request edge to 3 edges after it, with events flowing. It
+then reads all three counters back, counts ``reg_ack`` pulses, requires
+``reg_ack`` low and known while the management reset acts, and checks that
+the counters count on from what they hold. The sign-off configuration lists
+it as an extra bench (mutants and coverage); ``make bench-reset-write``
+runs seeds 1 to 3 in both simulators.
+
+Its first version failed on the design: a core reset acting 2 to 11 cycles
+after the access, before the host saw ``reg_ack``, left the counter at 0,
+where the interface document then said the write is done again. The trace
+showed that the write had been done and its done level had reached the
+management side's synchronizer before the reset cleared it, so the host got
+its acknowledge and dropped the request, and the reset then cleared the
+counter with the word in it. The function is locked (release 1.2 keeps
+1.1's), and the outcome keeps the order of the two events, so the document
+was corrected: the written word survives a reset acting in the access cycle
+or earlier, a reset acting two ``mgmt_clk`` cycles or more after the access
+clears it, and between the two the order is free. The bench checks that
+text. Over seeds 1 to 3 the 63 cases in the free window took the written
+word 30 times and 0 33 times, the written word always at 1 cycle and 0
+always at 6 and 7 cycles after the access. Every run fails on a copy whose
+lower counter gates lose their reset term
+(``tests/cases/reset_write_lower_gate.patch``), for example "core reset
+acting from 3 cycles before the access cycle, write 7ab60ebf to 4002:
+counter 4003 read 00007034, expected 00000000".
+
+The four-state reset check also judges the counters. The core may take one
+access from the unknown request registers before the management reset
+acts, and that may be a write that loads a counter (interface document,
+"Status counters"), so the check applies a second core reset once the
+management reset has acted and judges the counters after it, by reads of
+0x4002 to 0x4005 through the register port that must give 0, 0, 0 and
+0x101, all bits known, on the RTL and on both netlists. It fails, as it
+must, on a copy whose upper halves lose their reset.
+
+Release 1.1 judged the netlists at the 96 counter flops instead, because
+status reads through the port, tried on the netlists without the second
+core reset, left ``reg_ack`` unknown. The cause is the simulator's
+four-state arithmetic, not the design: the port's two state flops
+(``u_reg_port.state[0]`` and ``state[1]``) go unknown when the core, out of
+reset before the management reset, samples the unknown request level, and
+each flop's enable-feedback multiplexer (AO32 cells ``_081419_`` and
+``_076357_`` of the synthesized netlist, fed by the enable OR4 ``_076355_``
+and its inverter ``_076356_``) computes ``x & ~x``, which stays unknown.
+With the request level low the next state is 0 for every value of the
+state, which the 56-cell cone of both D pins, cut from the netlist, shows
+for all 16,384 values of its 14 unknown leaves in two states; five two-state
+runs of the whole netlist from random starts all give a known ``reg_ack``
+at the same times and the right reads. The second core reset clears the
+state, and the port reads then pass on both netlists.
+
+Release 1.2
+-----------
+
+Each SRAM wrapper gates its macro's clock by the macro's chip enable
+(:doc:`specification`, "Memories"). Since an edge without an enable only
+turns the model's read data unknown, and nothing reads it then, the locked
+bench cannot see the gate; a gate tied on passes it. A check bound into the
+three wrappers for the project's RTL runs (``tb/mae_sram_clock_checks.sv``,
+with the unit checks) therefore requires one macro clock edge in each cycle
+in which ``ce`` is high at the clock edge and none in any other, outside
+scan shift. It fails on ``tests/cases/sram_gate_always_on.patch`` ("a macro
+clock edge without its enable").
+
+The gated macro keeps its read data after an idle edge, where the model of
+an ungated one turns it unknown. A register that wrongly sampled read data
+two cycles after a read would therefore see old data in release 1.2 instead
+of unknowns in four-state runs; the bench's comparison of every output
+with the model still catches any such use that changes an output.
 
 Not covered
 -----------
@@ -520,15 +596,13 @@ Not covered
 * Scan shift and scan chains. ``scan_en`` is held at 0 and ``scan_in``
   carries random data, and ``scan_out`` is not checked, since the layout flow
   stitches the chains. The scan shift simulation is a separate script.
-* In release 1.0, the counters' 16-bit wrap, which needs 65,536 events
-  (release 1.1 presets the counters by a write instead).
 * A template commit landing exactly between the edge where a header's list
   starts and the edge where its template is read is accepted as either the
   old or the new row, so the exact edge is not pinned down.
 * The bench judges the register port's acknowledge bound only for accesses
   with no reset near them. Accesses after a reset are only held to the
   watchdog.
-* The two unit checks run only in ``make bench`` and ``make bench-4state``
+* The bound unit checks run only in ``make bench`` and ``make bench-4state``
   and in the sign-off command's faults check, not in its bench, gate-level
   or mutant runs (see `Unit checks`_).
 * Verilator 5.046 miscompiled a local variable of the reference model (the
