@@ -10,6 +10,7 @@ SIM_MODELS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/
                tb/cells/ICGx4_ASAP7_75t_L.v
 
 VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps --x-initial unique --x-assign unique \
+                   --output-split-cfuncs 1000 --output-groups $(SIM_THREADS) -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
 POPPY_FLAGS     := --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS)
 
