@@ -176,3 +176,31 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
        PASS for 1.0 and 1.1 (31 checks each), pending list empty, every own
        check passes; both final DEFs byte-identical to those of run 12's
        checkout
+   * - 14
+     - release 1.2 baseline: the 1.1 function through the release 1.0
+       flow, whole sign-off with the power window on the traffic
+     - +74.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 9,798.6
+     - Power 104.77 mW over the traffic window (22.72 standard cells,
+       46.06 macros' Liberty figures, 36.00 macro estimates), IR drop 1.73%;
+       skew 75.2 ps at SS, macros at both ends. 29 checks passed; faults
+       failed on a working-tree change during the run and passed on a clean
+       checkout of ``c4dad50``
+   * - 15
+     - power measures judged at route (trial a) and global route (trials
+       b, c)
+     - +71.4 (a)
+     - 0
+     - +4.8 (a, before the final repair)
+     - a: 0; c: 11% of the die over, up to 151%
+     - a: 0; b: 6 shorts
+     - 9,918.2 (a)
+     - a: macro clock gates, power 68.97 mW (``--only power``); b: both
+       payload stages in strips by their pins, 1,680 more hold cells and 6
+       router shorts; c: the second stage alone in a strip, global route
+       overflow in the south row. Trial a chosen
+

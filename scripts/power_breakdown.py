@@ -173,6 +173,33 @@ def main():
           ("unit", "cells", "internal", "switching", "leakage", "total"), rows)
     out["units"] = {unit: {"cells": entry[0], "mw": entry[4]} for unit, entry in by_unit.items()}
 
+    # cells by kind
+    kinds_of_cells = collections.defaultdict(lambda: [0, 0.0])
+    for name, (cell, *_rest) in design.components.items():
+        if cell.startswith(("FILLER", "TAPCELL", "DECAP")) or cell in MACRO_MASTERS:
+            continue
+        kind = category(name)
+        if name in listed:
+            key = "hold buffers"
+        elif kind == "clock tree":
+            key = "clock tree buffers and inverters"
+        elif cell.startswith("ICG"):
+            key = "clock gates"
+        elif cell.startswith(("SDF", "DFF", "DLL")):
+            key = "flops and latches"
+        elif kind == "repair":
+            key = "repair and port buffers"
+        else:
+            key = "logic"
+        kinds_of_cells[key][0] += 1
+        kinds_of_cells[key][1] += area(name)
+    rows = [(key, count, f"{cells_area:.1f}") for key, (count, cells_area) in
+            sorted(kinds_of_cells.items(), key=lambda x: -x[1][0])]
+    rows.append(("all", sum(entry[0] for entry in kinds_of_cells.values()),
+                 f"{sum(entry[1] for entry in kinds_of_cells.values()):.1f}"))
+    table("Cells by kind (taps and fill aside)", ("kind", "cells", "area um2"), rows)
+    out["cells"] = {key: {"cells": count, "area_um2": cells_area} for key, (count, cells_area) in kinds_of_cells.items()}
+
     # clock network
     clock = collections.defaultdict(lambda: [0, 0.0])
     for name, (cell, internal, switching, leakage, total) in power.items():
