@@ -7,8 +7,8 @@ its east side. The parser-to-deparser payload bus of the port runs through
 the block from west to east. This page is for the chip team: where the
 block goes, what its pins and supplies are, what it expects of its clocks,
 resets and neighbours, and which figures are estimates. The ports are
-specified in :doc:`interface`. Figures named run 10 come from the final
-layout of that run (``runs/10-closure-signoff.rst``).
+specified in :doc:`interface`. Figures named run 16 come from release
+1.2's layout as that run signed it off (``runs/16-release-1-2-signoff.rst``).
 
 Slot
 ----
@@ -42,23 +42,23 @@ position, name) is ``views/mansoura_ae.pins``, which the sign-off
 configuration compares with every rebuilt layout. West and east pins are
 listed by y, north pins by x.
 
-=======  ===========================  ======  =========================  ==========
-edge     pins                         count   span (um)                  layers
-=======  ===========================  ======  =========================  ==========
-west     ``pay_in_data``,             528     y 3.084 to 87.056          M4, M6
+=======  ==============================  ======  =========================  ==========
+edge     pins                            count   span (um)                  layers
+=======  ==============================  ======  =========================  ==========
+west     ``pay_in_data``,                528     y 3.084 to 87.056          M4, M6
          ``pay_in_side``
-west     ``hdr_in_*``,                599     y 87.180 to 187.020        M4, M6
+west     ``hdr_in_*``,                   599     y 87.180 to 187.020        M4, M6
          ``hdr_out_tready``
-east     ``pay_out_data``,            528     y 3.084 to 87.056          M4, M6
+east     ``pay_out_data``,               528     y 3.084 to 87.056          M4, M6
          ``pay_out_side``
-east     ``hdr_out_*``,               599     y 87.180 to 187.020        M4, M6
+east     ``hdr_out_*``,                  599     y 87.180 to 187.020        M4, M6
          ``hdr_in_tready``
-north    register port, ``mgmt_clk``, 85      x 4.188 to 20.988          M5
+north    register port, ``mgmt_clk``,    85      x 4.188 to 20.988          M5
          ``mgmt_rst_n``
-north    ``clk``, ``rst_n``,          67      x 5.072 to 280.016         M7
+north    ``clk``, ``rst_n``,             67      x 5.072 to 280.016         M7
          ``scan_en``, ``scan_in``,
          ``scan_out``
-=======  ===========================  ======  =========================  ==========
+=======  ==============================  ======  =========================  ==========
 
 On the west and east edges the pins alternate between M4 and M6 at a pitch
 of about 0.16 um, in bit order from the bottom (``pay_*_data[511]`` at
@@ -75,13 +75,14 @@ Supply
 ``VDD`` and ``VSS`` are pins on the M9 straps of the block, 1.6 um wide and
 10.8 um apart for each rail (27 ``VDD`` and 28 ``VSS`` straps in the
 abstract LEF). The top must connect its bumps, or its own M9 and above, to
-these straps. The IR-drop figure of the block, 1.82% of 0.7 V on the worse
-rail (run 10, an estimate), assumes each rail's bumps on a 50 um pitch, the
+these straps. The IR-drop figure of the block, 1.55% of 0.7 V on the worse
+rail at the power over the workload's traffic (run 16, an estimate), assumes each rail's bumps on a 50 um pitch, the
 ``VSS`` array offset from the ``VDD`` array by 25 um in x and y, and each bump
 as a 16 um pad that feeds the rail's M9 straps under it. A coarser bump pitch
 or a drop in the chip's own grid above M9 adds to the block's share of the
 3% limit. The macro currents behind the figure are the specification's
-estimates (1.5, 2.5 and 4 mW for the three macro sizes).
+estimates (1.5, 2.5 and 4 mW for the three macro sizes) on top of the
+macros' Liberty figures.
 
 Clocks
 ------
@@ -98,13 +99,13 @@ pin       period     source on the chip                  assumed driver
 
 The port budgets count from the mean clock arrival at the block's
 registers, which the chip should match at the neighbours' registers. That
-arrival is (run 10):
+arrival is (run 16):
 
 ===============  =========  =========  =========
 clock            SS         TT         FF
 ===============  =========  =========  =========
-``clk``          230.1 ps   169.4 ps   136.0 ps
-``mgmt_clk``     128.0 ps   95.4 ps    77.5 ps
+``clk``          255.8 ps   188.7 ps   151.6 ps
+``mgmt_clk``     131.3 ps   98.2 ps    80.3 ps
 ===============  =========  =========  =========
 
 In shift mode both clock pins take the tester's 10 ns clock in phase.
@@ -129,22 +130,22 @@ The specification's budgets are the delay outside the block, counted from
 the mean clock arrival above. The drivers and loads are those that the
 constraints assume (derived in :doc:`constraints`).
 
-===================  ===========  ===========  ===================  ==============
-ports                clock        budget in /  driver               load
-                                  out
-===================  ===========  ===========  ===================  ==============
-``hdr_in_*``,        ``clk``      445 ps /     BUFx4_ASAP7_75t_R    4 fF
-``hdr_out_*``                     500 ps
-``pay_in_*``,        ``clk``      610 ps /     BUFx2_ASAP7_75t_R    4 fF
-``pay_out_*``                     500 ps
-``reg_*``            ``mgmt_clk`` 1.6 ns /     BUFx2_ASAP7_75t_R    10 fF
-                                  1.6 ns
-``rst_n``,           none         one ``clk``  BUFx4_ASAP7_75t_R
-``mgmt_rst_n``                    cycle
-``scan_*``           ``clk``      555 ps in    BUFx2_ASAP7_75t_R    10 fF
-                                  functional
-                                  mode
-===================  ===========  ===========  ===================  ==============
+===================  ============  ===========  ===================  ==============
+ports                clock         budget in /  driver               load
+                                   out
+===================  ============  ===========  ===================  ==============
+``hdr_in_*``,        ``clk``       445 ps /     BUFx4_ASAP7_75t_R    4 fF
+``hdr_out_*``                      500 ps
+``pay_in_*``,        ``clk``       610 ps /     BUFx2_ASAP7_75t_R    4 fF
+``pay_out_*``                      500 ps
+``reg_*``            ``mgmt_clk``  1.6 ns /     BUFx2_ASAP7_75t_R    10 fF
+                                   1.6 ns
+``rst_n``,           none          one ``clk``  BUFx4_ASAP7_75t_R
+``mgmt_rst_n``                     cycle
+``scan_*``           ``clk``       555 ps in    BUFx2_ASAP7_75t_R    10 fF
+                                   functional
+                                   mode
+===================  ============  ===========  ===================  ==============
 
 The register port crosses between the two clocks inside the block, so the
 top needs no exception for it.
@@ -155,23 +156,23 @@ Timing views against the budgets
 ``make lib-budgets`` reads each corner's Liberty view at the drivers and
 loads above and counts its setup requirements and clock-to-output times from
 the mean clock arrival. The table gives, for the worst port of each group,
-what the view leaves the neighbour (run 10, ps). Every group meets its
+what the view leaves the neighbour (run 16, ps). Every group meets its
 budget at every corner, with hold met at the mean arrival as well.
 
 ==============  ======  ======  ======  ======
 ports           SS      TT      FF      budget
 ==============  ======  ======  ======  ======
-header in       554.9   715.6   795.3   445
-header out      748.2   849.9   909.6   500
-payload in      793.0   893.8   940.4   610
-payload out     719.6   834.4   897.9   500
-register in     3779.1  3849.4  3884.9  1,600
-register out    3525.5  3683.7  3774.0  1,600
+header in       586.2   742.5   819.0   445
+header out      744.9   848.2   910.1   500
+payload in      784.1   889.2   944.0   610
+payload out     705.1   824.3   896.1   500
+register in     3790.0  3857.0  3890.5  1,600
+register out    3718.0  3811.0  3863.8  1,600
 ==============  ======  ======  ======  ======
 
 The views count from the ``clk`` pin, so their raw figures carry the
-block's clock insertion: the worst payload output shows 621.6 ps of
-clock-to-output at SS, which leaves only 489.4 ps of the period if the
+block's clock insertion: the worst payload output shows 660.9 ps of
+clock-to-output at SS, which leaves only 450.1 ps of the period if the
 deparser's registers were clocked at our ``clk`` pin. A top that clocks the
 neighbours in step with our registers, as the budgets assume, leaves them
 the figures above. The views carry no derate and no uncertainty.
@@ -179,7 +180,7 @@ the figures above. The views carry no derate and no uncertainty.
 Scan
 ----
 
-The block has 32 chains, 12 of 347 flops and 20 of 348, stitched by location
+The block has 32 chains, 28 of 349 flops and 4 of 350, stitched by location
 in the layout. ``scan_in[i]`` and ``scan_out[i]`` belong to chain *i*.
 Chain 0 starts with the 87 management flops and enters the core domain
 through the lockup latch ``scan_lockup`` (a DLLx1), which the last
@@ -215,34 +216,53 @@ the macro power, the IR drop and the arcs of the block's Liberty views that
 pass through a macro are therefore estimates. The GDS holds the macros as
 empty cells.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is an ECO on the release 1.0 layout, so the block drops into
-the same slot. What changes for the chip team:
+Every release has the same slot: outline, pins, pin order, supply pins and
+the clock and scan ports are those of release 1.0. ``make lef-compare``
+holds the abstract's outline and every pin shape to release 1.0's
+(``views/release_1_0.lef``), and sign-off compares the rebuilt pin order
+with ``views/mansoura_ae.pins``.
 
-* Register map. The counters at 0x4002 to 0x4004 are 32 bits wide and a
-  write loads them; 0x4005 reads the revision 0x00000101 (0 in release 1.0).
-  :doc:`interface` gives both releases' maps, the event rates and the
-  longest poll period (14 s).
-* Scan. The 48 new counter flops join chains 7 to 18, four each, so those
-  twelve chains hold 352 elements; chains 1 to 6 and 19 hold 348, chains 20
-  to 31 hold 347, and chain 0 keeps its 349 (87 management flops, the lockup
-  latch and 261 core flops). The flops behind each inserted one now hold
-  the complement of what they held in 1.0. The chain list is
-  ``build/eco/flow/scan_chains.txt``, and the chip's scan patterns must be
+=======  ===========  ===============================================================
+release  commit       what it is
+=======  ===========  ===============================================================
+1.0      ``743e18e``  the first layout; 16-bit read-only status counters
+1.1      ``676d575``  32-bit writable counters and the revision register, as an
+                      ECO on the 1.0 layout
+1.2      this one     the 1.1 function laid out afresh for lower power at full
+                      traffic, with a clock gate in front of each macro
+=======  ===========  ===============================================================
+
+Each release is rebuilt from its commit in a clean clone whose ``build/``
+is empty: ``make signoff`` builds it from synthesis to GDS and the views and
+signs it off, and ``signoff run signoff/mansoura_ae.toml --release --out
+build/signoff/release`` is the release run. At ``676d575`` the first
+command builds release 1.0 and then the 1.1 ECO on it (views in
+``build/eco/views/``), and the release run is ``signoff run
+signoff/mansoura_ae_eco.toml --release --out build/signoff/release_eco``.
+
+What changes for the chip team in release 1.2:
+
+* Nothing at the pins, outline or supplies, and nothing at the register
+  map, which is 1.1's (:doc:`interface`, "Releases").
+* New timing views. The layout is new, so every Liberty view, the SPEF,
+  the netlist and the standalone SDC are new; the figures against the
+  budgets and the mean clock arrivals above are release 1.2's.
+* Power and IR drop. Sign-off measures power over the workload's traffic
+  (600 headers of six-bundle lists at 150 Mpps): 68.97 mW, of which
+  36 mW are the specification's macro estimates, against 104.77 mW for the
+  1.1 function laid out by the 1.0 flow and 106.08 mW for release 1.1. The
+  static drop at that power is 1.55% on VDD and 1.26% on VSS. Both rest on
+  the macros' abstract models and are estimates. The standard cells draw
+  about what they drew before (22.88 mW against 22.72); the saving is the
+  macros' clock pins, idle at most edges at full traffic.
+* Clock. The macros hang on the register tree through their own clock
+  gates. At SS the flops' nominal arrivals span 240.4 to 279.7 ps, the
+  macros' 252.0 to 306.4 ps (latest late arrival 329.6 ps), and all sinks
+  spread 66.0 ps (run 16).
+* Scan. The chains are stitched anew: 28 of 349 flops and 4 of 350, chain 0
+  with its lockup latch. The chain list is
+  ``build/flow/scan_chains.txt``, and the chip's scan patterns must be
   generated again.
-* Timing views. ``make eco-views`` writes the Liberty views at SS, TT and
-  FF, the SPEF, netlist, GDS, abstract LEF and the standalone SDC of each
-  mode to ``build/eco/views/`` from the ECO's database, one session a
-  corner. The port groups' figures against the budgets are those of ``make
-  eco-lib-budgets``.
-* Clock. No 1.0 sink's clock arrival moved by more than 4.95 ps (mean 0.74
-  ps at SS, 0.43 ps at FF; run 12), and the 48 new flops arrive at 248.8 to
-  251.1 ps at SS, inside the 1.0 range; insertion and skew stay within 350
-  and 80 ps. The block's tree, its gates' cells aside, is that of 1.0.
-* Unchanged. Pins, pin order, outline, supply pins and the clock and scan
-  ports are those of release 1.0: sign-off's frozen check compares ports,
-  pins, pin order and outline with the 1.0 database, the rebuilt pin order
-  equals ``views/mansoura_ae.pins``, and ``make eco-lef-compare`` finds the
-  abstract's outline and every pin shape equal to 1.0's.

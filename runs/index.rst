@@ -204,3 +204,16 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
        router shorts; c: the second stage alone in a strip, global route
        overflow in the south row. Trial a chosen
 
+   * - 16
+     - release 1.2: whole sign-off and every own check in the working
+       checkout
+     - +80.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,922.5
+     - ``make signoff SIGNOFF_FLAGS=--record`` on ``3f7a0e4``: SIGNOFF PASS
+       (30 checks), power 68.97 mW against the 94.29 mW goal, IR 1.55%,
+       skew 66.0 ps at SS; every own check passes once the renamed-macro
+       case patch was made again for the gated wrapper
