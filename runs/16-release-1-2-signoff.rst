@@ -64,7 +64,7 @@ Internal / switching / leakage       53.88 / 13.77  53.28 /   17.59 /
 Clock / sequential / combinational   5.49 / 6.76 /  4.91 /    5.00 /
 group                                11.78          6.57 /    6.55 /
                                                     11.24     11.33
-Power, whole workload run            96.7           96.28     see below
+Power, whole workload run            96.7           96.28     54.52
 IR drop at the window's power, VDD   not measured   1.73%     1.55%
 ===================================  =============  ========  =========
 
