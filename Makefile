@@ -50,7 +50,8 @@ SIGNOFF_OUT := $(BUILD)/signoff/mansoura_ae
 OWN_CHECKS := bench bench-4state check-floorplan check-floorplan-case clock-report clock-report-case \
   slvt-share slvt-share-case scan-sim scan-sim-case xcheck xcheck-fault xcheck-synth xcheck-final \
   bench-unit-faults sdc-compare sdc-compare-case lib-budgets lib-budgets-case picture-case \
-  lef-compare lef-compare-case bench-reset-write bench-reset-write-fault
+  lef-compare lef-compare-case bench-reset-write bench-reset-write-fault \
+  sequential-equivalence sequential-equivalence-case
 
 signoff:
 	$(MAKE) synth

@@ -584,6 +584,29 @@ in which ``ce`` is high at the clock edge and none in any other, outside
 scan shift. It fails on ``tests/cases/sram_gate_always_on.patch`` ("a macro
 clock edge without its enable").
 
+Each changed unit, the three SRAM wrappers, is proved sequentially equal to
+its release 1.1 form from power-up (``make sequential-equivalence``). Sign-off's
+equivalence compares the netlist with the new RTL only, and a register by
+register comparison with 1.1 would fail on the new gate in states that
+power-up never reaches, so the proof runs both wrappers side by side in one
+miter with the same inputs, ``scan_en`` free. The macros are proof copies
+of the bench's models (``tests/equivalence/fakeram_models.v``): the bench's
+models test their inputs with ``===`` and assign unknowns, which the proof
+tools do not read as intended, and the copies do what they do for inputs of
+0 and 1, as their header argues; this equality is reasoned, not checked by
+a tool. Every unknown of the models is a free value, and release 1.1's read
+data is compared only where its model holds a value, so an unknown of 1.1
+may be anything. The clock gate is the bench's cell model, kept as a latch
+on one time base with ``clk``. The proof then proves each read-data bit's
+sequential cone equal. The team's equivalence checker gave no answer on the
+256x64 wrapper in 900 s with the unknowns made free, so the open tools
+stand in (``tools/README.rst``). All three wrappers are equal: 64 of 64,
+128 of 128 and 256 of 256 bits in 45, 103 and 219 s at four jobs. The
+proof finds a wrapper whose gate takes its enable from ``we``
+(``tests/cases/sram_gate_enable_wrong.patch``) not equal, as it must
+(``make sequential-equivalence-case``). Only the gate's zero-delay model is
+proved; its timing is sign-off's.
+
 The gated macro keeps its read data after an idle edge, where the model of
 an ungated one turns it unknown. A register that wrongly sampled read data
 two cycles after a read would therefore see old data in release 1.2 instead
