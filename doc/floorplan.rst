@@ -92,20 +92,23 @@ clear of the core edge, where the port registers stand.
 We planned the first payload stage at the west end of the row and the
 second at the east end, with the wires cut halfway in the gap. The placer,
 which has no region for them, spread both stages along the route instead
-(final layout, run 10):
+(run 16):
 
 ==================  ========  =========  ===========  ==========  ========
 Payload flops       x < 47    47 to 137  137 to 159   159 to 235  x > 235
 ==================  ========  =========  ===========  ==========  ========
-First stage (528)   327       75         124          2           0
-Second stage (528)  52        92         188          47          149
+First stage (528)   304       61         156          4           3
+Second stage (528)  34        86         217          26          165
 ==================  ========  =========  ===========  ==========  ========
 
-Both stages still meet their budgets. The worst output, ``pay_out_data[70]``,
-is clocked at x = 19 um and reaches the east pin through five repair
-buffers, and its Liberty clock-to-output at SS leaves the deparser 719.6 ps
-against a budget of 500 ps (see :doc:`integration`). The unit picture
-(``runs/units.png``) shows where each unit's cells stand.
+Both stages still meet their budgets; the worst payload output leaves the
+deparser 705.1 ps of the Liberty view at SS against a budget of 500 ps (see
+:doc:`integration`). Run 15 tried regions for the stages, 20 um strips by
+the pins, and neither form routed: with both strips, hold repair added
+1,680 cells and the router left shorts in the gap between the template
+macros; with the second stage's strip alone, global routing overflowed in
+the south row, which the whole bus must then cross in one bundle. The
+unit picture (``runs/units.png``) shows where each unit's cells stand.
 
 Keep-outs and channels
 ----------------------
@@ -311,12 +314,13 @@ pass (worst 172 ps at TT). A tree built on the port nets alone, with nothing
 buffered behind the gates, gave 533 ps of slew and 144 ps of skew (run 03).
 
 We therefore keep the stock tree, which puts one or two levels of buffers
-behind 269 of the gates (8,578 of the 9,904 gated flops sit behind a buffer)
-and balances gated against free branches. Repair sizes the gates by their
-load, so only 14 are still ICGx4 and 164 are ICGx8DC. The depth that R8
-was written to protect is kept all the same: every free flop and 9,840 of the
-gated ones are six cells below the port, with a mean insertion of 229.3 ps
-(free) and 230.2 ps (gated) at SS. The other form would need the gates split
+behind most gates (5,481 of the 9,952 gated flops sit behind a buffer in
+run 16) and balances gated against free branches. Repair sizes the gates
+by their load, so only 3 of the flops' gates are still ICGx4 and 190 are
+ICGx8DC. The depth that R8 was written to protect is kept all the same:
+1,040 of the 1,133 free flops and 9,919 of the 9,952 gated ones are seven
+cells below the port, with a mean insertion of 254.9 ps at SS in both
+groups (release 1.0 had six cells). The other form would need the gates split
 into 600 to 800 copies, each within an ICGx4's reach, before the tree is
 built. ``make clock-report`` writes one line for each gate (cell, flops,
 flops behind buffers, levels, load, slew, insertion and spread of its flops)
@@ -325,24 +329,26 @@ to ``build/flow/reports/clock_gates.txt`` and the summary to ``clock.txt``.
 ``make clock-report`` measures the routed block with extracted parasitics
 (``scripts/clock_report.tcl``). Each sink's arrival is the midpoint of its
 early and late arrival, skew is the spread of those midpoints, and the
-insertion limit is held against the latest late arrival. The figures below
-come from run 10 (ps).
+insertion limit is held against the latest late arrival. Each row gives
+the range of nominal arrivals and, beside it, the latest late arrival of
+any of its sinks. The figures below come from run 16 (ps).
 
-================  =====  =====================  ================
-Sinks of ``clk``  Count  Insertion at SS        Insertion at FF
-================  =====  =====================  ================
-Free flops        1,133  219.8 to 255.5         126.4 to 154.3
-Gated flops       9,904  217.6 to 264.9         128.5 to 159.5
-Macros            18     187.0 to 279.8         109.8 to 167.5
-Flops, skew              28.7                   22.6
-All, skew                71.9                   45.7
-================  =====  =====================  ================
+================  ======  ===============  ======  ===============  ======
+Sinks of ``clk``  Count   Nominal at SS    Latest  Nominal at FF    Latest
+================  ======  ===============  ======  ===============  ======
+Free flops        1,133   240.4 to 266.1   285.2   143.3 to 160.4   171.2
+Gated flops       9,952   244.6 to 279.7   301.0   143.9 to 165.3   177.6
+Macros            18      252.0 to 306.4   329.6   145.5 to 180.9   193.9
+Flops, skew               39.3                     22.0
+All, skew                 66.0                     37.5
+================  ======  ===============  ======  ===============  ======
 
-``mgmt_clk`` reaches its 87 flops in 126.4 to 141.2 ps at SS, with 5.0 ps of
-skew. The limits are 350 ps of insertion and 80 ps of skew. The macros set
-both ends of the skew, since their buffers hang on leaf nets that arrive a
-gate delay ahead of the flops, and the bundle macros' buffers drive 42 um of
-wire up their pin channels. The report fails on saved reports with broken
+``mgmt_clk`` reaches its 87 flops at 126.0 to 131.3 ps at SS (latest 141.2
+ps), with 5.3 ps of skew. The limits are 350 ps of insertion and 80 ps of
+skew. The macros set the late end of the skew: their gates hang on leaf
+nets a gate delay ahead of the flops, as the flops' gates do, and the
+bundle macros' gates drive 42 um of wire up their pin channels. In release 1.1 the macros set both
+ends (187.6 to 261.6 ps nominal at SS, 74.0 ps of skew over all sinks). The report fails on saved reports with broken
 limits or without the gate lines (``tests/cases/clock_report_bad``,
 ``make clock-report-case``).
 
@@ -367,9 +373,9 @@ whose test enable is held at 1.
 
 The hold buffers are the cells that each hold repair adds. The flow lists
 them by name (``build/flow/hold_cells_*.txt``), and the clock report adds
-up those that remain (run 10): 5,058 cells and 412.2 um2, 4.17% of the cell
-area, against a limit of 10%. Of these, 159 cells (0.12%) stand before
-macro pins and 4,899 (4.05%) before flops.
+up those that remain (run 16): 4,257 cells and 335.4 um2, 3.38% of the cell
+area, against a limit of 10%. Of these, 122 cells (0.09%) stand before
+macro pins and 4,135 (3.29%) before flops.
 
 Routing
 -------
@@ -377,7 +383,7 @@ Routing
 Signals route on M2 to M7, and M8 and M9 carry only the supply mesh. Global
 routing keeps back 45% of M2, 35% of M3, 25% of M4 and M5 and 20% of M6 and
 M7 for the detailed router, and any overflow stops the stage. The final
-layout (run 10) routed with no overflow. After the last repair 3,371 gcell
+layout (run 16) routed with no overflow. After the last repair 1,491 gcell
 edges passed the reduced capacity, all with free tracks left. The detailed
 router finished with no violations, and ASAP7 has no antenna rules.
 
@@ -386,27 +392,27 @@ after routing, so they never stand in the router's way, and the taps stay.
 
 The ECO stage (``flow/eco.tcl``) reads the routed database, extracts it and
 repairs what is left on the extracted parasitics, rerouting the nets that
-it touches. In run 10 it added 99 cells, 98 of them hold buffers. It then
+it touches. In run 16 it added 57 cells, 47 of them hold buffers. It then
 writes ``build/flow/mansoura_ae.def``, the database and the final
 netlist, and ``make gds`` streams the GDS from that DEF in KLayout with the
 kit's cell layouts. The fakeram macros have no layout in the kit, so they
 are empty cells in the GDS.
 
 ================================  =================
-Figure (run 10)                   Value
+Figure (run 16)                   Value
 ================================  =================
-Cells, without taps and fill      65,627
-Cell area                         9,885.9 um2
-Utilization                       55.51%
-Worst setup at SS                 +65.6 ps
-Worst hold at FF                  +5.1 ps
+Cells, without taps and fill      65,857
+Cell area                         9,922.4 um2
+Utilization                       55.58%
+Worst setup at SS                 +71.4 ps
+Worst hold at FF                  +6.7 ps
 Global route overflow             0
 Router violations                 0
-Signal wire                       1,206,678 um
+Signal wire                       1,205,620 um
 ================================  =================
 
-Sign-off's own extraction gives +72.3 ps of setup and +5.1 ps of hold on the
-same layout (run 10).
+Sign-off's own extraction gives +80.4 ps of setup and +6.9 ps of hold on the
+same layout (run 16).
 All figures here come from the flow's own timer. Every path through a
 fakeram is an estimate, since the macro views are typical only.
 
