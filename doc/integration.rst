@@ -231,7 +231,7 @@ release  commit       what it is
 1.0      ``743e18e``  the first layout; 16-bit read-only status counters
 1.1      ``676d575``  32-bit writable counters and the revision register, as an
                       ECO on the 1.0 layout
-1.2      this one     the 1.1 function laid out afresh for lower power at full
+1.2      ``872b6e1``  the 1.1 function laid out afresh for lower power at full
                       traffic, with a clock gate in front of each macro
 =======  ===========  ===============================================================
 

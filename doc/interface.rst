@@ -282,5 +282,5 @@ release  commit    implementation                register port
                                                  so only polls at most 218 us apart see every
                                                  wrap.
 1.1      676d575   ECO of the 1.0 layout         as described in this document
-1.2      pending   new layout for lower power    unchanged from 1.1
+1.2      872b6e1   new layout for lower power    unchanged from 1.1
 =======  ========  ============================  =================================================

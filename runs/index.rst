@@ -217,3 +217,15 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
        (30 checks), power 68.97 mW against the 94.29 mW goal, IR 1.55%,
        skew 66.0 ps at SS; every own check passes once the renamed-macro
        case patch was made again for the gated wrapper
+   * - 17
+     - release 1.2: whole sign-off and release run, clean clone
+     - +80.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,922.5
+     - ``make signoff`` and ``signoff run signoff/mansoura_ae.toml
+       --release`` in a clean clone of ``872b6e1``: SIGNOFF PASS (31 checks
+       each), pending list empty, every own check passes; final DEF
+       byte-identical to run 16's

@@ -11,18 +11,18 @@ places four copies.
 
 <img src="runs/units.png" width="640" alt="Release 1.2 placement coloured by unit: bundle memory along the north edge, action-data and template memories along the south edge, execute (west) and realign (east) in the corridor between them">
 
-**This commit is release 1.2.** It lays the 1.1 function out afresh in
-the same slot, with a clock gate in front of each SRAM macro, and draws
+**Release 1.2 is commit `872b6e1`.** It lays the 1.1 function out afresh
+in the same slot, with a clock gate in front of each SRAM macro, and draws
 68.97 mW over the workload's traffic window against 104.77 mW for the same
 function through the release 1.0 flow and 106.08 mW for release 1.1 (an
-estimate, see [Power](#power)). Run 16 signed its design off in the working
-checkout with every own check then in place
-([runs/16](runs/16-release-1-2-signoff.rst)); the sequential proofs of the
-SRAM wrappers against release 1.1 came after it and pass. The release run
-from a clean clone of this commit is run 17, recorded in the commit that
-follows it. Release 1.1 is commit `676d575` and release
-1.0 is commit `743e18e`. The block is flat, so sign-off's timing is its
-flat timing.
+estimate, see [Power](#power)). Run 17 signed it off in a clean clone:
+`make signoff` and `signoff run signoff/mansoura_ae.toml --release` both
+gave SIGNOFF PASS (31 checks) with nothing pending, and every own check
+passed ([runs/17](runs/17-release-1-2.rst)). Its figures below come from
+run 16, whose final DEF run 17 rebuilt byte for byte. Later commits add
+only run 17's record, documents' figures and this README's wording.
+Release 1.1 is commit `676d575` and release 1.0 is commit `743e18e`. The
+block is flat, so sign-off's timing is its flat timing.
 
 ## Releases
 
@@ -33,7 +33,7 @@ are release 1.0's, and the register map is 1.1's from release 1.1 on.
 |---|---|---|---|
 | 1.0 | `743e18e` | first layout; 16-bit read-only status counters | run 10 |
 | 1.1 | `676d575` | 32-bit writable counters and the revision register, as an ECO on the 1.0 layout | run 13 |
-| 1.2 | this commit | the 1.1 function laid out afresh for lower power at full traffic: a clock gate in front of each macro | runs 16 and 17 |
+| 1.2 | `872b6e1` | the 1.1 function laid out afresh for lower power at full traffic: a clock gate in front of each macro | runs 16 and 17 |
 
 An older release is rebuilt from its commit in a clean clone whose `build/`
 is empty. At `743e18e`, `make signoff` builds release 1.0 from synthesis to
@@ -116,8 +116,11 @@ A release is signed off with two commands in a clean clone of its commit,
 at the flow's fixed thread counts: `make signoff` (every stage from
 synthesis to GDS, the views and pictures, the sign-off command and every
 own check) and `signoff run signoff/mansoura_ae.toml --release --out
-build/signoff/release`. Run 17 runs them on this commit. Run 13 did so for
-release 1.1 and run 10 for release 1.0.
+build/signoff/release`. Run 17 ran them on `872b6e1` (4,047 s and 2,772 s;
+the release run started once the sign-off inside `make signoff` had
+passed). Run 13 did so for release 1.1 and run 10 for release 1.0. CI
+(`.ci/run`) passed from a fresh clone of `872b6e1`: 23 steps in 1,449 s,
+above its 20-minute aim while the release run shared the machine.
 
 The project's own checks in `make signoff` are the bench in both
 simulators with the bound unit checks and the macro clock-gate check and
