@@ -25,7 +25,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_COMMON)
 
 include tools/tools.mk
 
-.PHONY: lef-compare lef-compare-case synth floorplan scan place cts route final gds views clock-report clock-report-case routed-picture unit-picture signoff ci-flow picture check-floorplan check-floorplan-case bump-sources clean
+.PHONY: check-period check-period-case lef-compare lef-compare-case synth floorplan scan place cts route final gds views clock-report clock-report-case routed-picture unit-picture signoff ci-flow picture check-floorplan check-floorplan-case bump-sources clean
 
 synth: $(NETLIST)
 
@@ -47,7 +47,7 @@ gds: $(FLOW_BUILD)/mansoura_ae.gds
 # the sign-off command, then the project's own checks on the final layout.
 # Every check runs, and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff/mansoura_ae
-OWN_CHECKS := bench bench-4state check-floorplan check-floorplan-case clock-report clock-report-case \
+OWN_CHECKS := check-period check-period-case bench bench-4state check-floorplan check-floorplan-case clock-report clock-report-case \
   slvt-share slvt-share-case scan-sim scan-sim-case xcheck xcheck-fault xcheck-synth xcheck-final \
   bench-unit-faults sdc-compare sdc-compare-case lib-budgets lib-budgets-case picture-case \
   lef-compare lef-compare-case bench-reset-write bench-reset-write-fault \
@@ -113,6 +113,23 @@ lef-compare-case:
 	@grep -q 'pin hdr_in_tdata\[0\] changed' $(BUILD)/lef_case/compare.log \
 	  || { echo "lef compare case: failed, but not on the moved pin"; exit 1; }
 	@echo "lef compare case: a moved pin fails"
+
+# The core period: design.json, the limits and both modes' constraints agree,
+# and a constraint file with another period fails.
+CHECK_PERIOD = python3 scripts/check_period.py --design $(DESIGN_JSON)
+
+check-period:
+	@$(CHECK_PERIOD) $(SDC_FUNC) $(SDC_SHIFT)
+
+check-period-case:
+	@mkdir -p $(BUILD)/period_case
+	@sed 's/^set core_period .*/set core_period 1111/' $(SDC_FUNC) > $(BUILD)/period_case/func.sdc
+	@! cmp -s $(BUILD)/period_case/func.sdc $(SDC_FUNC) || { echo "check period case: the sed changed nothing"; exit 1; }
+	@! $(CHECK_PERIOD) $(BUILD)/period_case/func.sdc $(SDC_SHIFT) > $(BUILD)/period_case/check.log \
+	  || { echo "check period case: a func SDC at 1111 ps passed"; exit 1; }
+	@grep -q 'FAIL, the statements differ' $(BUILD)/period_case/check.log \
+	  || { echo "check period case: failed, but not on the period"; exit 1; }
+	@echo "check period case: a func SDC at 1111 ps fails"
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -59,7 +59,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 # first stage of their own reset synchronizer. The bound of one core cycle
 # keeps the pin-to-synchronizer wire short, and no hold check applies to an
 # asynchronous input.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n] -to [get_cells u_core_reset_sync.stage1*]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_cells u_core_reset_sync.stage1*]
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset_sync.stage1*]
-set_max_delay -ignore_clock_latency 1111 -from [get_ports mgmt_rst_n] -to [get_cells u_mgmt_reset_sync.stage1*]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports mgmt_rst_n] -to [get_cells u_mgmt_reset_sync.stage1*]
 set_false_path -hold -from [get_ports mgmt_rst_n] -to [get_cells u_mgmt_reset_sync.stage1*]

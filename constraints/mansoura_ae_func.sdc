@@ -1,7 +1,9 @@
 # Functional mode (ps, fF)
 
 # core clock
-create_clock -name clk -period 1111 -waveform {0 555.5} [get_ports clk]
+# The period is design.json's (1.000 ns); make check-period compares the two.
+set core_period 1000
+create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk]
 
 # management clock
 create_clock -name mgmt_clk -period 4000 -waveform {0 2000} [get_ports mgmt_clk]
@@ -54,11 +56,11 @@ set core_scan_inputs {}
 for {set chain 1} {$chain < 32} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
 }
-set_input_delay {*}$mgmt_edge -max 555 [get_ports {scan_in[0]}]
+set_input_delay {*}$mgmt_edge -max [expr {$core_period / 2}] [get_ports {scan_in[0]}]
 set_input_delay {*}$mgmt_edge -min 0 [get_ports {scan_in[0]}]
-set_input_delay {*}$core_edge -max 555 $core_scan_inputs
+set_input_delay {*}$core_edge -max [expr {$core_period / 2}] $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
-set_output_delay {*}$core_edge -max 555 $scan_outputs
+set_output_delay {*}$core_edge -max [expr {$core_period / 2}] $scan_outputs
 set_output_delay {*}$core_edge -min 0 $scan_outputs
 
 # register port crossing
@@ -66,22 +68,22 @@ set_output_delay {*}$core_edge -min 0 $scan_outputs
 # other domain. A bound of one core cycle keeps each level's wire short
 # next to the two cycles that its synchronizer takes, and there is no hold
 # check between asynchronous clocks.
-set_max_delay -ignore_clock_latency 1111 -from [get_cells {u_reg_port.request$*}] -to [get_cells u_reg_port.u_request_sync.stage1*]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_reg_port.request$*}] -to [get_cells u_reg_port.u_request_sync.stage1*]
 set_false_path -hold -from [get_cells {u_reg_port.request$*}] -to [get_cells u_reg_port.u_request_sync.stage1*]
-set_max_delay -ignore_clock_latency 1111 -from [get_cells {u_reg_port.done$*}] -to [get_cells u_reg_port.u_done_sync.stage1*]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_reg_port.done$*}] -to [get_cells u_reg_port.u_done_sync.stage1*]
 set_false_path -hold -from [get_cells {u_reg_port.done$*}] -to [get_cells u_reg_port.u_done_sync.stage1*]
 
 # Address, write data and write enable load on the same management edge
 # as the request level and hold while it is high. The core copies them at
 # least two core edges after the level arrives, so a bound of one core cycle
 # leaves them settled with a cycle to spare.
-set_max_delay -ignore_clock_latency 1111 -from [get_cells {u_reg_port.request_wdata* u_reg_port.request_addr* u_reg_port.request_we*}] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_reg_port.request_wdata* u_reg_port.request_addr* u_reg_port.request_we*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_reg_port.request_wdata* u_reg_port.request_addr* u_reg_port.request_we*}] -to [get_clocks clk]
 
 # The read data loads on the core edge that raises done and holds until the
 # request falls. The management side takes it after done has passed its
 # synchronizer, which the same bound covers with margin.
-set_max_delay -ignore_clock_latency 1111 -from [get_cells u_reg_port.core_rdata*] -to [get_clocks mgmt_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells u_reg_port.core_rdata*] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_cells u_reg_port.core_rdata*] -to [get_clocks mgmt_clk]
 
 # lockup latch
@@ -92,6 +94,6 @@ set_false_path -hold -from [get_cells u_reg_port.core_rdata*] -to [get_clocks mg
 # and no hold check. Before stitching there is no latch to constrain.
 set lockup_latches [get_cells -quiet scan_lockup*]
 if {[llength $lockup_latches] > 0} {
-    set_max_delay -ignore_clock_latency 1111 -from $lockup_latches -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency $core_period -from $lockup_latches -to [get_clocks clk]
     set_false_path -hold -from $lockup_latches -to [get_clocks clk]
 }

@@ -7,6 +7,10 @@
 create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
 create_clock -name mgmt_clk -period 10000 -waveform {0 5000} [get_ports mgmt_clk]
 
+# The functional core period (design.json's 1.000 ns) bounds the reset
+# inputs in the common constraints; make check-period compares the two.
+set core_period 1000
+
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 

@@ -50,6 +50,8 @@ step reset-write-case make bench-reset-write-fault
 step proof make sequential-equivalence PROOF_JOBS=8
 step proof-case make sequential-equivalence-case PROOF_JOBS=8
 step clock-report-case make clock-report-case
+step period make check-period
+step period-case make check-period-case
 step lib-budgets-case make lib-budgets-case
 step picture-case make picture-case
 step lef-compare-case make lef-compare-case

@@ -2,24 +2,31 @@
 """Liberty timing views of the block against the port budgets of the specification."""
 
 import argparse
+import json
 import gzip
 import re
 import sys
 from bisect import bisect_right
 from pathlib import Path
 
-# Port groups: budget outside the block (ps), clock period (ps), driver and
-# load as the constraints set them. Header and payload run on clk, the
-# register port on mgmt_clk.
+# Port groups: budget outside the block (ps), driver and load as the
+# constraints set them. Header and payload run on clk, the register port on
+# mgmt_clk; each clock's period is design.json's.
 GROUPS = [
-    # name, direction, pattern, clock, budget, period, driver, load
-    ("header in", "input", r"hdr_in_.*|hdr_out_tready", "clk", 445, 1111, "BUFx4_ASAP7_75t_R", None),
-    ("header out", "output", r"hdr_out_.*|hdr_in_tready", "clk", 500, 1111, None, 4.0),
-    ("payload in", "input", r"pay_in_.*", "clk", 610, 1111, "BUFx2_ASAP7_75t_R", None),
-    ("payload out", "output", r"pay_out_.*", "clk", 500, 1111, None, 4.0),
-    ("register in", "input", r"reg_.*", "mgmt_clk", 1600, 4000, "BUFx2_ASAP7_75t_R", None),
-    ("register out", "output", r"reg_.*", "mgmt_clk", 1600, 4000, None, 10.0),
+    # name, direction, pattern, clock, budget, driver, load
+    ("header in", "input", r"hdr_in_.*|hdr_out_tready", "clk", 445, "BUFx4_ASAP7_75t_R", None),
+    ("header out", "output", r"hdr_out_.*|hdr_in_tready", "clk", 500, None, 4.0),
+    ("payload in", "input", r"pay_in_.*", "clk", 610, "BUFx2_ASAP7_75t_R", None),
+    ("payload out", "output", r"pay_out_.*", "clk", 500, None, 4.0),
+    ("register in", "input", r"reg_.*", "mgmt_clk", 1600, "BUFx2_ASAP7_75t_R", None),
+    ("register out", "output", r"reg_.*", "mgmt_clk", 1600, None, 10.0),
 ]
+
+
+def clock_periods(design_json):
+    """Each clock port's period in ps, as design.json states it."""
+    design = json.loads(design_json.read_text())
+    return {clock["port"]: round(clock["period_ns"] * 1000.0, 3) for clock in design["clocks"]}
 CLOCK_DRIVER = "BUFx8_ASAP7_75t_R"
 DRIVER_LIBRARY = "asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz"
 
@@ -164,10 +171,12 @@ def driver_slews(library, cell_name, load):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--kit", type=Path, required=True, help="folder of the kit's NLDM libraries")
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design.json, for the clock periods")
     parser.add_argument("--arrivals", type=Path, required=True,
                         help="mean clock arrival at the registers, clock corner mean_ps on each line")
     parser.add_argument("views", nargs="+", type=Path, help="mansoura_ae_CORNER.lib")
     args = parser.parse_args()
+    periods = clock_periods(args.design)
 
     # The budgets count from the mean clock arrival at our registers, and the
     # views from the clock pin, so each figure is moved by that arrival.
@@ -189,7 +198,8 @@ def main():
 
         clock_slews = {name: driver_slews(kit, CLOCK_DRIVER, float(pins[name].attrs["capacitance"]))["rise"]
                        for name in ("clk", "mgmt_clk")}
-        for name, direction, pattern, clock, budget, period, driver, load in GROUPS:
+        for name, direction, pattern, clock, budget, driver, load in GROUPS:
+            period = periods[clock]
             members = [(pin_name, pin) for pin_name, pin in pins.items()
                        if re.fullmatch(pattern, pin_name) and pin.attrs.get("direction") == direction]
             if not members:

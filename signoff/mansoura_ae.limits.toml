@@ -11,11 +11,11 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# core and management clocks
+# core and management clocks; release 1.3 is the 1.0 GHz grade
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -58,10 +58,10 @@ macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram7_256x256 = 4.0
 
-# throughput and latency of the six-bundle workload
+# throughput and latency of the six-bundle workload: one header every six cycles at 1.0 GHz
 [[goal]]
 figure = "bench_mpps"
-min = 148.8
+min = 166.6
 
 [[goal]]
 figure = "bench_latency_cycles"
