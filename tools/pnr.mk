@@ -214,7 +214,7 @@ sdc-compare-case: $(addprefix $(VIEW_TIMING)/project/,$(addsuffix .log,$(VIEW_RU
 
 # Liberty views against the port budgets, and a hand-made view whose
 # header input leaves the match stage short, which must fail
-LIB_BUDGETS = python3 scripts/lib_budgets.py --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_BUDGETS = python3 scripts/lib_budgets.py --design $(DESIGN_JSON) --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 lib-budgets: $(VIEW_LIBS) $(VIEW_DIR)/mansoura_ae_func.sdc
 	@$(LIB_BUDGETS) --arrivals $(VIEW_DIR)/mansoura_ae_func_arrivals.txt $(VIEW_LIBS)
@@ -224,7 +224,7 @@ lib-budgets-case:
 	@! $(LIB_BUDGETS) --arrivals tests/cases/lib_budgets/arrivals.txt tests/cases/lib_budgets/mansoura_ae_SS.lib \
 	  > $(VIEW_DIR)/logs/lib_budgets_case.log 2>&1 \
 	  || { echo "lib budgets case: the short header input passed"; exit 1; }
-	@grep -q '^miss SS header in: hdr_in_tdata\[0\] leaves 180.9 ps' $(VIEW_DIR)/logs/lib_budgets_case.log \
+	@grep -q '^miss SS header in: hdr_in_tdata\[0\] leaves 69.9 ps' $(VIEW_DIR)/logs/lib_budgets_case.log \
 	  || { echo "lib budgets case: failed, but not on the header input"; exit 1; }
 	@echo "lib budgets case: the short header input fails"
 

@@ -2,8 +2,9 @@
 
 SIM_DIR     := build/tb
 SIM_THREADS := 4
-SIM_PERIOD  := 1.111
 SIM_JSON    = python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(*eval(sys.argv[1]), sep="\n")'
+# the core clock's period, as design.json states it
+SIM_PERIOD  := $(shell $(SIM_JSON) '[c["period_ns"] for c in d["clocks"] if c["port"] == "clk"]')
 SIM_RTL     := $(shell $(SIM_JSON) 'd["files"]')
 SIM_BENCH   := $(shell $(SIM_JSON) 'd["bench"]["files"]')
 SIM_MODELS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v \
