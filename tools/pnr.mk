@@ -260,3 +260,24 @@ picture-case:
 	done
 
 .PHONY: unit-picture picture-case
+# Endpoints by path class (scripts/path_classes.py): each mode at each
+# corner in a session of its own. CLASS_SPEF holds CORNER where the corner
+# goes; left empty, each session routes globally and estimates parasitics.
+CLASS_DB ?= $(FLOW_BUILD)/mansoura_ae.odb
+CLASS_SPEF ?= $(BUILD)/views/mansoura_ae_CORNER.spef
+CLASS_DIR ?= $(BUILD)/classes/final
+CLASS_THREADS := 4
+
+path-classes:
+	@mkdir -p $(CLASS_DIR)
+	@for mode in func shift; do for corner in SS TT FF; do \
+	  spef=$(if $(CLASS_SPEF),$$(echo $(abspath $(CLASS_SPEF)) | sed "s/CORNER/$$corner/")); \
+	  CLASS_DB=$(abspath $(CLASS_DB)) CLASS_SPEF="$$spef" CLASS_CORNER=$$corner \
+	    CLASS_SDC=$(abspath constraints/mansoura_ae_$$mode.sdc) CLASS_OUT=$(abspath $(CLASS_DIR))/$${mode}_$${corner}.txt \
+	    $(PNR) -threads $(CLASS_THREADS) -no_splash -exit scripts/path_classes.tcl > $(CLASS_DIR)/$${mode}_$${corner}.log 2>&1 \
+	    || { tail -20 $(CLASS_DIR)/$${mode}_$${corner}.log; exit 1; }; \
+	  grep -q '^path classes: done' $(CLASS_DIR)/$${mode}_$${corner}.log || { echo "path classes: $$mode $$corner did not finish"; exit 1; }; \
+	done; done
+	@python3 scripts/path_classes.py $(CLASS_DIR) | tee $(CLASS_DIR)/table.rst
+
+.PHONY: path-classes
