@@ -2,7 +2,8 @@ Mansoura-AE constraints
 =======================
 
 The block has two clocks and two modes. In functional mode ``clk`` runs the
-core at 1,111 ps and ``mgmt_clk`` runs the management side of the register
+core at 1,000 ps (the 1.0 GHz grade of release 1.3; releases up to 1.2
+ran it at 1,111 ps) and ``mgmt_clk`` runs the management side of the register
 port at 4.0 ns, and the two are asynchronous. In scan shift mode both clock
 pins carry the tester's 10 ns clock and are timed together. Each mode has its
 own constraint file, and both source a common file with the drivers, loads,
@@ -15,9 +16,15 @@ Clocks
 ============  =========  ==========  ============================================
 clock         func       shift       reaches
 ============  =========  ==========  ============================================
-``clk``       1,111 ps   10,000 ps   core flops, the 18 macros, the payload stages
+``clk``       1,000 ps   10,000 ps   core flops, the 18 macros, the payload stages
 ``mgmt_clk``  4,000 ps   10,000 ps   87 flops of the register port and its reset
 ============  =========  ==========  ============================================
+
+The core period stands once in each mode's file, as ``core_period``, and
+every figure that follows from it (the scan pins' half cycle, the bounds of
+the crossings and reset pins) is computed from that variable. design.json
+states the same period for the benches and scripts; ``make check-period``
+fails unless both files, design.json and the locked limits agree.
 
 Every clock has 30 ps of setup and 10 ps of hold uncertainty. On-chip
 variation is an early derate of 0.95 and a late derate of 1.05 on cell and
@@ -37,7 +44,7 @@ Scan
 ``scan_en`` is held at 0 in functional mode and at 1 in shift mode by case
 analysis. In functional mode the scan inputs reach only the scan pins of the
 flops, which ``scan_en`` deselects, and the scan outputs are tied low until
-the chains are stitched. We still give them half a core cycle (555 ps) each
+the chains are stitched. We still give them half a core cycle (500 ps) each
 way against ``clk``, so that after stitching their paths stay timed without
 binding the layout. In shift
 mode the management chain enters the core domain through a lockup latch, and
@@ -58,14 +65,14 @@ interface                clock       input     output     where the rest of the 
 header in and out        ``clk``     445 ps    500 ps     the match stage and the deparser adjoin us
 payload bus              ``clk``     610 ps    500 ps     the parser is far, the deparser adjoins us
 register port            mgmt_clk    1,600 ps  1,600 ps   the chip's management block
-scan, functional mode    ``clk``     555 ps    555 ps     not used in this mode
+scan, functional mode    ``clk``     500 ps    500 ps     not used in this mode
 every port, shift mode   tester      2,500 ps  2,500 ps   the tester's own timing
 =======================  ==========  ========  =========  ==========================================
 
 Example: a header input bit leaves the match stage's register and arrives
-445 ps after the mean clock edge, so it has 1,111 - 445 - 30 = 636 ps to reach
+445 ps after the mean clock edge, so it has 1,000 - 445 - 30 = 525 ps to reach
 our first register before that register's setup time. The payload inputs
-have only 471 ps, which is why the first payload stage sits right at the west
+have only 360 ps, and the outputs 470 ps from our register to the pin, which is why the first payload stage sits right at the west
 pins.
 
 In shift mode the tester drives its inputs 2.5 ns after its clock edge and
@@ -114,12 +121,12 @@ no multicycle paths, so every path keeps a setup bound.
 ================================================  =========  ======  ==========================================
 from, to                                          bound      modes   reason
 ================================================  =========  ======  ==========================================
-``rst_n`` to ``u_core_reset_sync`` stage 1        1,111 ps   both    asynchronous pin into its synchronizer
-``mgmt_rst_n`` to ``u_mgmt_reset_sync`` stage 1   1,111 ps   both    asynchronous pin into its synchronizer
-request level to ``u_request_sync`` stage 1       1,111 ps   func    level into a two-flop synchronizer
-done level to ``u_done_sync`` stage 1             1,111 ps   func    level into a two-flop synchronizer
-request address, data, write enable to ``clk``    1,111 ps   func    held while the request level is high
-core read data to ``mgmt_clk``                    1,111 ps   func    held while the done level is high
+``rst_n`` to ``u_core_reset_sync`` stage 1        1,000 ps   both    asynchronous pin into its synchronizer
+``mgmt_rst_n`` to ``u_mgmt_reset_sync`` stage 1   1,000 ps   both    asynchronous pin into its synchronizer
+request level to ``u_request_sync`` stage 1       1,000 ps   func    level into a two-flop synchronizer
+done level to ``u_done_sync`` stage 1             1,000 ps   func    level into a two-flop synchronizer
+request address, data, write enable to ``clk``    1,000 ps   func    held while the request level is high
+core read data to ``mgmt_clk``                    1,000 ps   func    held while the done level is high
 ================================================  =========  ======  ==========================================
 
 The bound of one core cycle is tight on purpose. It keeps each crossing wire
@@ -128,14 +135,14 @@ short and makes the handshake's timing argument hold with margin:
 * The management side loads address, data and write enable on the same edge
   that raises the request level. The core sees the level after its two
   synchronizer flops and copies the held registers on the next edge, at least
-  two core cycles after the level arrives. With both paths under 1,111 ps the
+  two core cycles after the level arrives. With both paths under 1,000 ps the
   held data are settled a full core cycle before they are copied.
 * The core loads its read-data register on the edge that raises done, and the
   management side takes it only after done has passed its two synchronizer
   flops, at least 8 ns later.
 * The minimum reset lengths in the specification (section Resets) allow one
   cycle of margin for the reset pin's arrival against the clock, which the
-  1,111 ps bound on the pin-to-synchronizer path provides.
+  1,000 ps bound on the pin-to-synchronizer path provides.
 
 The sign-off crossing check confirms the structure (a synchronizer for each
 level, the held words loaded behind a clock gate enabled from a synchronizer,

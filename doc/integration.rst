@@ -90,12 +90,20 @@ Clocks
 ========  =========  ==================================  =================
 pin       period     source on the chip                  assumed driver
 ========  =========  ==================================  =================
-``clk``   1,111 ps   the port pipeline's core clock,     BUFx8, the last
+``clk``   1,000 ps   the port pipeline's core clock,     BUFx8, the last
                      shared with the match stage and     buffer of the
                      the deparser                        chip's spine
 ``mgmt``  4.0 ns     the management block's clock,       BUFx8
 ``_clk``             asynchronous to ``clk``
 ========  =========  ==================================  =================
+
+Release 1.3 is the 1.0 GHz speed grade: the same function, outline, pins,
+pin order and supply pins at a 1,000 ps core clock. A copy closed at 1,000 ps
+also serves the 0.9 GHz slot of releases up to 1.2: setup only gains at the
+longer period, and hold and the port budgets, which are absolute times, do
+not depend on it. The budgets below are those of both grades; at 1,000 ps
+they leave 525 ps inside the block from the header inputs, 360 ps from the
+payload inputs and 470 ps to the outputs.
 
 The port budgets count from the mean clock arrival at the block's
 registers, which the chip should match at the neighbours' registers. That
@@ -142,7 +150,7 @@ ports                clock         budget in /  driver               load
                                    1.6 ns
 ``rst_n``,           none          one ``clk``  BUFx4_ASAP7_75t_R
 ``mgmt_rst_n``                     cycle
-``scan_*``           ``clk``       555 ps in    BUFx2_ASAP7_75t_R    10 fF
+``scan_*``           ``clk``       500 ps in    BUFx2_ASAP7_75t_R    10 fF
                                    functional
                                    mode
 ===================  ============  ===========  ===================  ==============

@@ -34,7 +34,7 @@ port                   dir    width   clock       function
 ``reg_wdata``          in     32      mgmt_clk    write data
 ``reg_ack``            out    1       mgmt_clk    acknowledge level
 ``reg_rdata``          out    32      mgmt_clk    read data, valid while ``reg_ack`` is high
-``clk``                in     1                   core clock, 1,111 ps
+``clk``                in     1                   core clock, 1,000 ps
 ``rst_n``              in     1                   core reset, active low, asynchronous
 ``mgmt_clk``           in     1                   management clock, 4.0 ns
 ``mgmt_rst_n``         in     1                   management reset, active low, asynchronous

@@ -11,7 +11,9 @@ rewritten header leaves for the deparser. The payload bus of the pipeline
 crosses the block beside it in two register stages.
 
 The block is one flat ASAP7 level, ``mansoura_ae``, with 18 SRAM macros,
-timed at 1,111 ps (0.9 GHz) at the slow corner. The chip places four copies,
+timed at 1,000 ps (1.0 GHz, the speed grade of release 1.3) at the slow
+corner; releases up to 1.2 were timed at 1,111 ps (0.9 GHz). A block that
+meets 1,000 ps also serves the 0.9 GHz slot. The chip places four copies,
 one per 100GbE port. Ports, the register map and the outcome of requests that
 meet on one resource are given in :doc:`interface`. The floorplan is derived
 in :doc:`floorplan` and the constraints in :doc:`constraints`.
@@ -260,19 +262,20 @@ that is the edge of its last read, and for short lists it is the edge at
 which the buffered header moves into the working vector. Every six-bundle
 header therefore leaves in 13 cycles.
 
-This gives these sustained rates at 0.9 GHz with the output always ready:
+This gives these sustained rates at 1.0 GHz with the output always ready:
 
 =================  ================  ==========
 list length        header interval   rate
 =================  ================  ==========
-1, 2 or 3          3 cycles          300 Mpps
-4                  4 cycles          225 Mpps
-5                  5 cycles          180 Mpps
-6                  6 cycles          150 Mpps
+1, 2 or 3          3 cycles          333 Mpps
+4                  4 cycles          250 Mpps
+5                  5 cycles          200 Mpps
+6                  6 cycles          166.7 Mpps
 =================  ================  ==========
 
-A six-bundle list sustains 150 Mpps, above the 148.8 Mpps of a 100GbE port
-at minimum frame size.
+A six-bundle list sustains 166.7 Mpps (150 Mpps at 0.9 GHz), above the
+148.8 Mpps of a 100GbE port at minimum frame size; the sign-off limits hold
+the workload to at least 166.6 Mpps.
 
 Every value that belongs to a header (its action-data row, template, length,
 TUSER, error flag and realign fields) moves with it from stage to stage, so
@@ -343,7 +346,7 @@ beat.
 ``reg_ack`` rises only when the access is done. Under sustained back-to-back
 six-bundle lists the bundle memory is read in every cycle, so a bundle access
 waits for the first cycle without a list read. At the line rate of 148.8 Mpps
-about one cycle in 125 is free.
+about one cycle in 9 is free at 1.0 GHz (one in 125 at 0.9 GHz).
 
 The handshake crosses the clock domains as a request level and a done level,
 each through a two-flop synchronizer. The management side holds the address,
@@ -435,7 +438,7 @@ netlist and take ``clk``.
 Clocks, scan and test
 ---------------------
 
-``clk`` (1,111 ps) clocks the whole core domain, the 18 macros (each
+``clk`` (1,000 ps) clocks the whole core domain, the 18 macros (each
 through its own clock gate) and the payload stages. ``mgmt_clk`` (4.0 ns, asynchronous to ``clk``) clocks the
 management side of the register port. Wide registers load through clock
 gates, at most about 32 flops to a gate, and a gate that feeds flops with a
