@@ -48,12 +48,10 @@ check_placement
 check_antennas -report_file $build_dir/reports/eco.antenna.txt
 drt::check_drc -output_file $build_dir/reports/eco.drc.rpt
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-write_db $build_dir/mansoura_ae.odb
-write_def $build_dir/mansoura_ae.def
-write_verilog $build_dir/mansoura_ae.v
+# The database is written ahead of extraction, which drops the router's
+# patches. The shift mode's routed repair follows in a stage of its own.
+write_db $build_dir/13_eco.odb
 
-extract_for_timing mansoura_ae
+extract_for_timing 13_eco
 report_stage_figures eco
 report_route_figures eco $build_dir/reports/eco.drc.rpt

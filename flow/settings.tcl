@@ -68,6 +68,10 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_tree_skew 40
 set hold_margin 5
 set eco_hold_margin 0
+# The shift mode's routed repair aims 3 ps above the hold goal: on the
+# register port's request bits the flow's extraction read 5.0 ps where
+# sign-off's read 3.4 ps (run 20a).
+set shift_eco_hold_margin 8
 
 # global route
 set routing_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
