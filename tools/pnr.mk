@@ -78,9 +78,13 @@ $(FLOW_BUILD)/12_route.odb $(FLOW_BUILD)/12_route.def &: $(call sum,flow/route.t
 	$(call pnr_stage,12_route,flow/route.tcl)
 	@grep -E '^route: ' $(FLOW_BUILD)/logs/12_route.log
 
-$(FLOW_BUILD)/mansoura_ae.odb $(FLOW_BUILD)/mansoura_ae.def $(FLOW_BUILD)/mansoura_ae.v &: $(call sum,flow/eco.tcl flow/routed.tcl tools/hooks/eco.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_BUILD)/12_route.odb)
+$(FLOW_BUILD)/13_eco.odb: $(call sum,flow/eco.tcl flow/routed.tcl tools/hooks/eco.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_BUILD)/12_route.odb)
 	$(call pnr_stage,13_eco,flow/eco.tcl)
 	@grep -E '^eco: ' $(FLOW_BUILD)/logs/13_eco.log
+
+$(FLOW_BUILD)/mansoura_ae.odb $(FLOW_BUILD)/mansoura_ae.def $(FLOW_BUILD)/mansoura_ae.v &: $(call sum,flow/eco_shift.tcl flow/routed.tcl tools/hooks/eco.tcl $(FLOW_COMMON) $(SDC_SHIFT) $(FLOW_BUILD)/13_eco.odb)
+	$(call pnr_stage,14_eco_shift,flow/eco_shift.tcl)
+	@grep -E '^eco_shift: ' $(FLOW_BUILD)/logs/14_eco_shift.log
 
 # Clock report of the final database, and of the hand-made bad reports,
 # which it must fail: the limits for their own reasons, and a report
