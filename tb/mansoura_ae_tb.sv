@@ -104,9 +104,76 @@ module mansoura_ae_tb;
         end
     end
 
+    // mgmt_clk rises at edge m (from 0) at mgmt_rise_ps(m) and is high for the first half of
+    // each period. Each period is 4.0 ns + or - MGMT_STEP_PS (0.5%): MGMT_RAMP periods long, then
+    // MGMT_RAMP periods short. The edges' phase against clk therefore moves by at least
+    // MGMT_STEP_PS a period over one of the two ramps at any clk period, and across 4.0 ns in
+    // each ramp, so that no clk period holds the register port crossing at one phase. The bench
+    // predicts the edges from the same sequence (mgmt_rise), and checks that it makes them.
+    localparam longint MGMT_FIRST_PS = 2370;
+    localparam longint MGMT_PERIOD_PS = 4000;
+    localparam longint MGMT_STEP_PS = 20;
+    localparam longint MGMT_RAMP = 200;
+
+    function automatic longint mgmt_rise_ps(longint m);
+        longint r;
+        r = m % (2 * MGMT_RAMP);
+        return MGMT_FIRST_PS + MGMT_PERIOD_PS * m + MGMT_STEP_PS * (r <= MGMT_RAMP ? r : 2 * MGMT_RAMP - r);
+    endfunction
+
+    function automatic realtime mgmt_rise(longint m);
+        return mgmt_rise_ps(m) / 1000.0;
+    endfunction
+
+    // the mgmt_clk edge at or before t, -1 before the first
+    function automatic longint mgmt_index(realtime t);
+        longint t_ps, m;
+        t_ps = $rtoi(t * 1000.0 + 0.5);
+        if (t_ps < MGMT_FIRST_PS)
+            return -1;
+        m = (t_ps - MGMT_FIRST_PS) / MGMT_PERIOD_PS;
+        while (m > 0 && mgmt_rise_ps(m) > t_ps)
+            m--;
+        while (mgmt_rise_ps(m + 1) <= t_ps)
+            m++;
+        return m;
+    endfunction
+
+    // the mgmt_clk edge steps edges after the edge at or before t
+    function automatic realtime mgmt_edge_from(realtime t, int steps);
+        return mgmt_rise(mgmt_index(t) + steps);
+    endfunction
+
     initial begin
-        #(0.37);
-        forever #(2.0) mgmt_clk = ~mgmt_clk;
+        longint period_ps;
+        #(mgmt_rise_ps(0) / 1000.0);
+        for (longint m = 0; ; m++) begin
+            period_ps = mgmt_rise_ps(m + 1) - mgmt_rise_ps(m);
+            mgmt_clk = 1'b1;
+            #((period_ps / 2) / 1000.0);
+            mgmt_clk = 1'b0;
+            #((period_ps - period_ps / 2) / 1000.0);
+        end
+    end
+
+    // every mgmt_clk edge where the bench predicts it, and every period within 1% of 4.0 ns
+    initial begin
+        real now;
+        longint now_ps, last_ps;
+        last_ps = -1;
+        for (longint m = 0; ; m++) begin
+            @(posedge mgmt_clk);
+            now = $realtime;
+            now_ps = $rtoi(now * 1000.0 + 0.5);
+            if (now_ps != mgmt_rise_ps(m))
+                fail($sformatf("mgmt_clk edge %0d at %0d ps, not at %0d ps where the bench predicts it",
+                               m, now_ps, mgmt_rise_ps(m)));
+            if (last_ps >= 0 && (100 * (now_ps - last_ps) > 101 * MGMT_PERIOD_PS
+                                 || 100 * (now_ps - last_ps) < 99 * MGMT_PERIOD_PS))
+                fail($sformatf("mgmt_clk period of %0d ps before edge %0d, over 1%% from %0d ps",
+                               now_ps - last_ps, m, MGMT_PERIOD_PS));
+            last_ps = now_ps;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -1556,7 +1623,6 @@ module mansoura_ae_tb;
     // status counters of release 1.1
     // ------------------------------------------------------------------
 
-    localparam real MGMT_PERIOD_NS = 4.0;
     localparam real EDGE_MARGIN_NS = 0.05;
     localparam int  CANDIDATES = 4;
 
@@ -1568,12 +1634,22 @@ module mansoura_ae_tb;
     // reg_req. Candidate 0 takes reg_req itself, candidate j the j-th mgmt_clk edge after it. For
     // each candidate, every read during the calibration narrows the offset from the candidate's
     // first clk edge to the port event that the access just leaves out, and exactly one candidate
-    // must fit every read.
+    // must fit every read. Where the core period makes two candidates lie a whole number of
+    // clk periods apart to within the edge margin (mgmt_clk edges 1 and 2 at 1,000 ps), no
+    // read whose candidates are clear can tell them apart. Such candidates count as one access
+    // edge only if each fits every read exactly and they gave the same access edge on every
+    // read in which they were clear; then a request has a clear access edge only where all of
+    // them are clear and give the same one.
     int window_low [3][CANDIDATES];
     int window_high [3][CANDIDATES];
     bit calibrated = 1'b0;
     int access_candidate = -1;
     int access_offset [3];
+    bit access_equal [CANDIDATES];
+    // each calibration read: its counter, and each candidate's first clk edge, -1 where it is
+    // not clear
+    int calibration_kind [$];
+    int calibration_first [$];
 
     function automatic realtime clk_edge(int n);
         realtime period;
@@ -1593,18 +1669,21 @@ module mansoura_ae_tb;
         return n;
     endfunction
 
+    // The distances are taken in whole ps, so that a time exactly at the margin is judged alike
+    // whether its clk edges are recorded or predicted.
     function automatic bit near_clk_edge(realtime t);
         int n;
         n = first_edge_after(t);
-        return clk_edge(n) - t < EDGE_MARGIN_NS || t - clk_edge(n - 1) < EDGE_MARGIN_NS;
+        return $rtoi((clk_edge(n) - t) * 1000.0 + 0.5) < $rtoi(EDGE_MARGIN_NS * 1000.0 + 0.5)
+            || $rtoi((t - clk_edge(n - 1)) * 1000.0 + 0.5) < $rtoi(EDGE_MARGIN_NS * 1000.0 + 0.5);
     endfunction
 
     function automatic realtime mgmt_edge_after(realtime t);
-        return mgmt_edge_time + MGMT_PERIOD_NS * ($floor((t - mgmt_edge_time) / MGMT_PERIOD_NS) + 1);
+        return mgmt_edge_from(t, 1);
     endfunction
 
     function automatic realtime candidate_time(int j, realtime raised, realtime launch);
-        return j == 0 ? raised : launch + j * MGMT_PERIOD_NS;
+        return j == 0 ? raised : mgmt_edge_from(launch, j);
     endfunction
 
     // the port event edge whose count meets the access of a request raised just after launch
@@ -1613,7 +1692,18 @@ module mansoura_ae_tb;
     endfunction
 
     function automatic bit access_clear(realtime raised, realtime launch);
-        return !near_clk_edge(candidate_time(access_candidate, raised, launch));
+        if (near_clk_edge(candidate_time(access_candidate, raised, launch)))
+            return 1'b0;
+        for (int j = 0; j < CANDIDATES; j++)
+            if (access_equal[j] && j != access_candidate) begin
+                if (near_clk_edge(candidate_time(j, raised, launch)))
+                    return 1'b0;
+                for (int k = 0; k < 3; k++)
+                    if (first_edge_after(candidate_time(j, raised, launch)) + window_low[k][j]
+                            != access_event_edge(k, raised, launch))
+                        return 1'b0;
+            end
+        return 1'b1;
     endfunction
 
     function automatic void narrow(int kind, int count);
@@ -1624,10 +1714,14 @@ module mansoura_ae_tb;
                 edges.push_back(event_edge[i]);
         low = count == 0 ? req_cycle - 100 : edges[count - 1] + 1;
         high = count < edges.size() && edges[count] < ack_cycle ? edges[count] : ack_cycle;
+        calibration_kind.push_back(kind);
         for (int j = 0; j < CANDIDATES; j++) begin
-            if (near_clk_edge(candidate_time(j, req_time, req_edge)))
+            if (near_clk_edge(candidate_time(j, req_time, req_edge))) begin
+                calibration_first.push_back(-1);
                 continue;
+            end
             first = first_edge_after(candidate_time(j, req_time, req_edge));
+            calibration_first.push_back(first);
             if (low - first > window_low[kind][j])
                 window_low[kind][j] = low - first;
             if (high - first < window_high[kind][j])
@@ -1636,14 +1730,22 @@ module mansoura_ae_tb;
     endfunction
 
     // the one candidate that fits every read of the given counters exactly, -1 if none fits,
-    // -2 while more than one fits or the fit is not yet exact
-    function automatic int fitting_candidate(bit [2:0] kinds);
-        int found, fits;
-        bit fit, exact, found_exact;
+    // -2 while more than one fits or the fit is not yet exact; with allow_equal set, candidates that
+    // count as one access edge (see above) give the first of them, and equal marks them
+    function automatic int fitting_candidate(bit [2:0] kinds, bit allow_equal = 1'b0);
+        int found, fits, first_fit, expected, edge_of;
+        bit fit, exact, found_exact, all_exact;
+        bit fitting [CANDIDATES];
         found = -1;
         fits = 0;
         found_exact = 1'b0;
+        all_exact = 1'b1;
+        first_fit = -1;
+        if (allow_equal)
+            for (int j = 0; j < CANDIDATES; j++)
+                access_equal[j] = 1'b0;
         for (int j = 0; j < CANDIDATES; j++) begin
+            fitting[j] = 1'b0;
             fit = 1'b1;
             exact = 1'b1;
             for (int k = 0; k < 3; k++)
@@ -1655,11 +1757,36 @@ module mansoura_ae_tb;
                 fits++;
                 found = j;
                 found_exact = exact;
+                all_exact &= exact;
+                fitting[j] = 1'b1;
+                if (first_fit < 0)
+                    first_fit = j;
             end
         end
         if (fits == 0)
             return -1;
-        return fits > 1 || !found_exact ? -2 : found;
+        if (fits == 1 || !allow_equal)
+            return fits > 1 || !found_exact ? -2 : found;
+        if (!all_exact)
+            return -2;
+        // the fitting candidates must give one access edge on every read in which they are clear
+        for (int r = 0; r < calibration_kind.size(); r++) begin
+            if (!kinds[calibration_kind[r]])
+                continue;
+            expected = -1;
+            for (int j = 0; j < CANDIDATES; j++) begin
+                if (!fitting[j] || calibration_first[r * CANDIDATES + j] < 0)
+                    continue;
+                edge_of = calibration_first[r * CANDIDATES + j] + window_low[calibration_kind[r]][j];
+                if (expected < 0)
+                    expected = edge_of;
+                else if (edge_of != expected)
+                    return -2;
+            end
+        end
+        for (int j = 0; j < CANDIDATES; j++)
+            access_equal[j] = fitting[j];
+        return first_fit;
     endfunction
 
     // Every read of a counter must lie between its counts before the request and at reg_ack.
@@ -1749,15 +1876,23 @@ module mansoura_ae_tb;
     task automatic calibrate();
         bit [31:0] data;
         int kind, found;
+        string starts;
         for (int k = 0; k < 3; k++)
             for (int j = 0; j < CANDIDATES; j++) begin
                 window_low[k][j] = -1000;
                 window_high[k][j] = 1000;
             end
+        for (int j = 0; j < CANDIDATES; j++)
+            access_equal[j] = 1'b0;
         // fragments give the malformed and headers-sent counters an event every 3 cycles, and
         // then lists whose head holds 0 do so for the list-length counter
+        // Candidates that the reads have not told apart count as one access edge only after 80
+        // reads or more that span a whole sweep of mgmt_clk's phase; until then, or while they
+        // disagree on a read, the calibration reads on, up to 240 reads.
         for (int phase = 0; phase < 2; phase++) begin
-            for (int n = 0; n < 80; n++) begin
+            int unsigned begun;
+            begun = mcycle;
+            for (int n = 0; n < 240; n++) begin
                 while (src_q.size() < 16)
                     send(event_packet(phase == 0 ? 1 : 2));
                 kind = phase == 0 ? n % 2 : (n % 2 == 0 ? 2 : 0);
@@ -1766,10 +1901,13 @@ module mansoura_ae_tb;
                 found = fitting_candidate(phase == 0 ? 3'b011 : 3'b111);
                 if (found == -1 || (found >= 0 && n >= 8))
                     break;
+                if (n >= 79 && mcycle - begun >= 2 * MGMT_RAMP
+                        && fitting_candidate(phase == 0 ? 3'b011 : 3'b111, 1'b1) >= 0)
+                    break;
             end
             drain();
         end
-        found = fitting_candidate(3'b111);
+        found = fitting_candidate(3'b111, 1'b1);
         if (found == -1) begin
             fail("status counter reads fit no single access edge");
             return;
@@ -1780,11 +1918,19 @@ module mansoura_ae_tb;
         end
         calibrated = 1'b1;
         access_candidate = found;
+        starts = found == 0 ? "reg_req" : $sformatf("mgmt_clk edge %0d after reg_req", found);
         for (int k = 0; k < 3; k++)
             access_offset[k] = window_low[k][found];
+        for (int j = found + 1; j < CANDIDATES; j++)
+            if (access_equal[j])
+                starts = {starts, $sformatf(" or mgmt_clk edge %0d after reg_req", j)};
         $display("counters: the request starts at %s; a read leaves out the port event at its first clk edge + %0d (headers sent), + %0d (malformed), + %0d (list-length errors)",
-                 found == 0 ? "reg_req" : $sformatf("mgmt_clk edge %0d after reg_req", found),
+                 starts,
                  access_offset[0], access_offset[1], access_offset[2]);
+        for (int j = found + 1; j < CANDIDATES; j++)
+            if (access_equal[j])
+                $display("counters: at this clk period mgmt_clk edge %0d after reg_req (at its first clk edge + %0d, + %0d, + %0d) fits every read as well and gives the same access edge; a request counts as clear only where every such candidate is clear and gives that edge",
+                         j, window_low[0][j], window_low[1][j], window_low[2][j]);
     endtask
 
     // An access of a counter with an event of the same counter placed shift edges after the one
@@ -1803,10 +1949,10 @@ module mansoura_ae_tb;
         end
         align_access();
         lead = 3;
-        launch = mgmt_edge_time + lead * MGMT_PERIOD_NS;
+        launch = mgmt_edge_from(mgmt_edge_time, lead);
         while (!access_clear(launch + HOST_NS, launch)) begin
             lead++;
-            launch += MGMT_PERIOD_NS;
+            launch = mgmt_edge_from(mgmt_edge_time, lead);
         end
         target = access_event_edge(kind, launch + HOST_NS, launch) + shift;
         case (kind)
@@ -2034,10 +2180,10 @@ module mansoura_ae_tb;
             host_step();
         end else begin
             align_access();
-            launch = mgmt_edge_time + 11 * MGMT_PERIOD_NS;
+            launch = mgmt_edge_from(mgmt_edge_time, 11);
             while (!access_clear(launch + HOST_NS, launch)) begin
                 host_step();
-                launch = mgmt_edge_time + 11 * MGMT_PERIOD_NS;
+                launch = mgmt_edge_from(mgmt_edge_time, 11);
             end
             mgmt_reset_pulse(8);
         end
