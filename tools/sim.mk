@@ -65,6 +65,34 @@ bench-4state: $(SIM_DIR)/poppy.f $(SIM_DIR)/runs.txt
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$status
 
+# The registers run at every core period from SWEEP_FROM_PS to SWEEP_TO_PS in steps
+# of SWEEP_STEP_PS, on one build of the Verilator bench, each run judged as above.
+# It is outside sign-off. It writes one line per period to $(SIM_DIR)/period_sweep/summary.txt
+# and fails if any run fails.
+SWEEP_FROM_PS := 800
+SWEEP_TO_PS   := 1200
+SWEEP_STEP_PS := 10
+SWEEP_ARGS    := +test=registers +seed=1
+
+.PHONY: bench-period-sweep
+
+bench-period-sweep: $(SIM_DIR)/verilator/bench
+	@status=0; passed=0; failed=0; dir=$(SIM_DIR)/period_sweep; summary=$$dir/summary.txt; \
+	rm -rf $$dir && mkdir -p $$dir || exit 1; \
+	echo "$(SWEEP_ARGS) at core periods $(SWEEP_FROM_PS) to $(SWEEP_TO_PS) ps in steps of $(SWEEP_STEP_PS) ps" | tee $$summary; \
+	for ps in $$(seq $(SWEEP_FROM_PS) $(SWEEP_STEP_PS) $(SWEEP_TO_PS)); do \
+	    period=$$(printf '%d.%03d' $$((ps / 1000)) $$((ps % 1000))); log=$$dir/registers_$$ps.log; \
+	    start=$$(date +%s.%N); \
+	    $(SIM_DIR)/verilator/bench $(SWEEP_ARGS) +period_ns=$$period > $$log 2>&1 < /dev/null; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); args="$$ps ps"; \
+	    { $(sim_judge); } > $$dir/judged.txt; \
+	    cat $$dir/judged.txt | tee -a $$summary; \
+	    if [ $$verdict = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	rm -f $$dir/judged.txt; \
+	echo "sweep: $$passed passed, $$failed failed" | tee -a $$summary; \
+	exit $$status
+
 # XCHECK_RTL lets the fault cases run the same check on a damaged copy
 XCHECK_RTL ?= $(SIM_RTL)
 XCHECK_LOG ?= $(SIM_DIR)/xcheck.log
