@@ -280,6 +280,72 @@ of the change with its figures (G1 to G3).
      - Runs 14 and 16 (release 1.1: macros 187.6 to 261.6 ps nominal,
        latest 282.7 ps, skew 74.0 ps at SS).
 
+Release 1.3 findings
+--------------------
+
+The plan's section on release 1.3, the same function at a 1,000 ps core
+clock in the same slot, was reviewed once before any work on it, by one
+reviewer who had only the requirements, the plan, the released figures and
+the locked limits as they would become (S1 to S4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At 1,000 ps the core clock rises at 0.5 + k ns and the 4.0 ns
+       management clock at 2.37 + 4m ns, so the host's request, 0.10 ns
+       after a management edge, always lands 30 ps before a core edge,
+       inside the bench's 50 ps edge margin, and the calibration of the
+       counter access edge never settles. The registers run fails the same
+       way at 800, 980, 999 and 1,001 ps, and the register-port crossing is
+       only ever simulated at one alignment.
+     - high
+     - The bench's management clock generation or its calibration changes
+       so that the bench decides the access edge at any core period, every
+       other check kept; the bench is locked again before the release.
+     - The ``registers`` run at every core period from 800 to 1,200 ps in
+       10 ps steps (``make bench-period-sweep``), all twelve runs at 1,000
+       and 1,111 ps, and the bench's damaged copies (run 20's record).
+   * - S2
+     - Setup at placement and after the clock tree has differed from the
+       routed figure by 93 to 120 ps, and the flow's timer from sign-off's
+       by 56 ps, against a gap of 31 ps to zero and 51 ps to the repair
+       margin.
+     - medium
+     - Placement and clock-tree figures only rank the options; a run is
+       judged on its routed database with sign-off's slack check.
+     - Runs 18, 19 and 20, each with sign-off's slack figures on the routed
+       database and the path classes on sign-off's parasitics. Run 19
+       showed the point again: its class estimates at the clock tree and at
+       global route read the forwarding loop 120 to 165 ps below its routed
+       figure.
+   * - S3
+     - With clock gates driving their flops directly, 247 of 314 gates
+       exceed the 60 ps clock-pin slew; one level less takes about 3.5 ps of
+       OCV from a path, against 45 to 65 ps needed.
+     - medium
+     - The closure budget counts nothing from the clock structure; a gate
+       drives its flops directly only where they are placed together and
+       the slew is met at placement.
+     - The clock report and sign-off's clocks and slack checks of runs 19
+       and 20 (the clock structure is release 1.2's; no gate was made a
+       leaf driver, since no class needed it).
+   * - S4
+     - Under the 1.3 lock, older releases fail their lock check: at
+       872b6e1 the committed limits hold 1.111 ns, and at 743e18e and
+       676d575 the bench differs from the present lock.
+     - medium
+     - An older release is signed off again in a clone made in an empty
+       directory, where sign-off finds no lock and holds it to the limits
+       and bench committed with it.
+     - The README's rebuild commands.
+
 Suspected, not shown
 --------------------
 

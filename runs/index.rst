@@ -229,3 +229,45 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
        --release`` in a clean clone of ``872b6e1``: SIGNOFF PASS (31 checks
        each), pending list empty, every own check passes; final DEF
        byte-identical to run 16's
+   * - 18
+     - release 1.2's routed database timed at 1,000 ps
+     - -30.6
+     - -627.3
+     - +6.9
+     - 0
+     - 0
+     - 9,922.5
+     - ``signoff run --only timing`` at ``042f955``: slack fails on setup
+       (111 endpoints, decode through the ALUs), seven timing checks pass;
+       path classes and the 20 worst paths in the record
+   * - 19
+     - the 1.2 flow from synthesis at 1,000 ps, routed and repaired
+     - +50.0
+     - 0
+     - -4.4
+     - 0
+     - router 0; deck not run
+     - 9,985.4
+     - ``make synth && make final`` at ``042f955`` in an empty build (183 s),
+       then ``--only timing``: setup closes by itself; hold fails in the shift
+       mode at FF on four register-port bits; SLVT 12.98%, hold buffers 4.69%
+   * - 20a
+     - run 19 with a routed shift-mode hold repair, margin 5 ps
+     - +48.2
+     - 0
+     - +3.4
+     - 0
+     - router 0; deck not run
+     - 10,053.2
+     - ``--only timing``: 8 of 8 pass, but hold under the 5 ps goal; 889 hold
+       cells, mostly before scan-in pins
+   * - 20b
+     - the same repair at a margin of 8 ps (``34c8966``)
+     - +50.5
+     - 0
+     - +8.0
+     - 0
+     - router 0; deck not run
+     - 10,126.5
+     - ``--only slack``: pass, setup and hold goals met; 1,816 hold cells;
+       the whole ``make signoff`` at 1,000 ps has not run yet

@@ -6,10 +6,26 @@ match stage, runs an action list of up to six VLIW bundles on it (five 32-bit
 ALU slots per bundle), pushes an encapsulation template into it or pops bytes
 out of it, and hands the rewritten header to the deparser. The payload bus of
 the pipeline crosses the block in two register stages. It is one flat ASAP7
-block with 18 fakeram macros, timed at 1,111 ps (0.9 GHz) at SS, and the chip
-places four copies.
+block with 18 fakeram macros, and the chip places four copies. Releases up
+to 1.2 are timed at 1,111 ps (0.9 GHz) at SS; the head of `main` builds
+the work of release 1.3, the same function at a 1,000 ps (1.0 GHz) core
+clock in the same slot.
 
 <img src="runs/units.png" width="640" alt="Release 1.2 placement coloured by unit: bundle memory along the north edge, action-data and template memories along the south edge, execute (west) and realign (east) in the corridor between them">
+
+**The head of `main` builds the 1.3 work, not a release.** Its limits,
+design.json and constraints hold the core clock at 1,000 ps. Run 18 timed
+release 1.2's layout at 1,000 ps (setup -30.6 ps, decode through the ALUs);
+run 19 ran the 1.2 flow from synthesis at 1,000 ps and closed setup by
+itself (+50.0 ps); run 20b added a routed hold repair in the shift mode and
+reads +50.5 ps setup and +8.0 ps hold by sign-off's slack check
+([runs/18](runs/18-baseline-1000.rst), [19](runs/19-tools-alone-1000.rst),
+[20](runs/20-measures-1000.rst)). The bench now decides the counter access
+edge at any core period (its `registers` run passes at every period from
+800 to 1,200 ps in 10 ps steps). The whole `make signoff` at 1,000 ps has
+not run yet, so power, IR, the views and the decks of the 1.3 work are not
+measured; `tb/pending` lists what is open. The 1.3 figures below come from
+commit `54254b5`'s flow.
 
 **Release 1.2 is commit `872b6e1`.** It lays the 1.1 function out afresh
 in the same slot, with a clock gate in front of each SRAM macro, and draws
@@ -35,14 +51,19 @@ are release 1.0's, and the register map is 1.1's from release 1.1 on.
 | 1.1 | `676d575` | 32-bit writable counters and the revision register, as an ECO on the 1.0 layout | run 13 |
 | 1.2 | `872b6e1` | the 1.1 function laid out afresh for lower power at full traffic: a clock gate in front of each macro | runs 16 and 17 |
 
-An older release is rebuilt from its commit in a clean clone whose `build/`
-is empty. At `743e18e`, `make signoff` builds release 1.0 from synthesis to
+An older release is rebuilt from its commit in a clone made in an empty
+directory (not beside a folder of locked files), whose `build/` is empty:
+sign-off then holds it to the limits and bench committed with it, since the
+present locked limits hold the 1.3 clock. At `872b6e1`, `make signoff`
+builds release 1.2 and signs it off, and `signoff run
+signoff/mansoura_ae.toml --release --out build/signoff/release` is its
+release run. At `743e18e`, `make signoff` builds release 1.0 from synthesis to
 GDS and views and signs it off, and `signoff run signoff/mansoura_ae.toml
 --release --out build/signoff/release` is its release run. At `676d575`,
 `make signoff` builds release 1.0 and then the 1.1 ECO on it (views in
 `build/eco/views/`), and the release run is `signoff run
 signoff/mansoura_ae_eco.toml --release --out build/signoff/release_eco`. The
-head of `main` builds release 1.2 only.
+head of `main` builds the 1.3 work only.
 
 ## Targets and results
 
@@ -54,28 +75,28 @@ sign-off's figure over the workload's traffic window (11,814 to 15,870 ns
 of the workload run: 600 headers of six-bundle lists at 150 Mpps, new
 payload data every cycle) unless the row says the whole run.
 
-| target | specification | 1.2 | 1.1 | 1.0 |
-|---|---|---|---|---|
-| Setup at 1,111 ps, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0; 1.2: >= 20 ps | +80.4 ps | +57.5 ps | +72.3 ps |
-| Hold at every corner, 10 ps uncertainty | slack >= 0; 1.2: >= 5 ps | +6.9 ps | +5.1 ps | +5.1 ps |
-| Power over the traffic window | 1.2: <= 94.29 mW (90% of run 14) | 68.97 mW (estimate) | 106.08 mW (run 16's table) | not measured |
-| Power over the whole workload run | none | 54.52 mW (estimate) | 96.7 mW | 96.7 mW |
-| Throughput, six-bundle lists | >= 148.8 Mpps | 150.02 Mpps | 150.02 Mpps | 150.02 Mpps |
-| Latency, first beat in to first beat out | <= 15 cycles | 13 cycles | 13 cycles | 13 cycles |
-| Size | about 50,000 cells (estimate) | 48,821 synthesized, 65,858 placed | 49,301 synthesized (run 14), 66,261 placed | 48,769 synthesized, 65,628 placed |
-| Outline | 285.12 by 190.08 um, frozen at RTL freeze | equal, pins and LEF equal to 1.0's | equal | 285.12 by 190.08 um |
-| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | from the mean clock arrival | met in the SDC and the Liberty views at every corner | met | met |
-| Modes | functional and scan shift | both timed at SS, TT and FF | same | same |
-| Scan | 32 chains within 10% | 349 and 350 flops, shift simulation passes | 347 to 352 elements | 347 and 348 flops |
-| SLVT share | <= 25% of cells | 5.81% | 8.93% | 8.75% |
-| Clock insertion, flops, SS | <= 350 ps at the latest late arrival | nominal 240.4 to 279.7 ps, latest 301.0 ps | nominal 218.1 to 251.1 ps, latest 274.8 ps | 217.6 to 264.9 ps (earliest nominal to latest late) |
-| Clock insertion, macro pins, SS | <= 350 ps | nominal 252.0 to 306.4 ps, latest 329.6 ps | nominal 187.6 to 261.6 ps, latest 282.7 ps | 187.0 to 279.8 ps (earliest nominal to latest late) |
-| Clock skew, flops / all sinks, SS | <= 80 ps | 39.3 / 66.0 ps | 33.1 / 74.0 ps | 28.7 / 71.9 ps |
-| Clock skew, all sinks, FF | <= 80 ps | 37.5 ps | 46.6 ps | 45.7 ps |
-| Hold buffers | < 10% of cell area | 3.38% (4,257 cells) | 4.19% | 4.17% |
-| Static IR drop per rail at the power of the row above | <= 3% | 1.55% (estimate) | 1.82% over the whole run | 1.82% over the whole run |
-| Routing layers | signals M1 to M7, power M8 and M9 | as specified | same | same |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass |
+| target | specification | 1.3 work (head) | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|---|
+| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty: 1.3 at 1,000 ps, earlier at 1,111 ps | slack >= 0; 1.2 and 1.3: >= 20 ps | +50.5 ps (run 20b) | +80.4 ps | +57.5 ps | +72.3 ps |
+| Hold at every corner, 10 ps uncertainty | slack >= 0; 1.2 and 1.3: >= 5 ps | +8.0 ps (run 20b) | +6.9 ps | +5.1 ps | +5.1 ps |
+| Power over the traffic window | 1.2 and 1.3: <= 94.29 mW (90% of run 14) | not measured yet | 68.97 mW (estimate) | 106.08 mW (run 16's table) | not measured |
+| Power over the whole workload run | none | not measured yet | 54.52 mW (estimate) | 96.7 mW | 96.7 mW |
+| Throughput, six-bundle lists | 1.3: >= 166.6 Mpps; earlier >= 148.8 Mpps | 166.67 Mpps (bench at 1,000 ps, RTL) | 150.02 Mpps | 150.02 Mpps | 150.02 Mpps |
+| Latency, first beat in to first beat out | <= 15 cycles | 13 cycles (bench, RTL) | 13 cycles | 13 cycles | 13 cycles |
+| Size | about 50,000 cells (estimate) | 49,184 synthesized, 68,027 placed (run 20b) | 48,821 synthesized, 65,858 placed | 49,301 synthesized (run 14), 66,261 placed | 48,769 synthesized, 65,628 placed |
+| Outline | 285.12 by 190.08 um, frozen at RTL freeze | same floorplan stage; abstract not compared yet | equal, pins and LEF equal to 1.0's | equal | 285.12 by 190.08 um |
+| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | from the mean clock arrival | met in the SDC at every corner (run 20b); views not written | met in the SDC and the Liberty views at every corner | met | met |
+| Modes | functional and scan shift | both timed at SS, TT and FF (run 20a) | both timed at SS, TT and FF | same | same |
+| Scan | 32 chains within 10% | 32 chains of 349 and 350 flops (run 19); shift simulation not run | 349 and 350 flops, shift simulation passes | 347 to 352 elements | 347 and 348 flops |
+| SLVT share | <= 25% of cells | 12.98% (run 19) | 5.81% | 8.93% | 8.75% |
+| Clock insertion, flops, SS | <= 350 ps at the latest late arrival | nominal 219.7 to 268.3 ps, latest 289.0 ps (run 19) | nominal 240.4 to 279.7 ps, latest 301.0 ps | nominal 218.1 to 251.1 ps, latest 274.8 ps | 217.6 to 264.9 ps (earliest nominal to latest late) |
+| Clock insertion, macro pins, SS | <= 350 ps | nominal up to 294.2 ps, latest 318.0 ps (run 19) | nominal 252.0 to 306.4 ps, latest 329.6 ps | nominal 187.6 to 261.6 ps, latest 282.7 ps | 187.0 to 279.8 ps (earliest nominal to latest late) |
+| Clock skew, flops / all sinks, SS | <= 80 ps | 48.6 / 74.5 ps (run 19) | 39.3 / 66.0 ps | 33.1 / 74.0 ps | 28.7 / 71.9 ps |
+| Clock skew, all sinks, FF | <= 80 ps | 44.6 ps (run 19) | 37.5 ps | 46.6 ps | 45.7 ps |
+| Hold buffers | < 10% of cell area | 4.69% (5,574 cells, run 19); run 20b adds 1,816 | 3.38% (4,257 cells) | 4.19% | 4.17% |
+| Static IR drop per rail at the power of the row above | <= 3% | not measured yet | 1.55% (estimate) | 1.82% over the whole run | 1.82% over the whole run |
+| Routing layers | signals M1 to M7, power M8 and M9 | as specified | as specified | same | same |
+| DRC, LVS | no error beyond a stock block's | not run yet | pass | pass | pass |
 
 Skew is the spread of the sinks' nominal arrivals (the midpoint of early
 and late arrival with 5% OCV), as sign-off takes it; the insertion limit is
@@ -135,6 +156,25 @@ budgets and the abstract against release 1.0's, each also on a bad input
 that it must fail.
 
 ## Closed and open
+
+The 1.3 work, at commit `54254b5` and its records:
+
+* Closed: the core clock at 1,000 ps in the limits, design.json, both
+  modes' constraints (set once each, with `make check-period` tying them
+  together), the documents and the scripts, which read the period from
+  design.json; the baseline at 1,000 ps with every failing endpoint sorted
+  by path class (run 18); the tools alone at 1,000 ps (run 19); the measure
+  and its routed runs (run 20); the bench at any core period (41 of 41
+  periods, all twelve runs at 1,000 ps pass in two-state simulation).
+* Open (`tb/pending`, one key each): the whole `make signoff` at 1,000 ps
+  (power, IR, views, decks, gate-level runs, mutants and coverage on the
+  changed bench); the bench to be locked again before the release; the
+  1,816 hold buffers of the shift-mode repair, most before scan-in pins,
+  where a repair aimed at the six register-port endpoints would do; the
+  wrapper proofs' macro-model copies, argued equal to the locked models
+  but not proved.
+
+Release 1.2:
 
 Closed for release 1.2: the folded 1.1 sources and the locked bench (lock
 check passes), the baseline and its breakdown (run 14), the measures
@@ -204,6 +244,9 @@ of its inputs changes.
 | `make views` | the hand-off views above |
 | `make routed-picture unit-picture` | `runs/routed.png` and `runs/units.png` from the final DEF |
 | `make bench` | the testbench's twelve runs (two-state), with the bound unit checks |
+| `make check-period` | the core period agrees in design.json, the limits and both modes' constraints |
+| `make bench-period-sweep` | the bench's `registers` run at every core period from 800 to 1,200 ps in 10 ps steps |
+| `make path-classes CLASS_DB=... CLASS_SPEF=...` | endpoints by path class at every mode and corner, and the worst setup paths in parts |
 | `make sequential-equivalence` | the proofs of the three SRAM wrappers against their release 1.1 form |
 | `make signoff` | every stage from synthesis to GDS, views and pictures, the sign-off command, and the project's own checks |
 | `python3 scripts/power_breakdown.py --signoff DIR --def DEF --flow build/flow` | power of a sign-off run by group, unit, clock network, hold-buffer kind and payload path |
@@ -212,7 +255,7 @@ of its inputs changes.
 The sign-off command `signoff` (installed on the machine, version 1.6d) is a
 tool the project needs: `signoff/mansoura_ae.toml` configures it,
 `signoff/mansoura_ae.limits.toml` holds the locked limits, and `tb/pending`
-lists open items (empty). The team's synthesis, layout, simulation and
+lists the open items of the 1.3 work. The team's synthesis, layout, simulation and
 equivalence tools, their versions and the step each runs are listed in
 [tools/README.rst](tools/README.rst).
 
