@@ -329,8 +329,10 @@ Results
 -------
 
 With ``N_SLOTS`` = 5, all twelve entries pass in both simulators. The
-workload run reports 150.02 Mpps (one header every 6 cycles at 1,111 ps) and a
-worst latency of 13 cycles, against 148.8 Mpps and 15 cycles. All runs
+workload run reports 166.67 Mpps at 1,000 ps (one header every 6 cycles;
+150.02 Mpps at 1,111 ps in releases up to 1.2) and a worst latency of 13
+cycles, against the limits' 166.6 Mpps (148.8 Mpps up to release 1.2) and
+15 cycles. All runs
 together take about 2 s in Verilator and 5 s in the four-state simulator, plus about 100 s to
 build the Verilator model. Copies of the RTL with ``N_SLOTS`` set to 3, 4 and
 6 also pass all twelve entries in Verilator.
@@ -488,6 +490,18 @@ runs them alone):
   list-length errors) or plus 3 (malformed packets). Reads whose access edge
   is clear of a clk edge by 50 ps are checked exactly, the others between
   the counts before the request and at ``reg_ack``.
+* Management clock. From release 1.3 on, each ``mgmt_clk`` period is
+  4.0 ns plus or minus 20 ps, in ramps of 200 periods up and 200 down, so
+  that its phase against ``clk`` sweeps the whole core period at any core
+  period and the crossing is simulated at every alignment; the bench
+  predicts every edge and fails on an edge or a period (over 1% from
+  4.0 ns) that it did not predict. With a fixed 4.0 ns clock the access
+  edge never settled at 1,000 ps and 13 other periods between 800 and
+  1,200 ps (design review S1). Where two candidate edges lie a whole
+  number of core cycles apart, the calibration takes them as one only if
+  each fits every read and they agree wherever both are clear.
+  ``make bench-period-sweep`` runs ``registers`` at every core period from
+  800 to 1,200 ps in 10 ps steps (run 20: 41 of 41 pass).
 * Each counter gets a write with one of its events one edge before, on and
   one edge after the write's edge, which tells a dropped event from one
   counted on top of the written word and from a lost write.
