@@ -1888,11 +1888,11 @@ module mansoura_ae_tb;
         // then lists whose head holds 0 do so for the list-length counter
         // Candidates that the reads have not told apart count as one access edge only after 80
         // reads or more that span a whole sweep of mgmt_clk's phase; until then, or while they
-        // disagree on a read, the calibration reads on, up to 240 reads.
+        // disagree on a read, the calibration reads on, up to 1000 reads.
         for (int phase = 0; phase < 2; phase++) begin
             int unsigned begun;
             begun = mcycle;
-            for (int n = 0; n < 240; n++) begin
+            for (int n = 0; n < 1000; n++) begin
                 while (src_q.size() < 16)
                     send(event_packet(phase == 0 ? 1 : 2));
                 kind = phase == 0 ? n % 2 : (n % 2 == 0 ? 2 : 0);
