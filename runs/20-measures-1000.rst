@@ -85,9 +85,48 @@ from 800 to 1,200 ps in 10 ps steps): with the bench of release 1.2, 27 of
 and 1,150 ps), each with "status counter reads did not settle on one
 access edge"; with the changed bench, 41 of 41 pass.
 
-With the changed bench (commit ``a72e0c1``), ``make bench`` at 1,000 ps
-passes all twelve runs with the unit checks (workload 166.67 Mpps, traffic
-window 11,059 to 14,710 ns, latency 13 cycles). Not yet recorded here: the
-twelve runs at 1,111 ps, the four-state runs, the bench of resets during
-counter writes at both periods, and the bench's damaged copies; they are
-part of the whole ``make signoff`` that remains open.
+The cause was wider than review S1 gave it: at 1,000 ps, besides the
+request landing 30 ps before a core edge, management edges 1, 2 and 3
+after the request lie exactly 4 and 8 core cycles apart, so no read clear
+of the 50 ps margin can tell those candidates apart, and no management
+period within 1% can change that near 800 and 1,000 ps. At 840 and
+1,080 ps the old bench failed on a candidate exactly 50 ps from an edge,
+which planning and checking rounded differently; distances are now taken
+in whole ps. The calibration reads up to 1,000 times a phase (commit
+``1c2e445``; at 240, one four-state run at 810 ps needed 258 reads).
+
+Results with the changed bench (two-state in Verilator, four-state in the
+project's simulator):
+
+====================================================  ===========================
+run                                                   result
+====================================================  ===========================
+``registers`` at 800 to 1,200 ps in 10 ps steps        41 of 41 pass; 287 more runs
+                                                      (four-state seeds 1 to 4,
+                                                      two-state seeds 2 to 4) pass
+twelve runs at 1,000 ps, two-state and four-state      12 of 12 each (workload
+                                                      166.67 Mpps, latency 13)
+twelve runs at 1,111 ps, two-state and four-state      12 of 12 each
+resets during counter writes at 1,000 and 1,111 ps     6 of 6 each; 123 runs over
+                                                      the 41 periods, seeds 1 to 3
+damaged copies: unit faults, reset-write fault, the   every run fails with its
+two sign-off faults                                   own message
+====================================================  ===========================
+
+Weaknesses found on the way, listed in ``tb/pending``:
+
+* The calibration now joins candidates that fit every read and agree
+  wherever both are clear. Besides the ties no clock can break (edges 1 to
+  3 at 800 and 1,000 ps), it also accepts ties where a separating read is
+  possible but rare (seed 1: 810, 890, 960 to 990 and 1,140 ps), and fewer
+  requests then get an exact check. At 1,111 ps it picks edge 1 alone, as
+  before.
+* The bench of resets during counter writes does not fail at any period
+  (it computes its access edges directly and has no calibration), but it
+  keeps the fixed 4.0 ns management clock, so at 1,000 ps every management
+  edge lands 870 ps after a core edge: one alignment only.
+* The workload's traffic window moved by +37 ns at 1,000 ps with the new
+  clock (11,022 to 11,059 ns); throughput and latency did not.
+* The two simulators report different header counts for the same
+  ``registers`` run (3,027 and 2,472 at 1,111 ps); the bench of release
+  1.2 does the same, and the cause was not looked into.
