@@ -22,10 +22,12 @@ reads +50.5 ps setup and +8.0 ps hold by sign-off's slack check
 ([runs/18](runs/18-baseline-1000.rst), [19](runs/19-tools-alone-1000.rst),
 [20](runs/20-measures-1000.rst)). The bench now decides the counter access
 edge at any core period (its `registers` run passes at every period from
-800 to 1,200 ps in 10 ps steps). The whole `make signoff` at 1,000 ps has
-not run yet, so power, IR, the views and the decks of the 1.3 work are not
-measured; `tb/pending` lists what is open. The 1.3 figures below come from
-commit `54254b5`'s flow.
+800 to 1,200 ps in 10 ps steps). Run 21, the first whole `make signoff` at
+1,000 ps, on commit `71bf2fd` in a fresh clone, gave SIGNOFF PASS (30
+checks, every goal met: setup +50.5 ps, hold +8.0 ps, power 72.74 mW, IR
+1.50%) ([runs/21](runs/21-first-signoff-1000.rst)); `tb/pending` lists
+what is open before a release. The 1.3 figures below come from runs 19 to
+21 as named.
 
 **Release 1.2 is commit `872b6e1`.** It lays the 1.1 function out afresh
 in the same slot, with a clock gate in front of each SRAM macro, and draws
@@ -77,15 +79,15 @@ payload data every cycle) unless the row says the whole run.
 
 | target | specification | 1.3 work (head) | 1.2 | 1.1 | 1.0 |
 |---|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty: 1.3 at 1,000 ps, earlier at 1,111 ps | slack >= 0; 1.2 and 1.3: >= 20 ps | +50.5 ps (run 20b) | +80.4 ps | +57.5 ps | +72.3 ps |
-| Hold at every corner, 10 ps uncertainty | slack >= 0; 1.2 and 1.3: >= 5 ps | +8.0 ps (run 20b) | +6.9 ps | +5.1 ps | +5.1 ps |
-| Power over the traffic window | 1.2 and 1.3: <= 94.29 mW (90% of run 14) | not measured yet | 68.97 mW (estimate) | 106.08 mW (run 16's table) | not measured |
+| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty: 1.3 at 1,000 ps, earlier at 1,111 ps | slack >= 0; 1.2 and 1.3: >= 20 ps | +50.5 ps (runs 20b, 21) | +80.4 ps | +57.5 ps | +72.3 ps |
+| Hold at every corner, 10 ps uncertainty | slack >= 0; 1.2 and 1.3: >= 5 ps | +8.0 ps (runs 20b, 21) | +6.9 ps | +5.1 ps | +5.1 ps |
+| Power over the traffic window | 1.2 and 1.3: <= 94.29 mW (90% of run 14) | 72.74 mW (estimate, run 21) | 68.97 mW (estimate) | 106.08 mW (run 16's table) | not measured |
 | Power over the whole workload run | none | not measured yet | 54.52 mW (estimate) | 96.7 mW | 96.7 mW |
-| Throughput, six-bundle lists | 1.3: >= 166.6 Mpps; earlier >= 148.8 Mpps | 166.67 Mpps (bench at 1,000 ps, RTL) | 150.02 Mpps | 150.02 Mpps | 150.02 Mpps |
-| Latency, first beat in to first beat out | <= 15 cycles | 13 cycles (bench, RTL) | 13 cycles | 13 cycles | 13 cycles |
-| Size | about 50,000 cells (estimate) | 49,184 synthesized, 68,027 placed (run 20b) | 48,821 synthesized, 65,858 placed | 49,301 synthesized (run 14), 66,261 placed | 48,769 synthesized, 65,628 placed |
+| Throughput, six-bundle lists | 1.3: >= 166.6 Mpps; earlier >= 148.8 Mpps | 166.67 Mpps (run 21) | 150.02 Mpps | 150.02 Mpps | 150.02 Mpps |
+| Latency, first beat in to first beat out | <= 15 cycles | 13 cycles (run 21) | 13 cycles | 13 cycles | 13 cycles |
+| Size | about 50,000 cells (estimate) | 49,166 synthesized, 68,027 placed (run 21) | 48,821 synthesized, 65,858 placed | 49,301 synthesized (run 14), 66,261 placed | 48,769 synthesized, 65,628 placed |
 | Outline | 285.12 by 190.08 um, frozen at RTL freeze | same floorplan stage; abstract not compared yet | equal, pins and LEF equal to 1.0's | equal | 285.12 by 190.08 um |
-| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | from the mean clock arrival | met in the SDC at every corner (run 20b); views not written | met in the SDC and the Liberty views at every corner | met | met |
+| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | from the mean clock arrival | met in the SDC at every corner (run 21) | met in the SDC and the Liberty views at every corner | met | met |
 | Modes | functional and scan shift | both timed at SS, TT and FF (run 20a) | both timed at SS, TT and FF | same | same |
 | Scan | 32 chains within 10% | 32 chains of 349 and 350 flops (run 19); shift simulation not run | 349 and 350 flops, shift simulation passes | 347 to 352 elements | 347 and 348 flops |
 | SLVT share | <= 25% of cells | 12.98% (run 19) | 5.81% | 8.93% | 8.75% |
@@ -93,10 +95,10 @@ payload data every cycle) unless the row says the whole run.
 | Clock insertion, macro pins, SS | <= 350 ps | nominal up to 294.2 ps, latest 318.0 ps (run 19) | nominal 252.0 to 306.4 ps, latest 329.6 ps | nominal 187.6 to 261.6 ps, latest 282.7 ps | 187.0 to 279.8 ps (earliest nominal to latest late) |
 | Clock skew, flops / all sinks, SS | <= 80 ps | 48.6 / 74.5 ps (run 19) | 39.3 / 66.0 ps | 33.1 / 74.0 ps | 28.7 / 71.9 ps |
 | Clock skew, all sinks, FF | <= 80 ps | 44.6 ps (run 19) | 37.5 ps | 46.6 ps | 45.7 ps |
-| Hold buffers | < 10% of cell area | 4.69% (5,574 cells, run 19); run 20b adds 1,816 | 3.38% (4,257 cells) | 4.19% | 4.17% |
-| Static IR drop per rail at the power of the row above | <= 3% | not measured yet | 1.55% (estimate) | 1.82% over the whole run | 1.82% over the whole run |
+| Hold buffers | < 10% of cell area | 6.0% (7,390 cells, run 21) | 3.38% (4,257 cells) | 4.19% | 4.17% |
+| Static IR drop per rail at the power of the row above | <= 3% | 1.50% (estimate, run 21) | 1.55% (estimate) | 1.82% over the whole run | 1.82% over the whole run |
 | Routing layers | signals M1 to M7, power M8 and M9 | as specified | as specified | same | same |
-| DRC, LVS | no error beyond a stock block's | not run yet | pass | pass | pass |
+| DRC, LVS | no error beyond a stock block's | pass (run 21) | pass | pass | pass |
 
 Skew is the spread of the sinks' nominal arrivals (the midpoint of early
 and late arrival with 5% OCV), as sign-off takes it; the insertion limit is
@@ -109,12 +111,12 @@ by the synthesized count; the `cells` entry of the sign-off limits
 
 ## Power
 
-| mW, traffic window | release 1.1 | run 14 | release 1.2 |
-|---|---|---|---|
-| Sign-off power | 106.08 | 104.77 | 68.97 |
-| Macro estimates of the specification | 36.00 | 36.00 | 36.00 |
-| Macros' Liberty figures | 46.05 | 46.06 | 10.09 |
-| Standard cells | 24.03 | 22.72 | 22.88 |
+| mW, traffic window | release 1.1 | run 14 | release 1.2 | 1.3 work, run 21 (1,000 ps) |
+|---|---|---|---|---|
+| Sign-off power | 106.08 | 104.77 | 68.97 | 72.74 |
+| Macro estimates of the specification | 36.00 | 36.00 | 36.00 | 36.00 |
+| Macros' Liberty figures | 46.05 | 46.06 | 10.09 | 10.96 |
+| Standard cells | 24.03 | 22.72 | 22.88 | 25.78 |
 
 Run 14 is the 1.1 function laid out by the unchanged 1.0 flow, the
 baseline of release 1.2 ([runs/14](runs/14-baseline.rst)). Sign-off adds
@@ -166,9 +168,9 @@ The 1.3 work, at commit `54254b5` and its records:
   by path class (run 18); the tools alone at 1,000 ps (run 19); the measure
   and its routed runs (run 20); the bench at any core period (41 of 41
   periods, all twelve runs at 1,000 ps pass in two-state simulation).
-* Open (`tb/pending`, one key each): the whole `make signoff` at 1,000 ps
-  (power, IR, views, decks, gate-level runs, mutants and coverage on the
-  changed bench); the bench to be locked again before the release; the
+* Run 21: the first whole `make signoff` at 1,000 ps, SIGNOFF PASS with
+  every goal met; its own checks are in its record.
+* Open (`tb/pending`, one key each): the bench to be locked again before the release; the
   1,816 hold buffers of the shift-mode repair, most before scan-in pins,
   where a repair aimed at the six register-port endpoints would do; the
   wrapper proofs' macro-model copies, argued equal to the locked models
