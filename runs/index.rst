@@ -271,3 +271,14 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
      - 10,126.5
      - ``--only slack``: pass, setup and hold goals met; 1,816 hold cells;
        the whole ``make signoff`` at 1,000 ps has not run yet
+   * - 21
+     - first whole sign-off at 1,000 ps, fresh clone
+     - +50.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 10,127
+     - ``make signoff SIGNOFF_FLAGS=--record`` on ``71bf2fd``: SIGNOFF PASS
+       (30 checks), every goal met: power 72.74 mW, IR 1.50%, 166.67 Mpps,
+       13 cycles; own checks in the record
