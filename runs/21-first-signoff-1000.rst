@@ -49,4 +49,43 @@ stages at the same thread counts); by sign-off, setup +50.5 ps and hold
 Own checks
 ----------
 
-See the table below; each ran after sign-off in the same ``make signoff``.
+Each ran after sign-off in the same ``make signoff``; every one passed
+but the standalone SDC comparison.
+
+=============================  ==============================================
+check                          result
+=============================  ==============================================
+core period                    1,000 ps in all five places; a func SDC at
+                               1,111 ps fails
+bench, both simulators         12 of 12 with the unit checks; the three unit
+                               faults fail in both, as they must
+resets during counter writes   pass; every run fails on the damaged copy
+four-state check               RTL and both netlists pass (793 samples,
+                               10,890 of macro enables); four damaged copies
+                               fail with their own messages
+floorplan and scan rules       pass; the bad floorplan fails
+clock report                   pass: flops nominal 219.8 to 268.4 ps, latest
+                               289.0 ps; macro pins nominal up to 294.2 ps,
+                               latest 318.0 ps; skew 48.6 (flops) / 74.5 ps
+                               (all) at SS, 44.6 ps at FF; hold buffers 6.01%
+SLVT share                     12.64% (8,597 of 68,028); the bad case fails
+scan shift simulation          32 chains of 349 to 350 flops, lockup latch,
+                               18 macros held; damaged inputs fail
+Liberty budgets                18 groups within their budgets; the case fails
+abstract against release 1.0   outline and 2,408 pins equal; a moved pin fails
+standalone SDC comparison      FAIL: 41 findings over 6 runs, each a port
+                               group's slack 1.0 to 1.4 ps apart (limit
+                               1 ps), e.g. header input setup at SS +40.81
+                               ps by the project's constraints and +41.84 by
+                               the standalone SDC
+sequential proofs              see below
+=============================  ==============================================
+
+The standalone SDC resolves the mean clock arrival to one register clock
+pin per clock for every corner (a weakness listed since release 1.0). In
+this layout that pin sits about 1.3 ps from the mean arrival at SS and on
+the other side of it at TT, so every port group moves by that much; the
+check's 1 ps tolerance fails. The timing itself passes either way (the
+smallest figure is +40.8 ps). It stays open in ``tb/pending``
+(``release-1.3:sdc-compare``); the fix is a reference pin chosen per corner,
+or a pin whose arrival lies within the tolerance at every corner.

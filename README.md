@@ -169,8 +169,13 @@ The 1.3 work, at commit `54254b5` and its records:
   and its routed runs (run 20); the bench at any core period (41 of 41
   periods, all twelve runs at 1,000 ps pass in two-state simulation).
 * Run 21: the first whole `make signoff` at 1,000 ps, SIGNOFF PASS with
-  every goal met; its own checks are in its record.
-* Open (`tb/pending`, one key each): the bench to be locked again before the release; the
+  every goal met; every own check passed but the standalone SDC comparison,
+  whose one reference pin per clock puts 41 port-group figures 1.0 to
+  1.4 ps from the project's constraints against a 1 ps tolerance (timing
+  passes either way).
+* Open (`tb/pending`, one key each): the standalone SDC comparison above;
+  the calibration's joined candidates and the reset-write bench's single
+  alignment (run 20); the bench to be locked again before the release; the
   1,816 hold buffers of the shift-mode repair, most before scan-in pins,
   where a repair aimed at the six register-port endpoints would do; the
   wrapper proofs' macro-model copies, argued equal to the locked models
