@@ -89,3 +89,27 @@ check's 1 ps tolerance fails. The timing itself passes either way (the
 smallest figure is +40.8 ps). It stays open in ``tb/pending``
 (``release-1.3:sdc-compare``); the fix is a reference pin chosen per corner,
 or a pin whose arrival lies within the tolerance at every corner.
+
+What closure still needs
+------------------------
+
+No path class fails at 1,000 ps: by sign-off, setup is +50.5 ps (worst
+class header input, then the bundle memories' clock-gate enables; decode,
+execute and realign +53.8 ps and more by the class timer on run 20a), hold
++8.0 ps (shift mode at FF, register-port bits), and every goal is met. What
+remains before a release, each with its expected gain:
+
+* The standalone SDC: a reference pin per corner, or one within 1 ps of
+  the mean arrival at every corner; gain: ``make sdc-compare`` passes (41
+  findings of 1.0 to 1.4 ps to none), no timing change.
+* The shift-mode hold repair aimed at the register-port endpoints alone
+  rather than the router's whole-design repair; gain: about 1,800 fewer
+  hold cells (hold share from 6.0% to about 4.7%, about 0.18 mW at the
+  hold buffers' 0.10 uW a cell in run 21), hold kept at +5 ps or more.
+* The bench: lock it again as it stands (S1), and decide whether the
+  joined-candidate rule of its calibration and the reset-write bench's
+  single alignment are acceptable or need a second clock sequence; no
+  figure changes.
+* The proof models: prove the wrapper proofs' macro-model copies equal to
+  the locked models with the equivalence tool.
+* CI at 1,000 ps was not timed alone on the machine this time.
