@@ -78,8 +78,13 @@ standalone SDC comparison      FAIL: 41 findings over 6 runs, each a port
                                1 ps), e.g. header input setup at SS +40.81
                                ps by the project's constraints and +41.84 by
                                the standalone SDC
-sequential proofs              see below
+sequential proofs              the three SRAM wrappers equal to release
+                               1.1's (54, 108 and 246 s); a wrapper gated by
+                               the write enable is found not equal
 =============================  ==============================================
+
+``make signoff`` ended with exit 2 after 6,040 s, on the one failing own
+check.
 
 The standalone SDC resolves the mean clock arrival to one register clock
 pin per clock for every corner (a weakness listed since release 1.0). In
