@@ -27,7 +27,8 @@ edge at any core period (its `registers` run passes at every period from
 checks, every goal met: setup +50.5 ps, hold +8.0 ps, power 72.74 mW, IR
 1.50%) ([runs/21](runs/21-first-signoff-1000.rst)); `tb/pending` lists
 what is open before a release. The 1.3 figures below come from runs 19 to
-21 as named.
+21 as named; run 21 built commit `71bf2fd`, and later commits change no
+design, constraint or flow file but the bench's read limit (`1c2e445`).
 
 **Release 1.2 is commit `872b6e1`.** It lays the 1.1 function out afresh
 in the same slot, with a clock gate in front of each SRAM macro, and draws
