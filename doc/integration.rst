@@ -42,9 +42,9 @@ position, name) is ``views/mansoura_ae.pins``, which the sign-off
 configuration compares with every rebuilt layout. West and east pins are
 listed by y, north pins by x.
 
-=======  ==============================  ======  =========================  ==========
+========  ==============================  ======  =========================  ==========
 edge     pins                            count   span (um)                  layers
-=======  ==============================  ======  =========================  ==========
+========  ==============================  ======  =========================  ==========
 west     ``pay_in_data``,                528     y 3.084 to 87.056          M4, M6
          ``pay_in_side``
 west     ``hdr_in_*``,                   599     y 87.180 to 187.020        M4, M6
@@ -58,7 +58,7 @@ north    register port, ``mgmt_clk``,    85      x 4.188 to 20.988          M5
 north    ``clk``, ``rst_n``,             67      x 5.072 to 280.016         M7
          ``scan_en``, ``scan_in``,
          ``scan_out``
-=======  ==============================  ======  =========================  ==========
+========  ==============================  ======  =========================  ==========
 
 On the west and east edges the pins alternate between M4 and M6 at a pitch
 of about 0.16 um, in bit order from the bottom (``pay_*_data[511]`` at
@@ -185,6 +185,57 @@ deparser's registers were clocked at our ``clk`` pin. A top that clocks the
 neighbours in step with our registers, as the budgets assume, leaves them
 the figures above. The views carry no derate and no uncertainty.
 
+Standalone constraints
+----------------------
+
+The hand-off has one SDC for each mode, ``mansoura_ae_func.sdc`` and
+``mansoura_ae_shift.sdc``, written from our constraints and the final
+layout. Our own constraints count every port delay from the mean clock
+arrival at the block's registers, which they look up in the timing session
+at hand. In each corner's session that is the clock pin of the register
+whose arrival, midway between early and late, is nearest the mean of that
+corner (macros and clock gates are left out). The standalone SDC cannot look
+anything up, so it lists that pin for each clock and corner and takes the
+one of the corner being timed as ``-reference_pin``.
+
+On the database of run 21 (the SDC session's log) the registers whose
+clock pins are taken, and their distance from the mean arrival, are as
+follows. Every new layout picks its
+own, and the SDC written from it lists them.
+
+========  ============================================  ============================================
+corner    ``clk``                                       ``mgmt_clk``
+========  ============================================  ============================================
+SS        ``u_hdr_out.g_skid[3].entry1[15]`` (0.00 ps)  ``u_mgmt_reset_sync.stage1`` (0.96 ps)
+TT        ``u_payload.pay_out_data[424]`` (0.00 ps)     ``u_mgmt_reset_sync.stage1`` (0.55 ps)
+FF        ``u_realign.g_gate2[15].data[7]`` (0.00 ps)   ``u_reg_port.request_addr[0]`` (0.22 ps)
+========  ============================================  ============================================
+
+The pin differs from corner to corner, so the SDC needs to know which corner
+it is read for. Set ``mansoura_ae_corner`` to ``SS``, ``TT`` or ``FF``
+before reading it, once for each corner's scenario:
+
+.. code-block:: tcl
+
+   set mansoura_ae_corner SS
+   read_sdc mansoura_ae_func.sdc
+
+Without the variable, or with any other value, the file stops with an
+error. The shift SDC is read the same way. Note that a session which times
+several corners from one reading of the SDC will use the pin of the corner
+named at reading for all of them. At the other corners the port figures then
+move by the distance between the two pins' arrivals, which can exceed a
+picosecond. In the layout of run 21 the best single pin for all three corners
+lay 1.36 ps (``clk``) and 1.27 ps (``mgmt_clk``) from the per-corner pins,
+as given by the SDC session's log of that run.
+
+``make sdc-compare`` times both modes at the three corners with our
+constraints and with the standalone SDC, and fails if any port group's
+worst setup or hold slack differs by more than 1 ps. On the database of run
+21 the per-corner pins give the same 114 figures to the hundredth of a
+picosecond, where the single pin that run 21 used gave 41 figures 1.0 to
+1.4 ps apart.
+
 Scan
 ----
 
@@ -233,15 +284,15 @@ holds the abstract's outline and every pin shape to release 1.0's
 (``views/release_1_0.lef``), and sign-off compares the rebuilt pin order
 with ``views/mansoura_ae.pins``.
 
-=======  ===========  ===============================================================
+========  ===========  ===============================================================
 release  commit       what it is
-=======  ===========  ===============================================================
+========  ===========  ===============================================================
 1.0      ``743e18e``  the first layout; 16-bit read-only status counters
 1.1      ``676d575``  32-bit writable counters and the revision register, as an
                       ECO on the 1.0 layout
 1.2      ``872b6e1``  the 1.1 function laid out afresh for lower power at full
                       traffic, with a clock gate in front of each macro
-=======  ===========  ===============================================================
+========  ===========  ===============================================================
 
 Each release is rebuilt from its commit in a clean clone whose ``build/``
 is empty: ``make signoff`` builds it from synthesis to GDS and the views and

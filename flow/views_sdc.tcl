@@ -10,8 +10,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corners {SS TT FF}
 
-# All three corners are loaded, so that one reference pin can be chosen
-# for the mean clock arrival at every corner.
+# All three corners are loaded, so that one session finds the reference
+# pin of each.
 set cell_libraries {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
 define_corners {*}$corners
@@ -108,12 +108,11 @@ source $constraints
 set_propagated_clock [all_clocks]
 
 # Reference pins
-# The project's constraints name, in each corner's session, the register
-# clock pin whose arrival midway between early and late is nearest the
-# mean over the registers. Timing then counts from that pin's early or
-# late arrival. One file serves every corner here, so each clock takes the
-# pin whose early and late arrivals come nearest to those of the three
-# pins named.
+# In each corner's session the project's constraints count port delays
+# from the register clock pin whose arrival, midway between early and
+# late, is nearest the mean over the registers. That pin differs from
+# corner to corner, and one pin for every corner can lie a picosecond or
+# more from the mean at one of them, so the SDC names a pin per corner.
 proc rising_arrival {pin clock corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
   if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -134,49 +133,42 @@ proc gates_clock {instance} {
 set resolved {}
 foreach clock [lsort -unique [dict values $references]] {
   set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
-  set arrivals {}
+  set middles {}
   foreach pin [real_all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set instance [$pin instance]
     if {[get_property $instance is_macro] || [gates_clock $instance]} {
       continue
     }
-    set times {}
     foreach corner $corners {
       set arrival [rising_arrival $pin $clock $corner]
-      if {$arrival eq ""} {
-        break
+      if {$arrival ne ""} {
+        lassign $arrival early late
+        dict set middles $corner [get_full_name $pin] [expr {($early + $late) / 2 - $rise}]
       }
-      lappend times {*}[lmap time $arrival {expr {$time - $rise}}]
     }
-    if {[llength $times] == 2 * [llength $corners]} {
-      dict set arrivals [get_full_name $pin] $times
-    }
-  }
-  if {![dict size $arrivals]} {
-    error "views: $clock reaches no register with a rising edge"
   }
 
   set means {}
-  set named {}
-  set target {}
+  set pins {}
+  set offsets {}
   foreach corner $corners {
+    if {![dict exists $middles $corner]} {
+      error "views: $clock reaches no register with a rising edge at $corner"
+    }
     set mean [mean_clock_arrival $clock $corner]
-    dict set means $corner $mean
-    set at [expr {2 * [lsearch $corners $corner]}]
-    set ranked [lmap {name times} $arrivals {
-      list [expr {abs(([lindex $times $at] + [lindex $times $at+1]) / 2 - $mean)}] $name
+    set ranked [lmap {name middle} [dict get $middles $corner] {
+      list [expr {abs($middle - $mean)}] $name
     }]
-    set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
-    dict set named $corner $pin
-    lappend target {*}[lrange [dict get $arrivals $pin] $at $at+1]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset pin
+    dict set means $corner $mean
+    dict set pins $corner $pin
+    dict set offsets $corner $offset
   }
-  set ranked [lmap {name times} $arrivals {
-    list [tcl::mathfunc::max {*}[lmap time $times goal $target {expr {abs($time - $goal)}}]] $name
-  }]
-  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap pin
-  dict set resolved $clock [dict create pin $pin gap $gap means $means named $named]
-  puts [format "views: %s counts from %s, within %.2f ps of the pins named at %s" \
-    $clock $pin $gap [join [lmap {corner name} $named {string cat $corner " " $name}] {, }]]
+  dict set resolved $clock [dict create means $means pins $pins offsets $offsets]
+  foreach corner $corners {
+    puts [format "views: %s at %s counts from %s, %.3f ps from the mean arrival %.2f ps" \
+      $clock $corner [dict get $pins $corner] [dict get $offsets $corner] [dict get $means $corner]]
+  }
 }
 
 # mean arrivals, for the Liberty views' budget table
@@ -262,7 +254,7 @@ proc is_objects {word} {
   return 1
 }
 
-# Port delays take the chosen pin in place of the helper's.
+# Port delays take the pin of the reader's corner in place of the helper's.
 proc command_line {command words} {
   set clock ""
   if {$command in {set_input_delay set_output_delay}} {
@@ -278,7 +270,7 @@ proc command_line {command words} {
   set option ""
   foreach word $words {
     if {$option eq "-reference_pin"} {
-      lappend line "\[[list get_pins [dict get $::resolved $clock pin]]\]"
+      lappend line "\[get_pins \$mansoura_ae_reference($clock,\$mansoura_ae_corner)\]"
     } elseif {[is_objects $word]} {
       lappend line [object_word $word]
     } else {
@@ -292,12 +284,14 @@ proc command_line {command words} {
 proc reference_note {clock} {
   set note [dict get $::resolved $clock]
   set means [join [lmap {corner mean} [dict get $note means] {format "%s %.2f" $corner $mean}] {, }]
-  return [list \
-    "# $clock counts from [dict get $note pin]." \
-    [format "# Its early and late arrivals come within %.2f ps, at every corner, of those" [dict get $note gap]] \
-    "# of the pins that the project's constraints take as nearest the mean arrival" \
-    "# over the registers ($means ps)." \
-    "set_propagated_clock \[get_clocks $clock\]"]
+  set lines [list \
+    "# $clock counts from the register nearest its mean arrival at the corner" \
+    "# ($means ps)."]
+  foreach {corner pin} [dict get $note pins] {
+    lappend lines [format "set mansoura_ae_reference(%s,%s) %s" $clock $corner [list $pin]]
+  }
+  lappend lines "set_propagated_clock \[get_clocks $clock\]"
+  return $lines
 }
 
 # The items of a file: comment, blank, or the lines that one of its
@@ -396,6 +390,13 @@ puts $handle "# from [file tail $constraints] and the final database"
 puts $handle ""
 puts $handle "# The figures below are in the ASAP7 libraries' units."
 puts $handle "set_units -time ps -capacitance fF"
+puts $handle ""
+puts $handle "# corner"
+puts $handle "# The port delays count from a register chosen for each corner, so the"
+puts $handle "# reader sets mansoura_ae_corner to [join [lrange $corners 0 end-1] {, }] or [lindex $corners end] before this file."
+puts $handle "if \{!\[info exists mansoura_ae_corner\] || \$mansoura_ae_corner ni \{$corners\}\} \{"
+puts $handle "  error \"mansoura_ae: set mansoura_ae_corner to one of $corners before reading this SDC\""
+puts $handle "\}"
 set previous command
 foreach item [file_items $constraints] {
   lassign $item kind text

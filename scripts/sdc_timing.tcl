@@ -23,8 +23,10 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 read_spef $::env(TIMING_SPEF)
 
 # As in sign-off, the constraints come after the parasitics, with the
-# clock tree taken as built. Every message from here on is judged.
+# clock tree taken as built. The standalone SDC takes its reference pins
+# from the corner named here. Every message from here on is judged.
 set ::clock_tree_built 1
+set ::mansoura_ae_corner $corner
 puts "timing: reading $::env(TIMING_SDC)"
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
