@@ -42,9 +42,9 @@ position, name) is ``views/mansoura_ae.pins``, which the sign-off
 configuration compares with every rebuilt layout. West and east pins are
 listed by y, north pins by x.
 
-========  ==============================  ======  =========================  ==========
+=======  ==============================  ======  =========================  ==========
 edge     pins                            count   span (um)                  layers
-========  ==============================  ======  =========================  ==========
+=======  ==============================  ======  =========================  ==========
 west     ``pay_in_data``,                528     y 3.084 to 87.056          M4, M6
          ``pay_in_side``
 west     ``hdr_in_*``,                   599     y 87.180 to 187.020        M4, M6
@@ -58,7 +58,7 @@ north    register port, ``mgmt_clk``,    85      x 4.188 to 20.988          M5
 north    ``clk``, ``rst_n``,             67      x 5.072 to 280.016         M7
          ``scan_en``, ``scan_in``,
          ``scan_out``
-========  ==============================  ======  =========================  ==========
+=======  ==============================  ======  =========================  ==========
 
 On the west and east edges the pins alternate between M4 and M6 at a pitch
 of about 0.16 um, in bit order from the bottom (``pay_*_data[511]`` at
@@ -284,15 +284,15 @@ holds the abstract's outline and every pin shape to release 1.0's
 (``views/release_1_0.lef``), and sign-off compares the rebuilt pin order
 with ``views/mansoura_ae.pins``.
 
-========  ===========  ===============================================================
+=======  ===========  ===============================================================
 release  commit       what it is
-========  ===========  ===============================================================
+=======  ===========  ===============================================================
 1.0      ``743e18e``  the first layout; 16-bit read-only status counters
 1.1      ``676d575``  32-bit writable counters and the revision register, as an
                       ECO on the 1.0 layout
 1.2      ``872b6e1``  the 1.1 function laid out afresh for lower power at full
                       traffic, with a clock gate in front of each macro
-========  ===========  ===============================================================
+=======  ===========  ===============================================================
 
 Each release is rebuilt from its commit in a clean clone whose ``build/``
 is empty: ``make signoff`` builds it from synthesis to GDS and the views and
