@@ -4,3 +4,4 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/proof.mk
+include tools/exact.mk
