@@ -345,6 +345,21 @@ the locked limits as they would become (S1 to S4).
        directory, where sign-off finds no lock and holds it to the limits
        and bench committed with it.
      - The README's rebuild commands.
+   * - S5
+     - The bench of resets during counter writes keeps a fixed 4.0 ns
+       management clock, so at 1,000 ps every management edge comes 870 ps
+       after a core clock rise and its resets and writes cross at one
+       alignment only. Found after the review, in run 20.
+     - medium
+     - The bench takes the main bench's phase-sweeping management clock,
+       checks every edge against its prediction, and places each case's
+       write or reset edge in a 50 ps phase bin drawn in turn, with its
+       access edges still computed exactly.
+     - ``make bench-reset-write`` (12 of 12 at 1,000 and 1,111 ps, all 20
+       bins hit at 1,000 ps), ``make bench-reset-write-period-sweep`` (123 of
+       123 from 800 to 1,200 ps), ``make bench-reset-write-fault`` and
+       ``make bench-reset-write-clock-faults`` (verification document,
+       "Phase of the management clock").
 
 Suspected, not shown
 --------------------

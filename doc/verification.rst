@@ -538,8 +538,9 @@ edge before the request edge to 3 edges after it, with events flowing. It
 then reads all three counters back, counts ``reg_ack`` pulses, requires
 ``reg_ack`` low and known while the management reset acts, and checks that
 the counters count on from what they hold. The sign-off configuration lists
-it as an extra bench (mutants and coverage); ``make bench-reset-write``
-runs seeds 1 to 3 in both simulators.
+it as an extra bench for mutants and coverage. ``make bench-reset-write``
+runs seeds 1 to 3 in both simulators, at the core period of ``design.json``
+and at 1,111 ps.
 
 Its first version failed on the design: a core reset acting 2 to 11 cycles
 after the access, before the host saw ``reg_ack``, left the counter at 0,
@@ -552,9 +553,10 @@ counter with the word in it. The function is locked (release 1.2 keeps
 was corrected: the written word survives a reset acting in the access cycle
 or earlier, a reset acting two ``mgmt_clk`` cycles or more after the access
 clears it, and between the two the order is free. The bench checks that
-text. Over seeds 1 to 3 the 63 cases in the free window took the written
-word 30 times and 0 33 times, the written word always at 1 cycle and 0
-always at 6 and 7 cycles after the access. Every run fails on a copy whose
+text. With the fixed management clock of release 1.2 at 1,111 ps, the 63
+cases in the free window over seeds 1 to 3 took the written word 30 times
+and 0 33 times, the written word always at 1 cycle and 0 always at 6 and 7
+cycles after the access. Every run fails on a copy whose
 lower counter gates lose their reset term
 (``tests/cases/reset_write_lower_gate.patch``), for example "core reset
 acting from 3 cycles before the access cycle, write 7ab60ebf to 4002:
@@ -584,6 +586,127 @@ for all 16,384 values of its 14 unknown leaves in two states; five two-state
 runs of the whole netlist from random starts all give a known ``reg_ack``
 at the same times and the right reads. The second core reset clears the
 state, and the port reads then pass on both netlists.
+
+Phase of the management clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to run 21 this bench ran ``mgmt_clk`` at a fixed 4.0 ns. At a
+1,000 ps core period every management edge then came 870 ps after a
+``clk`` rise (2.37 + 4m ns against 0.5 + k ns), so the register port's
+crossings were simulated at one alignment only. The bench now makes
+``mgmt_clk`` from the main bench's sequence: each period is 4.0 ns plus or
+minus 20 ps, in ramps of 200 long and 200 short periods, and the edges sweep
+the whole core period at any core period. It predicts every edge from the
+same sequence and fails if an edge is not where predicted or a period is
+more than 1% from 4.0 ns.
+
+The phase of a management edge is the time since the last ``clk`` rise,
+counted in 50 ps bins. The last bin takes the rest of the period, so there
+are 20 bins at 1,000 ps and 22 at 1,111 ps. Each case places one of its
+edges in a bin drawn from a shuffled deck, and every bin is drawn once
+before any is drawn again:
+
+* A core reset case places its write edge, the ``mgmt_clk`` edge at which
+  the request level rises. Its reset edge is the first ``mgmt_clk`` edge
+  after the core reset starts to act. The core reset pin is still driven
+  50 ps after a ``clk`` rise, because the core's synchronizer samples it like
+  data and only the management side's phase against it can matter.
+* A management reset case places its reset edge, the ``mgmt_clk`` edge from
+  which the reset acts.
+
+A case waits at most two whole ramps (800 ``mgmt_clk`` cycles) for its
+edge and fails if none comes. At the end of a run the bench prints how many
+write and reset edges fell in each bin, and a ``FIGURE`` line with the
+number of bins hit.
+
+Three details changed with the moving clock. Request edges need only be
+20 ps clear of a ``clk`` edge instead of 100 ps, so that the first and last
+bins can be reached. Any gap orders the two edges in a zero-delay
+simulation. The two ``mgmt_clk`` cycles after which a core reset must clear
+the written word are now the two periods that follow the access, as
+generated, because their sum moves by up to 40 ps with the ramps. At
+1,000 ps a reset acting 8 cycles after the access therefore falls in the
+free window while the clock is in its long ramp, and must clear the counter
+otherwise. Finally, the phase of each edge is taken 1 ps after the edge, so
+that a ``clk`` rise at the same instant is counted alike in both simulators.
+
+The results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target and runs
+     - Result
+   * - ``make bench-reset-write``: seeds 1 to 3 in both simulators at
+       1,000 and 1,111 ps
+     - 12 of 12 pass, and both simulators print the same case lines. Every
+       run hits all 20 bins with its write and its reset edges at 1,000 ps.
+       At 1,111 ps the write edges hit all 22 bins and the reset edges 21 or
+       22. A run simulates 33 to 36 us in 0.4 to 1.1 s.
+   * - ``make bench-reset-write-period-sweep``: seeds 1 to 3 in Verilator
+       at every core period from 800 to 1,200 ps in 10 ps steps
+     - 123 of 123 pass in 1 min 50 s. The write edges of every run hit every
+       bin. The reset edges hit every bin in 76 runs and miss at most three
+       (1,120 ps with seed 2 and 1,160 ps with seed 1), and the three seeds
+       together hit every bin at all 41 periods. The target fails if a
+       run's write edges miss a bin, if a run at the core period of
+       ``design.json`` misses a bin with either kind of edge, or if the
+       seeds together miss a reset bin.
+   * - ``make bench-reset-write-fault``: the lower counter gates without
+       their reset term, at both periods in both simulators
+     - 12 of 12 runs fail, for example "core reset acting from 3 cycles
+       before the access cycle, write 7ab60ebf to 4002: counter 4003 read
+       00007034, expected 00000000" at 1,000 ps.
+   * - ``make bench-reset-write-clock-faults``: seeds 1 to 3 in Verilator
+       at 1,000 ps on two damaged copies of the bench
+     - 6 of 6 runs fail. With the fixed 4.0 ns clock
+       (``tests/cases/reset_write_fixed_mgmt_clock.patch``) the first case
+       finds no edge in its bin within 800 cycles, and the bin check reports
+       the write edges in 0 of 20 bins. With every period 60 ps longer than
+       predicted (``tests/cases/reset_write_mgmt_clock_stretched.patch``)
+       the bench reports edge 1 at 6,450 ps instead of 6,390 ps and a
+       period of 4,080 ps.
+
+Bins hit at 1,000 ps, seed 1 (``make bench-reset-write``), counted from the
+``clk`` rise:
+
+===========  ==========================================================
+edges        cases in each 50 ps bin, from 0 to 950 ps
+===========  ==========================================================
+write        3 3 3 2 3 4 3 2 4 2 3 4 2 4 2 5 4 3 3 4
+reset        4 3 2 2 2 6 2 4 2 3 1 4 1 5 2 4 3 7 3 3
+===========  ==========================================================
+
+The outcomes in the free window still follow the order of the two events.
+Over seeds 1 to 3 (``make bench-reset-write``, Verilator runs), the cases
+that took the written word and those that took 0 were:
+
+===================================  ======  ======  ======  ======  ======  ======  ======  ======
+core reset acts from, cycles after   1       2       3       4       5       6       7       8
+===================================  ======  ======  ======  ======  ======  ======  ======  ======
+1,000 ps, written word / 0           9 / 0   9 / 0   4 / 5   0 / 9   0 / 9   0 / 9   0 / 9   0 / 3
+1,111 ps, written word / 0           9 / 0   9 / 0   5 / 4   3 / 6   1 / 8   0 / 9   0 / 9
+===================================  ======  ======  ======  ======  ======  ======  ======  ======
+
+At 1,000 ps the other 6 cases at 8 cycles were outside the free window and
+cleared the counter as required.
+
+Weaknesses that remain:
+
+* A run has 15 management reset cases, fewer than the bins at 800 ps and
+  above. Away from 1,000 ps a single run can therefore miss up to three
+  reset bins, and only the seeds together cover them.
+* Only the placed edge of a case is aimed at a bin. The write edges of the
+  management reset cases and the reset edges of the core reset cases fall
+  where the sequence puts them.
+* Edges within 20 ps of a ``clk`` edge are never used as request edges,
+  and a zero-delay simulation says nothing of metastability there (see
+  `Not covered`_).
+* The sweep runs Verilator only. The four-state simulator runs the bench at
+  1,000 and 1,111 ps alone.
+* Sign-off's mutant and coverage checks, which use this bench, were not run
+  again with the changed bench.
 
 Release 1.2
 -----------

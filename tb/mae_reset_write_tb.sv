@@ -8,13 +8,15 @@ module mae_reset_write_tb;
     localparam bit [15:0] ADDR_REVISION = 16'h4005;
     localparam int CORE_RESET_CYCLES = 4;
     localparam int MGMT_RESET_CYCLES = 8;
-    localparam longint MGMT_FIRST_PS = 2370;
-    localparam longint MGMT_PERIOD_PS = 4000;
     localparam longint DRIVE_PS = 50;
     localparam longint SAMPLE_PS = 50;
     localparam longint HOST_PS = 100;
-    localparam longint MARGIN_PS = 100;
     localparam int ACK_LIMIT = 400;
+
+    // A mgmt_clk edge must be MARGIN_PS clear of the clk edges around it. Any gap orders
+    // the two edges in a zero-delay simulation; 20 ps keeps part of the first and last
+    // phase bin open to the request edges.
+    localparam longint MARGIN_PS = 20;
 
     // ports
     logic         clk = 1'b0;
@@ -115,9 +117,26 @@ module mae_reset_write_tb;
         end
     end
 
+    // mgmt_clk edge m (from 0) rises at mgmt_time(m) and the clock is high for the first half
+    // of each period. The periods are 4.0 ns + or - MGMT_STEP_PS in ramps of MGMT_RAMP long
+    // and MGMT_RAMP short periods, the sequence of the main bench, so that the edges sweep
+    // the whole clk period at any clk period. The bench places its accesses and resets from
+    // the same sequence.
+    localparam longint MGMT_FIRST_PS = 2370;
+    localparam longint MGMT_PERIOD_PS = 4000;
+    localparam longint MGMT_STEP_PS = 20;
+    localparam longint MGMT_RAMP = 200;
+
     initial begin
-        #(MGMT_FIRST_PS / 1000.0 - 2.0);
-        forever #(MGMT_PERIOD_PS / 2000.0) mgmt_clk = ~mgmt_clk;
+        longint period;
+        #(mgmt_time(0) / 1000.0);
+        for (int m = 0; ; m++) begin
+            period = mgmt_time(m + 1) - mgmt_time(m);
+            mgmt_clk = 1'b1;
+            #((period / 2) / 1000.0);
+            mgmt_clk = 1'b0;
+            #((period - period / 2) / 1000.0);
+        end
     end
 
     // edge arithmetic
@@ -134,7 +153,9 @@ module mae_reset_write_tb;
     endfunction
 
     function automatic longint mgmt_time(int m);
-        return MGMT_FIRST_PS + longint'(m) * MGMT_PERIOD_PS;
+        longint r = longint'(m) % (2 * MGMT_RAMP);
+        return MGMT_FIRST_PS + longint'(m) * MGMT_PERIOD_PS
+               + MGMT_STEP_PS * (r <= MGMT_RAMP ? r : 2 * MGMT_RAMP - r);
     endfunction
 
     function automatic int clk_edge_after(longint t);
@@ -147,7 +168,17 @@ module mae_reset_write_tb;
     endfunction
 
     function automatic int mgmt_edge_at_or_before(longint t);
-        return int'((t - MGMT_FIRST_PS) / MGMT_PERIOD_PS);
+        int m = int'((t - MGMT_FIRST_PS) / MGMT_PERIOD_PS);
+        while (mgmt_time(m) > t)
+            m--;
+        while (mgmt_time(m + 1) <= t)
+            m++;
+        return m;
+    endfunction
+
+    // time since the last clk rise at or before t
+    function automatic longint clk_phase(longint t);
+        return t - clk_time(clk_edge_after(t) - 1);
     endfunction
 
     // A mgmt_clk edge is clear of the clk edges around it by MARGIN_PS.
@@ -162,6 +193,110 @@ module mae_reset_write_tb;
         if (t > now)
             #((t - now) / 1000.0);
     endtask
+
+    // mgmt_clk edges as simulated
+    // Every edge must come where mgmt_time puts it, and every period within 1% of 4.0 ns.
+    // The phase of each edge against clk is kept for the last PHASE_MEMORY edges.
+    // It is taken 1 ps after the edge, so that a clk rise at the same time is counted in
+    // either simulator; a rise 1 ps later may or may not have been seen by then, hence the
+    // rise before it.
+    localparam int PHASE_MEMORY = 4096;
+    longint clk_rise_ps = 0;
+    longint clk_rise_before_ps = 0;
+    longint edge_phases [PHASE_MEMORY];
+    int     phase_edges [PHASE_MEMORY];
+
+    always @(posedge clk) begin
+        clk_rise_before_ps = clk_rise_ps;
+        clk_rise_ps = now_ps();
+    end
+
+    initial begin
+        longint now, last;
+        last = -1;
+        for (int m = 0; ; m++) begin
+            @(posedge mgmt_clk);
+            now = now_ps();
+            if (now != mgmt_time(m))
+                fail($sformatf("mgmt_clk edge %0d at %0d ps, not at %0d ps where the bench predicts it",
+                               m, now, mgmt_time(m)));
+            if (last >= 0 && (100 * (now - last) > 101 * MGMT_PERIOD_PS || 100 * (now - last) < 99 * MGMT_PERIOD_PS))
+                fail($sformatf("mgmt_clk period of %0d ps before edge %0d, over 1%% from %0d ps",
+                               now - last, m, MGMT_PERIOD_PS));
+            last = now;
+            #0.001;
+            edge_phases[m % PHASE_MEMORY] = now - (clk_rise_ps <= now ? clk_rise_ps : clk_rise_before_ps);
+            phase_edges[m % PHASE_MEMORY] = m;
+        end
+    end
+
+    // phase bins
+    // Bins are PHASE_BIN_PS wide from the clk rise, and the last one takes the rest of the
+    // period. Each case aims one of its mgmt_clk edges at a bin drawn from a shuffled deck,
+    // so that every bin is aimed at once before any is aimed at again.
+    localparam longint PHASE_BIN_PS = 50;
+    localparam int PHASE_BINS_MAX = 64;
+    int phase_bins;
+    int write_phases [PHASE_BINS_MAX];
+    int reset_phases [PHASE_BINS_MAX];
+    int write_deck [$];
+    int reset_deck [$];
+
+    function automatic int phase_bin(longint phase);
+        int bin = int'(phase / PHASE_BIN_PS);
+        return bin < phase_bins ? bin : phase_bins - 1;
+    endfunction
+
+    function automatic longint edge_phase(int m);
+        if (m < 0 || phase_edges[m % PHASE_MEMORY] != m) begin
+            fail($sformatf("no phase kept for mgmt_clk edge %0d", m));
+            return 0;
+        end
+        return edge_phases[m % PHASE_MEMORY];
+    endfunction
+
+    function automatic int draw_bin(bit reset);
+        int deck [$];
+        deck = reset ? reset_deck : write_deck;
+        if (deck.size() == 0) begin
+            for (int bin = 0; bin < phase_bins; bin++)
+                deck.push_back(bin);
+            for (int i = phase_bins - 1; i > 0; i--) begin
+                int j = random_below(i + 1);
+                int swap = deck[i];
+                deck[i] = deck[j];
+                deck[j] = swap;
+            end
+        end
+        draw_bin = deck.pop_front();
+        if (reset)
+            reset_deck = deck;
+        else
+            write_deck = deck;
+    endfunction
+
+    // count the write and reset edges of one case, and check the one aimed at aimed_bin
+    function automatic void count_phases(int write_edge, int reset_edge, int aimed_bin, bit aimed_at_reset,
+                                         string name);
+        int write_bin = phase_bin(edge_phase(write_edge));
+        int reset_bin = phase_bin(edge_phase(reset_edge));
+        write_phases[write_bin]++;
+        reset_phases[reset_bin]++;
+        if ((aimed_at_reset ? reset_bin : write_bin) != aimed_bin)
+            fail($sformatf("%s: the %s edge fell in phase bin %0d, not in bin %0d where it was placed", name,
+                           aimed_at_reset ? "reset" : "write", aimed_at_reset ? reset_bin : write_bin, aimed_bin));
+    endfunction
+
+    function automatic string histogram(int counts [PHASE_BINS_MAX], output int hit);
+        string line = "";
+        hit = 0;
+        for (int bin = 0; bin < phase_bins; bin++) begin
+            line = {line, $sformatf(" %0d", counts[bin])};
+            if (counts[bin] > 0)
+                hit++;
+        end
+        return line;
+    endfunction
 
     // resets
     // The pin falls DRIVE_PS after edge e and rises DRIVE_PS after edge e + length, so
@@ -231,7 +366,7 @@ module mae_reset_write_tb;
             host_step();
             if (++waited > ACK_LIMIT) begin
                 fail("reg_ack stayed high before an access");
-                $finish;
+                finish_run();
             end
         end
         rises_before = ack_rises;
@@ -244,7 +379,7 @@ module mae_reset_write_tb;
             host_step();
             if (++waited > ACK_LIMIT) begin
                 fail($sformatf("no reg_ack for address %h after %0d mgmt_clk cycles", addr, ACK_LIMIT));
-                $finish;
+                finish_run();
             end
         end
         rdata = rdata_now;
@@ -263,7 +398,7 @@ module mae_reset_write_tb;
             host_step();
             if (++waited > ACK_LIMIT) begin
                 fail("reg_ack stayed high after the request fell");
-                $finish;
+                finish_run();
             end
         end
     endtask
@@ -319,7 +454,7 @@ module mae_reset_write_tb;
                     break;
                 if (++waited > 200) begin
                     fail("the receiver took no beat in 200 cycles");
-                    $finish;
+                    finish_run();
                 end
             end
             #(DRIVE_PS / 1000.0);
@@ -345,7 +480,7 @@ module mae_reset_write_tb;
             @(posedge clk);
             if (++waited > 500) begin
                 fail($sformatf("%0d headers in, %0d out after 500 cycles", headers_in, headers_out));
-                $finish;
+                finish_run();
             end
         end
         repeat (12) @(posedge clk);
@@ -384,20 +519,31 @@ module mae_reset_write_tb;
     endtask
 
     // case setup
-    // Wait for a mgmt_clk edge m such that the request level rises at edge m + lead and
-    // the edges first and second after that one are clear of the clk edges.
-    task automatic wait_for_clear_edge(int lead, int first, int second, output int request_edge);
+    // Wait for a mgmt_clk edge m such that the request level rises at edge m + lead, the
+    // edges first and second after that one are clear of the clk edges, and edge aimed
+    // after it lies in phase bin bin. A wait longer than two whole ramps of mgmt_clk up
+    // and down means that the clock does not sweep the phase.
+    localparam int PLACE_LIMIT = 4 * MGMT_RAMP;
+
+    task automatic wait_for_clear_edge(int lead, int first, int second, int aimed, int bin, output int request_edge);
         int skip = random_below(3);
+        int waited = 0;
         forever begin
             int m;
             host_step();
             m = mgmt_edge_at_or_before(now_ps());
-            if (mgmt_edge_clear(m + lead + first) && mgmt_edge_clear(m + lead + second)) begin
+            if (mgmt_edge_clear(m + lead + first) && mgmt_edge_clear(m + lead + second)
+                    && phase_bin(clk_phase(mgmt_time(m + lead + aimed))) == bin) begin
                 if (skip == 0) begin
                     request_edge = m + lead;
                     return;
                 end
                 skip--;
+            end
+            if (++waited > PLACE_LIMIT) begin
+                fail($sformatf("no request edge clear of clk with edge %0d after it in phase bin %0d in %0d mgmt_clk cycles",
+                               aimed, bin, PLACE_LIMIT));
+                finish_run();
             end
         end
     endtask
@@ -435,8 +581,11 @@ module mae_reset_write_tb;
     // the access edge. A reset acting in that cycle or earlier finds the write not done,
     // and one acting two mgmt_clk cycles or more later finds it done. In between, the
     // counter may hold either the written word or 0.
+    // The two mgmt_clk cycles are those that follow the access edge, as generated, since
+    // their length moves by up to 40 ps with the ramps.
     task automatic core_reset_case(int counter, int offset);
-        int request_edge, access, pin_edge, acts_from, acks, rises_before, waited;
+        int request_edge, access, pin_edge, acts_from, acks, rises_before, waited, bin, first_after;
+        longint two_cycles;
         bit [31:0] word = random32() | 32'h0002_0000;
         bit [31:0] data;
         bit cleared, free;
@@ -444,11 +593,14 @@ module mae_reset_write_tb;
         string name, outcome;
 
         preset_counters();
-        wait_for_clear_edge(1, 0, 0, request_edge);
+        bin = draw_bin(1'b0);
+        wait_for_clear_edge(1, 0, 0, 0, bin, request_edge);
         access = access_edge(request_edge);
         pin_edge = access - 3 + offset;
         acts_from = pin_edge + 2;
-        cleared = longint'(offset) * clk_period_ps >= 2 * MGMT_PERIOD_PS;
+        first_after = mgmt_edge_at_or_before(clk_time(access)) + 1;
+        two_cycles = mgmt_time(first_after + 2) - mgmt_time(first_after);
+        cleared = clk_time(access + offset) - clk_time(access) >= two_cycles;
         free = offset > 0 && !cleared;
         name = $sformatf("core reset acting from %s, write %h to %s", phase_name(offset), word,
                          counter_name(counter));
@@ -467,7 +619,7 @@ module mae_reset_write_tb;
             host_step();
             if (++waited > ACK_LIMIT) begin
                 fail($sformatf("%s: no reg_ack", name));
-                $finish;
+                finish_run();
             end
         end
         release_request();
@@ -499,9 +651,10 @@ module mae_reset_write_tb;
             end
             expected[counter] = data;
         end
-        $display("%s: access edge %0d at %0.3f ns, reset acts from edge %0d at %0.3f ns, reg_ack seen at %0.3f ns, %s",
-                 name, access, clk_time(access) / 1000.0, acts_from, clk_time(acts_from) / 1000.0,
-                 ack_seen_ps / 1000.0, outcome);
+        $display("%s: request edge at %0d ps of clk, access edge %0d at %0.3f ns, reset acts from edge %0d at %0.3f ns, reg_ack seen at %0.3f ns, %s",
+                 name, edge_phase(request_edge), access, clk_time(access) / 1000.0, acts_from,
+                 clk_time(acts_from) / 1000.0, ack_seen_ps / 1000.0, outcome);
+        count_phases(request_edge, mgmt_edge_at_or_before(clk_time(acts_from)) + 1, bin, 1'b0, name);
         check_counters(name, counter, cleared ? word : 32'd0);
 
         send_events();
@@ -513,7 +666,7 @@ module mae_reset_write_tb;
     // that edge, so the request registers clear at the next one: at edge request_edge it
     // still takes the request when lead is 0 or more.
     task automatic mgmt_reset_case(int counter, int lead);
-        int request_edge, reset_edge, access, fall_seen, acks, rises_before;
+        int request_edge, reset_edge, access, fall_seen, acks, rises_before, bin;
         bit [31:0] word = random32() | 32'h0002_0000;
         bit [31:0] kept [3];
         bit done, aborted;
@@ -522,7 +675,8 @@ module mae_reset_write_tb;
 
         preset_counters();
         kept = expected;
-        wait_for_clear_edge(4, 0, lead + 1, request_edge);
+        bin = draw_bin(1'b1);
+        wait_for_clear_edge(4, 0, lead + 1, lead, bin, request_edge);
         reset_edge = request_edge + lead;
         access = access_edge(request_edge);
 
@@ -561,10 +715,13 @@ module mae_reset_write_tb;
         if (!aborted)
             outcome = {outcome, ", acknowledged before the reset"};
         if (lead < 0)
-            $display("%s: the request level never rises, %s", name, outcome);
+            $display("%s: reset acts from %0d ps of clk, the request level never rises, %s", name,
+                     edge_phase(reset_edge), outcome);
         else
-            $display("%s: access edge %0d at %0.3f ns, request level cleared at %0.3f ns, core sees it low from edge %0d, %s",
-                     name, access, clk_time(access) / 1000.0, mgmt_time(reset_edge + 1) / 1000.0, fall_seen, outcome);
+            $display("%s: reset acts from %0d ps of clk, access edge %0d at %0.3f ns, request level cleared at %0.3f ns, core sees it low from edge %0d, %s",
+                     name, edge_phase(reset_edge), access, clk_time(access) / 1000.0, mgmt_time(reset_edge + 1) / 1000.0,
+                     fall_seen, outcome);
+        count_phases(request_edge, reset_edge, bin, 1'b1, name);
 
         // events while the reset acts, clear of the access edge
         wait_until_ps(clk_time(access + 4));
@@ -594,6 +751,22 @@ module mae_reset_write_tb;
             reg_write(16'h2000 + 16'(word), 32'd0);
     endtask
 
+    // end of run
+    task automatic finish_run();
+        int write_hit, reset_hit;
+        string write_line = histogram(write_phases, write_hit);
+        string reset_line = histogram(reset_phases, reset_hit);
+        $display("write edges against clk in %0d ps bins:%s", PHASE_BIN_PS, write_line);
+        $display("reset edges against clk in %0d ps bins:%s", PHASE_BIN_PS, reset_line);
+        $display("FIGURE phase_bins=%0d write_bins_hit=%0d reset_bins_hit=%0d", phase_bins, write_hit, reset_hit);
+        $display("%0d checks, %0d headers through the block", checks, headers_out);
+        if (errors == 0 && checks > 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d errors", errors);
+        $finish;
+    endtask
+
     initial begin
         bit [31:0] data;
         int order [3];
@@ -601,7 +774,13 @@ module mae_reset_write_tb;
         rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
         if (rng_state == 0)
             rng_state = 1;
+        wait (clk_period_ps > 0);
         $display("reset and counter write bench, seed %0d, clk period %0d ps", seed, clk_period_ps);
+        phase_bins = int'(clk_period_ps / PHASE_BIN_PS);
+        if (phase_bins < 1 || phase_bins > PHASE_BINS_MAX) begin
+            fail($sformatf("a clk period of %0d ps gives %0d phase bins", clk_period_ps, phase_bins));
+            finish_run();
+        end
 
         // both resets from time 0; the core leaves its reset after the management reset
         // has acted, so it takes no access from the power-up request registers
@@ -645,19 +824,14 @@ module mae_reset_write_tb;
             for (int lead = -1; lead <= 3; lead++)
                 mgmt_reset_case(order[i], lead);
 
-        $display("%0d checks, %0d headers through the block", checks, headers_out);
-        if (errors == 0 && checks > 0)
-            $display("BENCH PASS");
-        else
-            $display("BENCH FAIL: %0d errors", errors);
-        $finish;
+        finish_run();
     end
 
     // watchdog
     initial begin
         #(500000.0);
         fail("watchdog: the run did not finish in 500 us");
-        $finish;
+        finish_run();
     end
 
 endmodule
