@@ -218,30 +218,39 @@ $(addprefix bench-unit-fault-,$(UNIT_FAULTS)): bench-unit-fault-%: tests/cases/%
 	done; \
 	exit $$result
 
-# Resets during counter writes: the bench of its own, in both simulators, and
-# its damaged copy (the lower counter gates without their reset term), on
-# which every run must fail.
-RESET_WRITE_TB    := tb/mae_reset_write_tb.sv
-RESET_WRITE_SEEDS := 1 2 3
-RESET_WRITE_FAULT := reset_write_lower_gate
+# Resets during counter writes: the bench of its own, in both simulators at the
+# core period of design.json and at 1,111 ps, and its damaged copy (the lower
+# counter gates without their reset term), on which every run must fail.
+RESET_WRITE_TB      := tb/mae_reset_write_tb.sv
+RESET_WRITE_SEEDS   := 1 2 3
+RESET_WRITE_PERIODS := $(SIM_PERIOD) 1.111
+RESET_WRITE_FAULT   := reset_write_lower_gate
 
 .PHONY: bench-reset-write bench-reset-write-fault
 
-define reset_write_runs
-	@status=0; dir=$(1); mkdir -p $$dir; \
+# $(1) is the run directory, $(2) the RTL and $(3) the bench
+define reset_write_build
 	verilator $(VERILATOR_FLAGS) --top-module mae_reset_write_tb --Mdir $$dir/verilator -o bench \
-	    $(SIM_MODELS) $(2) $(RESET_WRITE_TB) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
-	for seed in $(RESET_WRITE_SEEDS); do \
-	    for simulator in verilator poppy; do \
-	        args="+seed=$$seed"; log=$$dir/$$simulator.$$seed.log; start=$$(date +%s.%N); \
-	        if [ $$simulator = verilator ]; then \
-	            $$dir/verilator/bench $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
-	        else \
-	            poppy sim $(POPPY_FLAGS) $(SIM_MODELS) $(2) $(RESET_WRITE_TB) --top mae_reset_write_tb --seed 1 \
-	                $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
-	        fi; \
-	        seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); args="$$simulator +seed=$$seed"; \
-	        $(sim_judge); \
+	    $(SIM_MODELS) $(2) $(3) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }
+endef
+
+define reset_write_runs
+	@status=0; dir=$(1); mkdir -p $$dir && rm -f $$dir/*.log; \
+	$(call reset_write_build,$(1),$(2),$(RESET_WRITE_TB)); \
+	for period in $(RESET_WRITE_PERIODS); do \
+	    ps=$$(awk "BEGIN { printf \"%d\", $$period * 1000 + 0.5 }"); \
+	    for seed in $(RESET_WRITE_SEEDS); do \
+	        for simulator in verilator poppy; do \
+	            args="+seed=$$seed +period_ns=$$period"; log=$$dir/$$simulator.$$ps.$$seed.log; start=$$(date +%s.%N); \
+	            if [ $$simulator = verilator ]; then \
+	                $$dir/verilator/bench $$args > $$log 2>&1 < /dev/null; \
+	            else \
+	                poppy sim $(POPPY_FLAGS) $(SIM_MODELS) $(2) $(RESET_WRITE_TB) --top mae_reset_write_tb --seed 1 \
+	                    $$args > $$log 2>&1 < /dev/null; \
+	            fi; \
+	            seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); args="$$simulator $$ps ps +seed=$$seed"; \
+	            $(sim_judge); \
+	        done; \
 	    done; \
 	done
 endef
@@ -258,3 +267,87 @@ bench-reset-write-fault: tests/cases/$(RESET_WRITE_FAULT).patch $(SIM_MODELS) $(
 	if grep -L 'BENCH FAIL' $(SIM_DIR)/reset_write_fault/*.log | grep -v build.log | grep -q .; then \
 	    echo "reset write fault: some runs passed on the damaged copy"; exit 1; fi; \
 	echo "reset write fault: every run fails on the damaged copy, as it must"
+
+# The phase bins of a run's log. A run fails this when its write edges miss a
+# bin, or its reset edges miss one at the core period of design.json; binned
+# is left at 0 then, with a line saying why.
+define reset_write_bins
+	binned=1; bins=$$(sed -n 's/^FIGURE phase_bins=\([0-9]*\) write_bins_hit=\([0-9]*\) reset_bins_hit=\([0-9]*\)$$/\1 \2 \3/p' $$log); \
+	set -- $$bins; \
+	if [ $$# -ne 3 ]; then \
+	    binned=0; echo "$$args: no phase bin figure"; \
+	elif [ $$2 -ne $$1 ]; then \
+	    binned=0; echo "$$args: write edges in $$2 of $$1 phase bins"; \
+	elif [ $$ps -eq $$home_ps ] && [ $$3 -ne $$1 ]; then \
+	    binned=0; echo "$$args: reset edges in $$3 of $$1 phase bins"; \
+	fi
+endef
+
+# The bench at every core period from SWEEP_FROM_PS to SWEEP_TO_PS in steps of
+# SWEEP_STEP_PS, seeds 1 to 3, in Verilator. Each run is judged as above and by
+# its phase bins, and at each period the reset edges of the seeds together must
+# hit every bin. One line per run and per period goes to
+# $(SIM_DIR)/reset_write_sweep/summary.txt.
+.PHONY: bench-reset-write-period-sweep
+
+bench-reset-write-period-sweep: $(SIM_MODELS) $(SIM_RTL) $(RESET_WRITE_TB)
+	@status=0; passed=0; failed=0; dir=$(SIM_DIR)/reset_write_sweep; summary=$$dir/summary.txt; \
+	rm -rf $$dir && mkdir -p $$dir || exit 1; \
+	$(call reset_write_build,$$dir,$(SIM_RTL),$(RESET_WRITE_TB)); \
+	home_ps=$$(awk "BEGIN { printf \"%d\", $(SIM_PERIOD) * 1000 + 0.5 }"); \
+	echo "seeds $(RESET_WRITE_SEEDS) at core periods $(SWEEP_FROM_PS) to $(SWEEP_TO_PS) ps in steps of $(SWEEP_STEP_PS) ps" | tee $$summary; \
+	for ps in $$(seq $(SWEEP_FROM_PS) $(SWEEP_STEP_PS) $(SWEEP_TO_PS)); do \
+	    period=$$(printf '%d.%03d' $$((ps / 1000)) $$((ps % 1000))); \
+	    for seed in $(RESET_WRITE_SEEDS); do \
+	        log=$$dir/$$ps.$$seed.log; start=$$(date +%s.%N); \
+	        $$dir/verilator/bench +seed=$$seed +period_ns=$$period > $$log 2>&1 < /dev/null; \
+	        seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); args="$$ps ps +seed=$$seed"; \
+	        { $(sim_judge); $(reset_write_bins); } > $$dir/judged.txt; \
+	        cat $$dir/judged.txt | tee -a $$summary; \
+	        if [ $$verdict = PASS ] && [ $$binned = 1 ]; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); status=1; fi; \
+	    done; \
+	    missed=$$(awk -F': ' '/^reset edges against clk/ { n = split($$2, count, " "); for (i = 1; i <= n; i++) sum[i] += count[i]; bins = n } \
+	        END { for (i = 1; i <= bins; i++) if (sum[i] == 0) m++; print bins ? m + 0 : -1 }' $$dir/$$ps.*.log); \
+	    if [ "$$missed" = 0 ]; then echo "$$ps ps: the reset edges of all seeds hit every phase bin" | tee -a $$summary; \
+	    elif [ "$$missed" = -1 ]; then echo "$$ps ps: no run printed its reset edges" | tee -a $$summary; status=1; \
+	    else echo "$$ps ps: the reset edges of all seeds miss $$missed phase bins" | tee -a $$summary; status=1; fi; \
+	done; \
+	rm -f $$dir/judged.txt; \
+	echo "reset write sweep: $$passed runs passed, $$failed failed" | tee -a $$summary; \
+	exit $$status
+
+# The bench's clock checks and the phase bins on damaged copies of the bench, in
+# Verilator at the core period of design.json, seeds 1 to 3: a management clock
+# of fixed period, and one whose periods run 60 ps longer than the bench
+# predicts. Every run must fail, and its log with the bin check's lines must
+# hold each message given beside its case.
+RESET_WRITE_CLOCK_FAULTS := 'reset_write_fixed_mgmt_clock|after it in phase bin|write edges in' \
+    'reset_write_mgmt_clock_stretched|where the bench predicts it|over 1% from 4000 ps'
+
+.PHONY: bench-reset-write-clock-faults
+
+bench-reset-write-clock-faults: $(SIM_MODELS) $(SIM_RTL) $(RESET_WRITE_TB)
+	@status=0; home_ps=$$(awk "BEGIN { printf \"%d\", $(SIM_PERIOD) * 1000 + 0.5 }"); ps=$$home_ps; \
+	for fault in $(RESET_WRITE_CLOCK_FAULTS); do \
+	    name=$${fault%%|*}; dir=$(SIM_DIR)/reset_write_clock/$$name; \
+	    rm -rf $$dir && mkdir -p $$dir/tb && cp $(RESET_WRITE_TB) $$dir/tb/ \
+	        && (cd $$dir && patch -s -p1 < $(CURDIR)/tests/cases/$$name.patch) || { echo "$$name: the patch does not apply"; exit 1; }; \
+	    $(call reset_write_build,$$dir,$(SIM_RTL),$$dir/$(RESET_WRITE_TB)); \
+	    for seed in $(RESET_WRITE_SEEDS); do \
+	        log=$$dir/$$seed.log; args="$$name +seed=$$seed"; start=$$(date +%s.%N); \
+	        $$dir/verilator/bench +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	        seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	        kept=$$status; { $(sim_judge); $(reset_write_bins); } > $$dir/$$seed.judged; status=$$kept; \
+	        cat $$log $$dir/$$seed.judged > $$dir/$$seed.seen; \
+	        rest=$${fault#*|}; result=ok; \
+	        while [ -n "$$rest" ]; do \
+	            message=$${rest%%|*}; [ "$$rest" = "$$message" ] && rest= || rest=$${rest#*|}; \
+	            grep -qF "$$message" $$dir/$$seed.seen || { echo "$$args: no '$$message'"; result=bad; }; \
+	        done; \
+	        if [ $$verdict = PASS ]; then echo "$$args: the run passed"; result=bad; fi; \
+	        if [ $$result = ok ]; then echo "$$args: failed with every expected message, as it must"; \
+	        else status=1; cat $$dir/$$seed.judged; fi; \
+	    done; \
+	done; \
+	exit $$status
