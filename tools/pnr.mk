@@ -82,7 +82,7 @@ $(FLOW_BUILD)/13_eco.odb: $(call sum,flow/eco.tcl flow/routed.tcl tools/hooks/ec
 	$(call pnr_stage,13_eco,flow/eco.tcl)
 	@grep -E '^eco: ' $(FLOW_BUILD)/logs/13_eco.log
 
-$(FLOW_BUILD)/mansoura_ae.odb $(FLOW_BUILD)/mansoura_ae.def $(FLOW_BUILD)/mansoura_ae.v &: $(call sum,flow/eco_shift.tcl flow/routed.tcl tools/hooks/eco.tcl $(FLOW_COMMON) $(SDC_SHIFT) $(FLOW_BUILD)/13_eco.odb)
+$(FLOW_BUILD)/mansoura_ae.odb $(FLOW_BUILD)/mansoura_ae.def $(FLOW_BUILD)/mansoura_ae.v &: $(call sum,flow/eco_shift.tcl flow/routed.tcl tools/hooks/eco_shift.tcl $(FLOW_COMMON) $(SDC_SHIFT) $(FLOW_BUILD)/13_eco.odb)
 	$(call pnr_stage,14_eco_shift,flow/eco_shift.tcl)
 	@grep -E '^eco_shift: ' $(FLOW_BUILD)/logs/14_eco_shift.log
 
