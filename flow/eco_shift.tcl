@@ -7,10 +7,17 @@
 # stage 10_shift; routing moved it by up to 9 ps (run 19: -4.4 ps at FF on
 # four request address bits), so it is repaired once more on the routed,
 # extracted database (margin: shift_eco_hold_margin in the settings).
+#
+# The ends that miss are the request registers' D pins in the core. With
+# scan_en at 1 those D pins are not selected, but the capture cycle takes
+# them from the same tester clock on both trees, and no other mode times
+# that path, so the shift mode keeps the check. Only the ends that miss the
+# margin are repaired: padding every end near it spent 1,816 buffers, most
+# of them on scan-in pins that already met the margin (runs 20 and 23).
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] routed.tcl]
-source $::env(FLOW_HOOKS)/eco.tcl
+source $::env(FLOW_HOOKS)/eco_shift.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/13_eco.odb 0
 read_constraints $::env(FLOW_SDC_SHIFT)
@@ -29,7 +36,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 remove_fillers
-eco_repair $platform/rcx_patterns.rules $shift_eco_hold_margin $build_dir/reports/eco_shift.route_drc.rpt
+eco_repair_missed $platform/rcx_patterns.rules $shift_eco_hold_margin $build_dir/reports/eco_shift.route_drc.rpt
 
 set handle [open $build_dir/hold_cells_eco_shift.txt w]
 puts $handle "# cells added by hold repair at stage eco_shift, written by the flow"
