@@ -314,13 +314,12 @@ pass (worst 172 ps at TT). A tree built on the port nets alone, with nothing
 buffered behind the gates, gave 533 ps of slew and 144 ps of skew (run 03).
 
 We therefore keep the stock tree, which puts one or two levels of buffers
-behind most gates (5,481 of the 9,952 gated flops sit behind a buffer in
-run 16) and balances gated against free branches. Repair sizes the gates
-by their load, so only 3 of the flops' gates are still ICGx4 and 190 are
-ICGx8DC. The depth that R8 was written to protect is kept all the same:
-1,040 of the 1,133 free flops and 9,919 of the 9,952 gated ones are seven
-cells below the port, with a mean insertion of 254.9 ps at SS in both
-groups (release 1.0 had six cells). The other form would need the gates split
+behind most gates (5,417 of the 9,952 gated flops sit behind a buffer in
+run 23) and balances gated against free branches. Repair sizes the gates
+by their load. The depth that R8 was written to protect is kept all the
+same: 1,111 of the 1,133 free flops and all 9,952 gated ones are six cells
+below the port, with a mean insertion of 239.5 and 240.8 ps at SS (release
+1.2 had seven cells and 254.9 ps). The other form would need the gates split
 into 600 to 800 copies, each within an ICGx4's reach, before the tree is
 built. ``make clock-report`` writes one line for each gate (cell, flops,
 flops behind buffers, levels, load, slew, insertion and spread of its flops)
@@ -331,23 +330,44 @@ to ``build/flow/reports/clock_gates.txt`` and the summary to ``clock.txt``.
 early and late arrival, skew is the spread of those midpoints, and the
 insertion limit is held against the latest late arrival. Each row gives
 the range of nominal arrivals and, beside it, the latest late arrival of
-any of its sinks. The figures below come from run 16 (ps).
+any of its sinks. The figures below come from run 23 (ps), whose clock
+tree is that of run 21.
 
 ================  ======  ===============  ======  ===============  ======
 Sinks of ``clk``  Count   Nominal at SS    Latest  Nominal at FF    Latest
 ================  ======  ===============  ======  ===============  ======
-Free flops        1,133   240.4 to 266.1   285.2   143.3 to 160.4   171.2
-Gated flops       9,952   244.6 to 279.7   301.0   143.9 to 165.3   177.6
-Macros            18      252.0 to 306.4   329.6   145.5 to 180.9   193.9
-Flops, skew               39.3                     22.0
-All, skew                 66.0                     37.5
+Free flops        1,133   219.7 to 249.8   272.0   133.5 to 151.4   163.8
+Gated flops       9,952   227.8 to 269.2   289.8   133.0 to 164.3   176.3
+Macros            18      231.8 to 294.2   318.0   136.4 to 177.6   191.4
+Flops, skew               49.4                     31.3
+All, skew                 74.4                     44.5
 ================  ======  ===============  ======  ===============  ======
 
-``mgmt_clk`` reaches its 87 flops at 126.0 to 131.3 ps at SS (latest 141.2
-ps), with 5.3 ps of skew. The limits are 350 ps of insertion and 80 ps of
+``mgmt_clk`` reaches its 87 flops at 133.0 to 140.8 ps at SS (latest 151.0
+ps), with 7.7 ps of skew. The limits are 350 ps of insertion and 80 ps of
 skew. The macros set the late end of the skew: their gates hang on leaf
 nets a gate delay ahead of the flops, as the flops' gates do, and the
-bundle macros' gates drive 42 um of wire up their pin channels. In release 1.1 the macros set both
+bundle macros' gates drive 42 um of wire up their pin channels. The latest
+sink is the clock pin of bundle macro ``u_bundle_mem.g_bank[2].g_slice[1]``
+(294.2 ps nominal at SS), as in release 1.2 (bank 3, slice 1, 306.4 ps).
+
+The early end is one leaf net. The buffer ``clkbuf_leaf_104_clk`` (a
+BUFx12f at the east edge, beside the payload output pins) clocks 22
+payload output flops (``u_payload.pay_out_data`` and ``pay_out_side``
+bits), and the tree builder hung it one level higher than every other
+leaf, so these flops are five cells below the port and arrive at 220.4 ps
+on average, 19 ps before the other free flops. The earliest is
+``u_payload.pay_out_data[49]`` at 219.7 ps. The branch is already one
+level short after clock tree synthesis (234.0 against 247.9 ps on
+estimated wires), so routing did not make it. In release 1.2 the earliest
+sink was ``u_hdr_out.header_sent`` at 240.4 ps and the two depths of the
+tree lay within 2 ps of each other, which gave 66.0 ps over all sinks. At
+1,000 ps the whole tree is one level shallower and 12 to 15 ps faster, the
+macros gained 12.2 ps and the early leaf 20.6 ps, so the spread grew by
+8.4 ps to 74.4 ps. We leave the tree as it is: the figure passes the 80 ps
+limit, the early flops launch payload outputs with more than 100 ps of
+setup slack, and balancing that one leaf would move hold on the payload
+output paths without a gain in any check. In release 1.1 the macros set both
 ends (187.6 to 261.6 ps nominal at SS, 74.0 ps of skew over all sinks). The report fails on saved reports with broken
 limits or without the gate lines (``tests/cases/clock_report_bad``,
 ``make clock-report-case``).
@@ -373,9 +393,11 @@ whose test enable is held at 1.
 
 The hold buffers are the cells that each hold repair adds. The flow lists
 them by name (``build/flow/hold_cells_*.txt``), and the clock report adds
-up those that remain (run 16): 4,257 cells and 335.4 um2, 3.38% of the cell
-area, against a limit of 10%. Of these, 122 cells (0.09%) stand before
-macro pins and 4,135 (3.29%) before flops.
+up those that remain (run 23): 5,602 cells and 470.8 um2, 4.71% of the cell
+area, against a limit of 10%. Of these, 214 cells (0.17%) stand before
+macro pins and 5,388 (4.54%) before flops. By stage they are 3,097 after
+the tree, 359 in the shift session, 1,996 after global routing, 122 in the
+routed repair and 28 in the routed shift repair.
 
 Routing
 -------
@@ -383,8 +405,9 @@ Routing
 Signals route on M2 to M7, and M8 and M9 carry only the supply mesh. Global
 routing keeps back 45% of M2, 35% of M3, 25% of M4 and M5 and 20% of M6 and
 M7 for the detailed router, and any overflow stops the stage. The final
-layout (run 16) routed with no overflow. After the last repair 1,491 gcell
-edges passed the reduced capacity, all with free tracks left. The detailed
+layout (run 23) routed with no overflow. After the repair at global
+routing 3,131 gcell edges passed the reduced capacity, all with free tracks
+left. The detailed
 router finished with no violations, and ASAP7 has no antenna rules.
 
 Fill cells (FILLER and FILLERxp5 of each threshold voltage) fill every row
@@ -392,27 +415,38 @@ after routing, so they never stand in the router's way, and the taps stay.
 
 The ECO stage (``flow/eco.tcl``) reads the routed database, extracts it and
 repairs what is left on the extracted parasitics, rerouting the nets that
-it touches. In run 16 it added 57 cells, 47 of them hold buffers. It then
+it touches. In run 23 it added 125 cells, 122 of them hold buffers. The
+last stage (``flow/eco_shift.tcl``) does the same in the shift mode, since
+routing moves hold on the register port's request copies by up to 9 ps.
+The ends that miss there are the D pins of ``u_reg_port.addr`` and its
+neighbours, whose launch flops sit on the management tree about 100 ps
+ahead of the core tree at FF. With ``scan_en`` at 1 a D pin is not
+selected, but a capture cycle takes it from the same tester clock on both
+trees and no other mode times the path, so the check is kept. This repair
+mends only the ends that miss its 8 ps margin: padding every end near the
+margin, as the other repairs do, cost 1,816 cells in run 21, nearly all on
+scan-in pins that met it. It adds 28 cells in run 23. The stage then
 writes ``build/flow/mansoura_ae.def``, the database and the final
 netlist, and ``make gds`` streams the GDS from that DEF in KLayout with the
 kit's cell layouts. The fakeram macros have no layout in the kit, so they
 are empty cells in the GDS.
 
 ================================  =================
-Figure (run 16)                   Value
+Figure (run 23)                   Value
 ================================  =================
-Cells, without taps and fill      65,857
-Cell area                         9,922.4 um2
-Utilization                       55.58%
-Worst setup at SS                 +71.4 ps
-Worst hold at FF                  +6.7 ps
+Cells, without taps and fill      66,239
+Cell area                         9,987.6 um2
+Utilization                       55.70%
+Worst setup at SS                 +43.1 ps
+Worst hold at FF, functional      +6.0 ps
+Worst hold at FF, shift           +8.1 ps
 Global route overflow             0
 Router violations                 0
-Signal wire                       1,205,620 um
+Signal wire                       1,171,675 um
 ================================  =================
 
-Sign-off's own extraction gives +80.4 ps of setup and +6.9 ps of hold on the
-same layout (run 16).
+Sign-off's own extraction gives +49.96 ps of setup and +7.3 ps of hold on the
+same layout (run 23).
 All figures here come from the flow's own timer. Every path through a
 fakeram is an estimate, since the macro views are typical only.
 
