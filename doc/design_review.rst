@@ -360,6 +360,33 @@ the locked limits as they would become (S1 to S4).
        123 from 800 to 1,200 ps), ``make bench-reset-write-fault`` and
        ``make bench-reset-write-clock-faults`` (verification document,
        "Phase of the management clock").
+   * - S6
+     - The routed shift-mode hold repair (stage 14) spent 1,816 cells to
+       mend six ends, the D pins of the register port's request copies in
+       the core, because by default the repair also pads ends that meet its
+       margin narrowly, nearly all of them scan-in pins. Found after the
+       review, in runs 20 and 21.
+     - low
+     - The stage repairs only the ends that miss its 8 ps margin, in two
+       calls of the routed repair. The D-pin check is kept: it is not
+       exercised while ``scan_en`` is 1, but a capture cycle takes the same
+       path from one tester clock on both trees.
+     - Run 23: 28 cells instead of 1,816, hold buffers 4.71% (6.01%), and
+       sign-off's slack check on the routed layout (setup +49.96 ps, hold
+       +7.3 ps in both modes, the request copies +10 ps or more in the
+       shift mode at FF); the scan shift simulation on the final layout.
+   * - S7
+     - The standalone SDC named one reference pin per clock for every
+       corner, so 41 port-group figures lay 1.0 to 1.4 ps from the
+       project's constraints against the 1 ps tolerance. Found after the
+       review, in run 21.
+     - low
+     - The standalone SDC lists the reference pin of each clock at each
+       corner and takes the one named by ``mansoura_ae_corner``, which the
+       reader sets before the file.
+     - ``make sdc-compare`` and ``make sdc-compare-case`` (all 114 figures
+       0.00 ps apart on run 21's layout; the release run repeats it on the
+       released layout).
 
 Suspected, not shown
 --------------------
