@@ -282,3 +282,25 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
      - ``make signoff SIGNOFF_FLAGS=--record`` on ``71bf2fd``: SIGNOFF PASS
        (30 checks), every goal met: power 72.74 mW, IR 1.50%, 166.67 Mpps,
        13 cycles; own checks in the record
+   * - 22
+     - bench only (``registers`` run, nine core periods, seeds 1 to 3)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - exact access-edge checks counted in instrumented copies: 42 at
+       every period with the current bench, as many as release 1.2's bench
+       at 1,111 ps; release 1.2's bench fails its calibration at the other
+       eight periods
+   * - 23
+     - stage 14 again on run 21's ``13_eco.odb``, repair of missed ends only
+     - +49.96
+     - 0
+     - +7.3
+     - 0
+     - router 0; deck not run
+     - 9,987.6
+     - ``--only slack``: 36 of 36 pass; 28 shift-stage hold cells instead
+       of 1,816, hold buffers 4.71%; whole workload run 56.52 mW
