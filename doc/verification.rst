@@ -729,11 +729,10 @@ power-up never reaches, so the proof runs both wrappers side by side in one
 miter with the same inputs, ``scan_en`` free. The macros are proof copies
 of the bench's models (``tests/equivalence/fakeram_models.v``): the bench's
 models test their inputs with ``===`` and assign unknowns, which the proof
-tools do not read as intended, and the copies do what they do for inputs of
-0 and 1, as their header argues; this equality is reasoned, not checked by
-a tool. Every unknown of the models is a free value, and release 1.1's read
-data is compared only where its model holds a value, so an unknown of 1.1
-may be anything. The clock gate is the bench's cell model, kept as a latch
+tools do not read as intended, and the copies are proved to do what they
+do for inputs of 0 and 1 (see `Macro model copies`_). Every unknown of the
+models is a free value, and release 1.1's read data is compared only where
+its model holds a value, so an unknown of 1.1 may be anything. The clock gate is the bench's cell model, kept as a latch
 on one time base with ``clk``. The proof then proves each read-data bit's
 sequential cone equal. The team's equivalence checker gave no answer on the
 256x64 wrapper in 900 s with the unknowns made free, so the open tools
@@ -749,6 +748,89 @@ an ungated one turns it unknown. A register that wrongly sampled read data
 two cycles after a read would therefore see old data in release 1.2 instead
 of unknowns in four-state runs; the bench's comparison of every output
 with the model still catches any such use that changes an output.
+
+Macro model copies
+~~~~~~~~~~~~~~~~~~
+
+Each proof copy is proved equal to the locked bench model of its size
+(``make macro-model-equivalence``, script
+``tests/equivalence/prove_models.sh``). A two-state proof cannot take the
+bench model as it is, so we read it in four states. Yosys's own Verilog
+reader turns its row array into registers, its one clock becomes the
+global clock, and the ``xprop`` pass splits every port and register into a
+value and an unknown mask. The pass stops the run if a cell cannot be
+encoded, and the script then requires that no ``x`` constant is left and
+that exactly 514 registers remain (256 rows and ``rd_out``, value and mask
+each). The input masks are tied to 0, so the inputs are two-state. The bench
+model starts as in simulation, with every row and ``rd_out`` unknown, and
+the copy starts from its declarations, with no row written.
+
+For every input sequence and at every cycle, the miter requires for each
+bit ``i``:
+
+==========================================  ==================================
+bench model's ``rd_out[i]``                 proof copy
+==========================================  ==================================
+unknown                                     ``read_known`` is 0 and
+                                            ``rd_out[i]`` is its own
+                                            ``unknown_data[i]``
+0 or 1                                      ``read_known`` is 1 and
+                                            ``rd_out[i]`` has the same value
+==========================================  ==================================
+
+The encoding marks a bit known only when it has the same value for every
+value of every unknown, the rows' start contents included. So where the
+copy holds a value, the bench model gives that value from any start
+contents, and where it does not, the bench model gives ``x`` and the copy a
+value that the wrapper proofs leave free at every step, which covers every
+value the ``x`` could take. Because release 1.1's read data is compared
+only where ``read_known`` is 1, the ``read_known`` half of the table also
+means that the wrapper proofs compare at exactly the edges where the bench
+would see known read data, never at fewer. Every branch condition of the bench model
+depends on its inputs alone, and these are two-state here, so the encoding
+gives the same result as four-state simulation, although it would be more
+cautious than the simulator under an unknown condition. For example, a read
+of a row that was never written gives ``x`` in the bench and ``read_known``
+0 in the copy, and a read of a written row gives its data in both until the
+next edge.
+
+Each read data bit's cone is proved separately, as in the wrapper proofs,
+with three jobs and a budget of 600 s per bit. The results of one run of
+``make macro-model-equivalence`` are:
+
+=================  ============  =========  ======================  =================
+model              bits proved   wall time  of which miter build    miter build peak
+=================  ============  =========  ======================  =================
+fakeram_256x64     64 of 64      88 s       49 s                    3.1 GB
+fakeram_256x128    128 of 128    220 s      110 s                   6.0 GB
+fakeram7_256x256   256 of 256    471 s      233 s                   11.7 GB
+=================  ============  =========  ======================  =================
+
+The miter build peak is from Yosys's log. Each bit was proved by induction
+in under 1 s, and the rest of the wall time goes mostly into reading the
+miter once per bit.
+
+``make macro-model-equivalence-case`` applies
+``tests/cases/fakeram_copy_bit_dropped.patch``, which makes the 256x128
+copy store bit 127 of every write as 0, and passes only if ``rd_out[127]``
+is found not equal and the other 127 bits are proved. It passed in 210 s,
+with a counterexample in frame 2. In a scratch run that was not kept as a
+case, a 256x64 copy that held ``read_known`` over an idle edge was found not
+equal in frame 3 at both bits tried (0 and 5).
+
+Yosys's own reader is used for the bench model because ``read_slang``
+leaves a memory with 257 write ports (one per row from the loop that
+corrupts every row), over which Yosys's memory passes ran for 1,507 s on
+the 256x64 model. The team's equivalence checker was not used: it refuses
+an ``x`` in the candidate, and with the bench model as the golden design
+its ``x`` can only be read as a free value or a don't care, which checks the
+second row of the table above but not the first.
+
+The proof does not cover inputs with ``x`` (the bench model's branch that
+corrupts every row, which the copies leave out) or a start state other
+than power-up, since the bench never loads the macros directly. The bench
+model is read by Yosys's Verilog reader rather than by the simulators, and
+its four-state reading is Yosys's encoding, not the simulator's.
 
 Not covered
 -----------

@@ -12,6 +12,9 @@
 // proof script makes it a free value at every step. read_known is set exactly where
 // the bench model holds a value, so the proof can tell release 1.1's x from its data.
 // The stored rows start at 0 only to give them a start value, which never shows.
+//
+// prove_models.sh proves each size of this copy against its bench model read in four
+// states, from power-up and for every input sequence of 0 and 1.
 module fakeram_proof_model #(
     parameter BITS = 64
 ) (
