@@ -51,7 +51,7 @@ OWN_CHECKS := check-period check-period-case bench bench-4state check-floorplan 
   slvt-share slvt-share-case scan-sim scan-sim-case xcheck xcheck-fault xcheck-synth xcheck-final \
   bench-unit-faults sdc-compare sdc-compare-case lib-budgets lib-budgets-case picture-case \
   lef-compare lef-compare-case bench-reset-write bench-reset-write-fault \
-  sequential-equivalence sequential-equivalence-case
+  sequential-equivalence sequential-equivalence-case macro-model-equivalence macro-model-equivalence-case
 
 signoff:
 	$(MAKE) synth
