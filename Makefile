@@ -50,7 +50,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/mansoura_ae
 OWN_CHECKS := check-period check-period-case bench bench-4state check-floorplan check-floorplan-case clock-report clock-report-case \
   slvt-share slvt-share-case scan-sim scan-sim-case xcheck xcheck-fault xcheck-synth xcheck-final \
   bench-unit-faults sdc-compare sdc-compare-case lib-budgets lib-budgets-case picture-case \
-  lef-compare lef-compare-case bench-reset-write bench-reset-write-fault \
+  lef-compare lef-compare-case bench-reset-write bench-reset-write-fault bench-reset-write-clock-faults bench-reset-write-period-sweep \
   sequential-equivalence sequential-equivalence-case macro-model-equivalence macro-model-equivalence-case
 
 signoff:

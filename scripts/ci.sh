@@ -47,6 +47,7 @@ step four-state-case make xcheck-fault
 step unit-checks-case make bench-unit-faults
 step reset-write make bench-reset-write
 step reset-write-case make bench-reset-write-fault
+step reset-write-clock make bench-reset-write-clock-faults
 step proof make sequential-equivalence PROOF_JOBS=8
 step proof-case make sequential-equivalence-case PROOF_JOBS=8
 step clock-report-case make clock-report-case
