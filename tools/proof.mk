@@ -37,7 +37,7 @@ sequential-equivalence-case:
 
 # Proof copies of the fakeram models against the locked bench models, each size
 # by itself
-MODEL_PROOF_DIR := $(BUILD)/h_models
+MODEL_PROOF_DIR := $(BUILD)/proof_models
 MODEL_PROOF_JOBS := 3
 MODEL_PROOF = PROOF_JOBS=$(MODEL_PROOF_JOBS) PROOF_BUDGET_S=$(PROOF_BUDGET_S) bash tests/equivalence/prove_models.sh
 
