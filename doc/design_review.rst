@@ -374,7 +374,8 @@ the locked limits as they would become (S1 to S4).
      - Run 23: 28 cells instead of 1,816, hold buffers 4.71% (6.01%), and
        sign-off's slack check on the routed layout (setup +49.96 ps, hold
        +7.3 ps in both modes, the request copies +10 ps or more in the
-       shift mode at FF); the scan shift simulation on the final layout.
+       shift mode at FF); the scan shift simulation on the final layout;
+       release 1.3's sign-off (run 24) on the same layout.
    * - S7
      - The standalone SDC named one reference pin per clock for every
        corner, so 41 port-group figures lay 1.0 to 1.4 ps from the
@@ -385,8 +386,8 @@ the locked limits as they would become (S1 to S4).
        corner and takes the one named by ``mansoura_ae_corner``, which the
        reader sets before the file.
      - ``make sdc-compare`` and ``make sdc-compare-case`` (all 114 figures
-       0.00 ps apart on run 21's layout; the release run repeats it on the
-       released layout).
+       0.00 ps apart on run 21's layout and again on release 1.3's, run
+       24).
 
 Suspected, not shown
 --------------------

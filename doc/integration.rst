@@ -7,8 +7,8 @@ its east side. The parser-to-deparser payload bus of the port runs through
 the block from west to east. This page is for the chip team: where the
 block goes, what its pins and supplies are, what it expects of its clocks,
 resets and neighbours, and which figures are estimates. The ports are
-specified in :doc:`interface`. Figures named run 16 come from release
-1.2's layout as that run signed it off (``runs/16-release-1-2-signoff.rst``).
+specified in :doc:`interface`. Figures named run 24 come from release
+1.3's layout as that run signed it off (``runs/24-release-1-3.rst``).
 
 Slot
 ----
@@ -75,8 +75,8 @@ Supply
 ``VDD`` and ``VSS`` are pins on the M9 straps of the block, 1.6 um wide and
 10.8 um apart for each rail (27 ``VDD`` and 28 ``VSS`` straps in the
 abstract LEF). The top must connect its bumps, or its own M9 and above, to
-these straps. The IR-drop figure of the block, 1.55% of 0.7 V on the worse
-rail at the power over the workload's traffic (run 16, an estimate), assumes each rail's bumps on a 50 um pitch, the
+these straps. The IR-drop figure of the block, 1.50% of 0.7 V on the worse
+rail at the power over the workload's traffic (run 24, an estimate), assumes each rail's bumps on a 50 um pitch, the
 ``VSS`` array offset from the ``VDD`` array by 25 um in x and y, and each bump
 as a 16 um pad that feeds the rail's M9 straps under it. A coarser bump pitch
 or a drop in the chip's own grid above M9 adds to the block's share of the
@@ -107,13 +107,13 @@ payload inputs and 470 ps to the outputs.
 
 The port budgets count from the mean clock arrival at the block's
 registers, which the chip should match at the neighbours' registers. That
-arrival is (run 16):
+arrival is (run 24):
 
 ===============  =========  =========  =========
 clock            SS         TT         FF
 ===============  =========  =========  =========
-``clk``          255.8 ps   188.7 ps   151.6 ps
-``mgmt_clk``     131.3 ps   98.2 ps    80.3 ps
+``clk``          240.7 ps   177.8 ps   143.0 ps
+``mgmt_clk``     136.0 ps   103.2 ps   85.6 ps
 ===============  =========  =========  =========
 
 In shift mode both clock pins take the tester's 10 ns clock in phase.
@@ -164,23 +164,23 @@ Timing views against the budgets
 ``make lib-budgets`` reads each corner's Liberty view at the drivers and
 loads above and counts its setup requirements and clock-to-output times from
 the mean clock arrival. The table gives, for the worst port of each group,
-what the view leaves the neighbour (run 16, ps). Every group meets its
-budget at every corner, with hold met at the mean arrival as well.
+what the view leaves the neighbour at 1,000 ps (run 24, ps). Every group
+meets its budget at every corner, with hold met at the mean arrival as well.
 
 ==============  ======  ======  ======  ======
 ports           SS      TT      FF      budget
 ==============  ======  ======  ======  ======
-header in       586.2   742.5   819.0   445
-header out      744.9   848.2   910.1   500
-payload in      784.1   889.2   944.0   610
-payload out     705.1   824.3   896.1   500
-register in     3790.0  3857.0  3890.5  1,600
-register out    3718.0  3811.0  3863.8  1,600
+header in       527.4   667.9   729.8   445
+header out      689.6   790.2   836.8   500
+payload in      732.6   828.9   864.6   610
+payload out     716.8   794.7   839.3   500
+register in     3740.8  3822.3  3866.3  1,600
+register out    3541.1  3687.2  3768.9  1,600
 ==============  ======  ======  ======  ======
 
 The views count from the ``clk`` pin, so their raw figures carry the
-block's clock insertion: the worst payload output shows 660.9 ps of
-clock-to-output at SS, which leaves only 450.1 ps of the period if the
+block's clock insertion: the worst payload output shows 523.9 ps of
+clock-to-output at SS, which leaves only 476.1 ps of the period if the
 deparser's registers were clocked at our ``clk`` pin. A top that clocks the
 neighbours in step with our registers, as the budgets assume, leaves them
 the figures above. The views carry no derate and no uncertainty.
@@ -198,18 +198,18 @@ corner (macros and clock gates are left out). The standalone SDC cannot look
 anything up, so it lists that pin for each clock and corner and takes the
 one of the corner being timed as ``-reference_pin``.
 
-On the database of run 21 (the SDC session's log) the registers whose
-clock pins are taken, and their distance from the mean arrival, are as
+On the release 1.3 database (run 24, the SDC session's log) the registers
+whose clock pins are taken, and their distance from the mean arrival, are as
 follows. Every new layout picks its
 own, and the SDC written from it lists them.
 
-========  ============================================  ============================================
-corner    ``clk``                                       ``mgmt_clk``
-========  ============================================  ============================================
-SS        ``u_hdr_out.g_skid[3].entry1[15]`` (0.00 ps)  ``u_mgmt_reset_sync.stage1`` (0.96 ps)
-TT        ``u_payload.pay_out_data[424]`` (0.00 ps)     ``u_mgmt_reset_sync.stage1`` (0.55 ps)
-FF        ``u_realign.g_gate2[15].data[7]`` (0.00 ps)   ``u_reg_port.request_addr[0]`` (0.22 ps)
-========  ============================================  ============================================
+========  ==============================================  ============================================
+corner    ``clk``                                         ``mgmt_clk``
+========  ==============================================  ============================================
+SS        ``u_payload.pay_out_data[376]`` (0.00 ps)       ``u_mgmt_reset_sync.stage1`` (0.98 ps)
+TT        ``u_hdr_out.g_skid[17].entry0[16]`` (0.00 ps)   ``u_mgmt_reset_sync.stage1`` (0.57 ps)
+FF        ``u_hdr_out.g_skid[23].entry1[21]`` (0.00 ps)   ``u_reg_port.request_addr[0]`` (0.25 ps)
+========  ==============================================  ============================================
 
 The pin differs from corner to corner, so the SDC needs to know which corner
 it is read for. Set ``mansoura_ae_corner`` to ``SS``, ``TT`` or ``FF``
@@ -292,6 +292,8 @@ release  commit       what it is
                       ECO on the 1.0 layout
 1.2      ``872b6e1``  the 1.1 function laid out afresh for lower power at full
                       traffic, with a clock gate in front of each macro
+1.3      ``34384d3``  the 1.2 function at a 1,000 ps core clock, which also
+                      serves the 0.9 GHz slot
 =======  ===========  ===============================================================
 
 Each release is rebuilt from its commit in a clean clone whose ``build/``
@@ -302,7 +304,39 @@ command builds release 1.0 and then the 1.1 ECO on it (views in
 ``build/eco/views/``), and the release run is ``signoff run
 signoff/mansoura_ae_eco.toml --release --out build/signoff/release_eco``.
 
-What changes for the chip team in release 1.2:
+What changes for the chip team in release 1.3 (``34384d3``), against
+release 1.2:
+
+* Nothing at the pins, outline or supplies, and nothing at the register
+  map. ``make lef-compare`` holds the abstract to release 1.0's outline and
+  pins, and sign-off compares the pin order.
+* The block is timed at a 1,000 ps core clock (see "Clocks"). It therefore
+  also serves the 0.9 GHz slot of releases up to 1.2, with the same port
+  budgets, which are absolute times.
+* New timing views. The layout is new, so every Liberty view, the SPEF,
+  the netlist and the standalone SDC are new, and the figures against the
+  budgets and the mean clock arrivals above are release 1.3's (run 24).
+  The standalone SDC now lists the reference pin of each clock per corner
+  and must be read once per corner with ``mansoura_ae_corner`` set (see
+  "Standalone constraints").
+* Power and IR drop at 1,000 ps. Sign-off measures power over the
+  workload's traffic (600 headers of six-bundle lists at 166.67 Mpps):
+  72.68 mW, of which 36 mW are the specification's macro estimates,
+  against 68.97 mW for release 1.2 at 1,111 ps. Over the whole workload run
+  the layout draws 56.52 mW (54.52 mW for release 1.2). The static drop at
+  the traffic power is 1.50% on VDD and 1.14% on VSS. All of these
+  rest on the macros' abstract models and are estimates.
+* Clock. At SS the flops' nominal arrivals span 219.7 to 269.2 ps, the
+  macros' 231.8 to 294.2 ps (latest late arrival 318.0 ps), and all sinks
+  spread 74.4 ps (run 24).
+* Scan. The chains are stitched anew, 28 of 349 flops and 4 of 350, chain
+  0 with its lockup latch. The chain list is ``build/flow/scan_chains.txt``,
+  and the chip's scan patterns must be generated again. The hold check
+  from the management flops to the core's request copies is kept in the
+  shift mode for the capture cycle, in which both clock pins take the same
+  tester clock.
+
+What changed for the chip team in release 1.2:
 
 * Nothing at the pins, outline or supplies, and nothing at the register
   map, which is 1.1's (:doc:`interface`, "Releases").
