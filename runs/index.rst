@@ -304,3 +304,14 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
      - 9,987.6
      - ``--only slack``: 36 of 36 pass; 28 shift-stage hold cells instead
        of 1,816, hold buffers 4.71%; whole workload run 56.52 mW
+   * - 24
+     - release 1.3 from a clean clone of ``34384d3``
+     - +49.96
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 9,987.6
+     - ``make signoff`` (exit 0, 7,035 s) and ``--release`` (exit 0,
+       3,864 s): SIGNOFF PASS, 31 checks each, every own check passes;
+       power 72.68 mW, IR 1.50%, 166.67 Mpps, 13 cycles
