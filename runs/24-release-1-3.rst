@@ -102,7 +102,10 @@ CI
 ``.ci/run`` timed alone on the machine from a fresh clone of ``c13d432``
 (one lane): 26 steps passed in 2,473 s. Commit ``34384d3`` runs the steps
 in two lanes side by side and builds the three unit-check faults at once.
-@CI_TEXT@
+Timed alone on the machine from a fresh clone of ``34384d3`` after the
+release run, it passed 26 steps in 1,167 s (19.5 minutes); the longest
+lane was the function checks (547 s), the bench (260 s), the unit-check
+faults (299 s) and the reset-write benches.
 
 Not run for the release: a flat timing run across a hierarchy (the block
 is flat), any check on silicon models of the fakeram macros (there are
