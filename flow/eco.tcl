@@ -21,7 +21,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 # Lifted for the slew of the scan_en tree, as in repair_design_with_scan
 unset_case_analysis [get_ports scan_en]
-eco_repair $platform/rcx_patterns.rules $eco_hold_margin $build_dir/reports/eco.route_drc.rpt
+set_clock_uncertainty -hold [expr {10 + $port_reference_allowance}] [get_clocks mgmt_clk]
+eco_repair $platform/rcx_patterns.rules $eco_setup_margin $eco_hold_margin $build_dir/reports/eco.route_drc.rpt
+# back to the constraints' 10 ps
+set_clock_uncertainty -hold 10 [get_clocks mgmt_clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # The routed repair keeps no list of its own, so its hold cells are

@@ -1,7 +1,7 @@
 # Port buffers and timing-driven global placement
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage $build_dir/5_scan.odb
+load_stage $build_dir/5_spares.odb
 
 buffer_ports -inputs -outputs
 

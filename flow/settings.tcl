@@ -67,7 +67,18 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_tree_skew 40
 set hold_margin 5
-set eco_hold_margin 0
+# The routed repairs aim above the goals of 20 ps setup and 5 ps hold,
+# because the flow's extraction and sign-off's differ by a few ps either
+# way (run 25: setup 17.5 against 22.1 ps, hold 5.5 against 4.1 ps on the
+# register port's write data inputs at FF).
+set eco_setup_margin 25
+set eco_hold_margin 8
+# The register port's ports count from the mgmt_clk pin nearest the mean
+# arrival over all corners, and sign-off's timer chose a pin 4.5 ps earlier
+# at FF than the flow's (run 26: spare_g57_flop_0 against
+# u_reg_port.answer[10]), which took that much hold from the port's inputs.
+# The routed repair adds it to mgmt_clk's hold uncertainty.
+set port_reference_allowance 5
 # The shift mode's routed repair aims 3 ps above the hold goal: on the
 # register port's request bits the flow's extraction read 5.0 ps where
 # sign-off's read 3.4 ps (run 20a).
@@ -80,3 +91,29 @@ set routing_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
 set bottom_routing_layer M2
 set top_routing_layer M7
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# spare cells
+# A square grid of pitch p leaves no row point farther than p/sqrt(2) from
+# a node, 18.4 um at 26 um, which stays inside the 20 um reach with room
+# for a group's own width. Rows that the grid serves badly get more groups.
+set spare_pitch 26.0
+set spare_reach 20.0
+set spare_rows 3
+set spare_shift_limit 6.0
+set spare_logic {
+  nand2 NAND2x1_ASAP7_75t_L low
+  nor2 NOR2x1_ASAP7_75t_L high
+  inv INVx1_ASAP7_75t_L low
+  buf2 BUFx2_ASAP7_75t_L low
+  buf4 BUFx4_ASAP7_75t_L low
+  xor2 XOR2x2_ASAP7_75t_L low
+  xnor2 XNOR2x2_ASAP7_75t_L low
+  aoi22 AOI22x1_ASAP7_75t_L high
+  oai22 OAI22x1_ASAP7_75t_L high
+  ao22 AO22x1_ASAP7_75t_L low
+  ao21 AO21x1_ASAP7_75t_L low
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_hold INVx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L

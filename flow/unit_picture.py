@@ -24,11 +24,13 @@ UNITS = [
 ]
 GREY = "#6f747c"
 UNASSIGNED = "#ffffff"
+SPARE = "#00ff66"
 
 # Cells added by the layout flow, known by the prefixes of their names
 CLOCK_TREE = ("clkbuf_",)
 REPAIR = ("hold", "rebuffer", "load_slew", "input", "output")
 OTHER = ("scan_in", "scan_lockup", "u_core_reset_sync.", "u_mgmt_reset_sync.")
+SPARES = ("spare_",)
 
 PORTS = {"hdr_in_": "u_hdr_in", "hdr_out_": "u_hdr_out", "pay_in_": "u_payload", "pay_out_": "u_payload",
          "reg_": "u_reg_port"}
@@ -45,6 +47,8 @@ def instance_of(name):
 
 
 def category(name):
+    if name.startswith(SPARES):
+        return "spare"
     if name.startswith(CLOCK_TREE):
         return "clock tree"
     if name.startswith(REPAIR):
@@ -112,7 +116,7 @@ def assign(design, pins):
             drivers[sink] += sources
 
     pending = {name for name, (master, _, _, _) in design.components.items()
-               if name not in units and category(name) not in ("clock tree", "other")
+               if name not in units and category(name) not in ("clock tree", "other", "spare")
                and master in pins and not master.startswith(("FILLER", "TAPCELL"))}
     rounds = []
     for neighbours, reverse in ((loads, drivers), (drivers, loads)):
@@ -157,7 +161,7 @@ def main():
     units, rounds = assign(design, pins)
 
     group = {instance: number for number, (_, instances, _) in enumerate(UNITS) for instance in instances}
-    grey, unassigned = len(UNITS), len(UNITS) + 1
+    grey, unassigned, spare = len(UNITS), len(UNITS) + 1, len(UNITS) + 2
     counts = collections.Counter()
     named = collections.Counter()
     served = collections.Counter()
@@ -167,7 +171,10 @@ def main():
             continue
         unit = units.get(name)
         kind = category(name) or ("other" if unit == "other" else None)
-        if kind:
+        if kind == "spare":
+            counts[kind] += 1
+            layer = spare
+        elif kind:
             counts[kind] += 1
             served[unit] += kind == "repair"
             layer = grey
@@ -183,18 +190,18 @@ def main():
             width, height = height, width
         cells.append((layer, (x, y, x + width, y + height)))
 
-    flow_cells = counts["clock tree"] + counts["repair"] + counts["other"]
+    flow_cells = counts["clock tree"] + counts["repair"] + counts["other"] + counts["spare"]
     logic = len(cells) - flow_cells
     share = counts["unassigned"] / max(logic, 1)
-    print("unit picture: %d cells without fill and taps, %d of them outside the clock tree, repair and "
-          "scan and reset paths" % (len(cells), logic))
+    print("unit picture: %d cells without fill and taps, %d of them outside the clock tree, repair, "
+          "spares and scan and reset paths" % (len(cells), logic))
     print("unit picture: rule settled in %d rounds by loads and %d by drivers" % tuple(rounds))
     print("unit picture: %-18s %7s %7s %7s %7s" % ("unit", "cells", "by name", "by rule", "repair"))
     for _, instances, _ in UNITS:
         for instance in instances:
             print("unit picture: %-18s %7d %7d %7d %7d" % (instance, counts[instance], named[instance],
                                                           counts[instance] - named[instance], served[instance]))
-    for kind in ("clock tree", "repair", "other", "unassigned"):
+    for kind in ("clock tree", "repair", "other", "spare", "unassigned"):
         print("unit picture: %-18s %7d" % (kind, counts[kind]))
     print("unit picture: %d cells unassigned, %.2f%% of those outside the clock tree, repair and scan and "
           "reset paths" % (counts["unassigned"], 100.0 * share))
@@ -207,9 +214,9 @@ def main():
     # Each pixel mixes the colours of the cells over it by their area. The
     # cells cover only about 29% of the die outside the macros, so a pixel
     # is drawn at full strength once they cover a third of it.
-    frame = Frame(design.die, legend_height=31.0)
-    area = coverage(frame, cells, len(UNITS) + 2)
-    palette = np.array([color(fill) for _, _, fill in UNITS] + [color(GREY), color(UNASSIGNED)])
+    frame = Frame(design.die, legend_height=37.0)
+    area = coverage(frame, cells, len(UNITS) + 3)
+    palette = np.array([color(fill) for _, _, fill in UNITS] + [color(GREY), color(UNASSIGNED), color(SPARE)])
     total = area.sum(axis=0)
     mixed = np.einsum("khw,kc->hwc", area, palette) / np.maximum(total, 1e-9)[:, :, None]
     image = np.empty((frame.height, frame.width, 3))
@@ -228,9 +235,10 @@ def main():
         entries.append((fill, "%s %s" % (label, format(sum(counts[instance] for instance in instances), ","))))
     entries.append((GREY, "clock tree, repair, other %s" % format(flow_cells, ",")))
     entries.append((UNASSIGNED, "unassigned %s" % format(counts["unassigned"], ",")))
+    entries.append((SPARE, "spare cells %s" % format(counts["spare"], ",")))
     swatches, legend_labels = legend(frame, entries, 4, 70.0)
     legend_labels.append(Label("Registers and clock gates keep the unit of their RTL path, and other logic "
-                               "takes the unit of the registers it feeds.", frame.die[0], frame.legend_top - 22.0,
+                               "takes the unit of the registers it feeds.", frame.die[0], frame.legend_top - 28.0,
                                2.4, False, "left"))
 
     shapes = swatches + [("fill", "#dee2e6", pin_marks(design)), ("frame", OUTLINE, [design.die])]

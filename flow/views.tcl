@@ -66,6 +66,48 @@ if {$corner eq "abstract"} {
   }
   close $handle
   puts "views: abstract, netlist and [llength $rows] pins written"
+
+  # spare cells: name, cell, place, group, and a flop's clock port traced
+  # back through the tree's buffers
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(g\d+)_} [$inst getName] -> group]} {
+      continue
+    }
+    set clock -
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      set net [$clock_pin getNet]
+      set clock ?
+      while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+          set clock [[lindex [$net getBTerms] 0] getName]
+          break
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    lassign [$inst getLocation] x y
+    lappend spares [list [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / $scale}] [expr {$y / $scale}] $group $clock]
+  }
+  set handle [open $view_dir/mansoura_ae_spares.txt w]
+  puts $handle "# spare cells of mansoura_ae, written by flow/views.tcl from the final database"
+  puts $handle "# name cell x_um y_um group clock (lower-left corner; clock - for a cell without one)"
+  foreach spare [lsort -index 0 $spares] {
+    puts $handle [format "%s %s %.3f %.3f %s %s" {*}$spare]
+  }
+  close $handle
+  puts "views: [llength $spares] spare cells listed"
   exit
 }
 
