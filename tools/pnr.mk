@@ -36,7 +36,11 @@ $(FLOW_BUILD)/5_scan.odb: $(call sum,flow/scan_insert.tcl $(FLOW_COMMON) $(SDC_F
 	$(call pnr_stage,5_scan,flow/scan_insert.tcl)
 	@grep '^scan:' $(FLOW_BUILD)/logs/5_scan.log
 
-$(FLOW_BUILD)/6_gplace.odb: $(call sum,flow/global_place.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_BUILD)/5_scan.odb)
+$(FLOW_BUILD)/5_spares.odb $(FLOW_BUILD)/spares.txt &: $(call sum,flow/spares.tcl $(FLOW_COMMON) $(FLOW_BUILD)/5_scan.odb)
+	$(call pnr_stage,5_spares,flow/spares.tcl)
+	@grep '^spares:' $(FLOW_BUILD)/logs/5_spares.log
+
+$(FLOW_BUILD)/6_gplace.odb: $(call sum,flow/global_place.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_BUILD)/5_spares.odb)
 	$(call pnr_stage,6_gplace,flow/global_place.tcl)
 
 $(FLOW_BUILD)/7_stitch.odb $(FLOW_BUILD)/scan_chains.txt &: $(call sum,flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC) $(FLOW_BUILD)/6_gplace.odb)
@@ -127,7 +131,7 @@ view_sum = $(addprefix $(VIEW_SUMS)/,$(addsuffix .sum,$(1)))
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mansoura_ae_$(corner).spef)
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mansoura_ae_$(corner).lib)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/mansoura_ae_$(mode).sdc)
-VIEWS = $(addprefix $(VIEW_DIR)/mansoura_ae,.gds .lef .v .pins) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
+VIEWS = $(addprefix $(VIEW_DIR)/mansoura_ae,.gds .lef .v .pins _spares.txt) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
 $(VIEW_SUMS)/%.sum: % FORCE
 	@mkdir -p $(@D)
@@ -142,7 +146,7 @@ define view_session
 	@grep '^views:' $(VIEW_DIR)/logs/$(1).log
 endef
 
-$(VIEW_DIR)/mansoura_ae.lef $(VIEW_DIR)/mansoura_ae.v $(VIEW_DIR)/mansoura_ae.pins &: $(call view_sum,flow/views.tcl flow/settings.tcl $(VIEW_DB))
+$(VIEW_DIR)/mansoura_ae.lef $(VIEW_DIR)/mansoura_ae.v $(VIEW_DIR)/mansoura_ae.pins $(VIEW_DIR)/mansoura_ae_spares.txt &: $(call view_sum,flow/views.tcl flow/settings.tcl $(VIEW_DB))
 	$(call view_session,views_abstract,VIEW_CORNER=abstract,flow/views.tcl)
 
 # The timing views read the functional constraints without the port
