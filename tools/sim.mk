@@ -10,7 +10,12 @@ SIM_BENCH   := $(shell $(SIM_JSON) 'd["bench"]["files"]')
 SIM_MODELS  := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v \
                tb/cells/ICGx4_ASAP7_75t_L.v
 
+# -fno-const-bit-op-tree: Verilator 5.046 otherwise drops the bench's null
+# tests on its source queue in drain and in the core_reset run's arming of a
+# reset after the second input beat (verification document, "Counts that
+# differ between the two simulators").
 VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps --x-initial unique --x-assign unique \
+                   -fno-const-bit-op-tree \
                    --output-split-cfuncs 1000 --output-groups $(SIM_THREADS) -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
 POPPY_FLAGS     := --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS)
