@@ -51,7 +51,8 @@ OWN_CHECKS := check-period check-period-case bench bench-4state check-floorplan 
   slvt-share slvt-share-case scan-sim scan-sim-case xcheck xcheck-fault xcheck-synth xcheck-final \
   bench-unit-faults sdc-compare sdc-compare-case lib-budgets lib-budgets-case picture-case \
   lef-compare lef-compare-case bench-reset-write bench-reset-write-fault bench-reset-write-clock-faults bench-reset-write-period-sweep \
-  sequential-equivalence sequential-equivalence-case macro-model-equivalence macro-model-equivalence-case
+  sequential-equivalence sequential-equivalence-case macro-model-equivalence macro-model-equivalence-case \
+  check-spares check-spares-case
 
 signoff:
 	$(MAKE) synth
@@ -85,6 +86,53 @@ check-floorplan-case:
 	@! python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --def tests/cases/floorplan_bad/placed.def \
 	  --chains tests/cases/floorplan_bad/scan_chains.txt
+
+# Spare-cell groups of a placed or final DEF, held to the flow's spare list,
+# the scan chains and the 20 um reach. The inputs are read as they stand and
+# are not made here, to avoid starting the flow. A missing input fails.
+.PHONY: check-spares check-spares-case
+
+SPARES_DEF ?= $(FLOW_BUILD)/mansoura_ae.def
+SPARES_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+SPARES_LIST ?= $(FLOW_BUILD)/spares.txt
+CHECK_SPARES = python3 scripts/check_spares.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+check-spares:
+	@$(CHECK_SPARES) --def $(SPARES_DEF) --chains $(SPARES_CHAINS) --spares $(SPARES_LIST)
+
+# Four damaged copies of the layout: an open input on a spare gate, a spare
+# flop off its chain with its scan input tied, group g30 moved 40 um, and a
+# spare flop whose output reaches a functional pin.
+# Each must fail on its own message, which the undamaged layout must not show.
+SPARES_CASE := $(BUILD)/spares_case
+SPARES_CASES := tests/cases/spares
+
+define spares_case
+	@! $(CHECK_SPARES) --def $(SPARES_CASE)/$(1) --chains $(2) --spares $(3) > $(SPARES_CASE)/$(basename $(1)).log \
+	  || { echo "spares case: $(1) passed"; exit 1; }
+	@grep -q '^FAIL $(4)' $(SPARES_CASE)/$(basename $(1)).log \
+	  || { echo "spares case: $(1) failed, but not on its own message"; exit 1; }
+	@! grep -q '^FAIL $(4)' $(SPARES_CASE)/clean.log \
+	  || { echo "spares case: the undamaged layout fails on '$(4)' as well"; exit 1; }
+	@echo "spares case: $(1): $$(grep '^FAIL $(4)' $(SPARES_CASE)/$(basename $(1)).log | cut -c1-240)"
+endef
+
+check-spares-case:
+	@mkdir -p $(SPARES_CASE)
+	@$(CHECK_SPARES) --def $(SPARES_DEF) --chains $(SPARES_CHAINS) --spares $(SPARES_LIST) > $(SPARES_CASE)/clean.log || true
+	@sed -f $(SPARES_CASES)/untied.sed $(SPARES_DEF) > $(SPARES_CASE)/untied.def
+	@sed -f $(SPARES_CASES)/off_chain.sed $(SPARES_DEF) > $(SPARES_CASE)/off_chain.def
+	@sed -f $(SPARES_CASES)/flop_load.sed $(SPARES_DEF) > $(SPARES_CASE)/flop_load.def
+	@sed -f $(SPARES_CASES)/off_chain_chains.sed $(SPARES_CHAINS) > $(SPARES_CASE)/off_chain_chains.txt
+	@python3 $(SPARES_CASES)/move_group.py --group g30 --distance 40 --def $(SPARES_DEF) --spares $(SPARES_LIST) \
+	  --out-def $(SPARES_CASE)/moved.def --out-spares $(SPARES_CASE)/moved_spares.txt
+	@for pair in untied.def:$(SPARES_DEF) off_chain.def:$(SPARES_DEF) flop_load.def:$(SPARES_DEF) off_chain_chains.txt:$(SPARES_CHAINS) \
+	    moved.def:$(SPARES_DEF) moved_spares.txt:$(SPARES_LIST); do \
+	  ! cmp -s $(SPARES_CASE)/$${pair%%:*} $${pair#*:} || { echo "spares case: $${pair%%:*} is unchanged"; exit 1; }; done
+	$(call spares_case,untied.def,$(SPARES_CHAINS),$(SPARES_LIST),ties: .*spare_g01_nand2_0/A is not connected)
+	$(call spares_case,off_chain.def,$(SPARES_CASE)/off_chain_chains.txt,$(SPARES_LIST),scan chains: .*spare_g02_flop_1/SI is tied by spare_g02_tielo/L.*spare_g02_flop_1 is on no chain)
+	$(call spares_case,moved.def,$(SPARES_CHAINS),$(SPARES_CASE)/moved_spares.txt,reach: )
+	$(call spares_case,flop_load.def,$(SPARES_CHAINS),$(SPARES_LIST),hold loops: .*spare_g05_flop_1/QN reaches u_reg_port.addr\[3\]\$$_DFF_P_/SE)
 
 # GDS merge in KLayout, with the kit's cell layouts
 PYTHON_EXE ?= python3

@@ -43,6 +43,11 @@ flow_lane() {
     # macros and supplies, and the floorplan and scan rules
     step flow make ci-flow
 
+    # the spare groups on the legalized placement, and their bad inputs
+    step place make place
+    step spares make check-spares SPARES_DEF=build/flow/8_place.def
+    step spares-case make check-spares-case SPARES_DEF=build/flow/8_place.def
+
     # the last netlist of that flow against the RTL
     step equivalence make equivalence-flow
     step equivalence-case make equivalence-case
