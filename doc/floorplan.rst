@@ -234,6 +234,86 @@ writes ``build/flow/scan_chains.txt`` with one line for each element
 (chain, position, instance, and whether it holds the complement of the bit
 shifted in, since SDFH has only QN) for the scan shift simulation.
 
+Spare cells
+-----------
+
+From release 1.4 the layout carries groups of spare cells, so that a small
+change of logic can later be made in the metal and via layers alone (M1
+and up) on the same base layers. The spares serve the changes that such an
+ECO of this block can be expected to need: a changed read-only word in the
+register port's read multiplexer (identification, revision), a decode or
+enable term of a few gates in the register port, the sequencer or the
+status counters, and a few added register bits with their clock. They are
+not sized for a change to the execute or realign datapath.
+
+Each group holds 28 cells, all LVT and all of kinds that the netlist
+already uses, apart from the tie-high cell:
+
+==================  =====================  =====  ===================
+cell                master                 count  inputs tied to
+==================  =====================  =====  ===================
+``nand2``           NAND2x1                2      tie-low
+``nor2``            NOR2x1                 2      tie-high
+``inv``             INVx1                  2      tie-low
+``buf2``            BUFx2                  2      tie-low
+``buf4``            BUFx4                  2      tie-low
+``xor2``            XOR2x2                 2      tie-low
+``xnor2``           XNOR2x2                2      tie-low
+``aoi22``           AOI22x1                2      tie-high
+``oai22``           OAI22x1                2      tie-high
+``ao22``            AO22x1                 2      tie-low
+``ao21``            AO21x1                 2      tie-low
+``flop``            SDFHx1                 2      (own hold loop)
+``hold``            INVx1                  2      (flop output)
+``tiehi``           TIEHIx1                1
+``tielo``           TIELOx1                1
+==================  =====================  =====  ===================
+
+A group takes 3.35 um2 in three rows of about 4.1 um. Every logic input is
+tied by the group's own tie cells and every logic output is left open. The
+flops are ordinary scan flops of the kind that scan insertion uses: each
+one's D comes from its own output through the group's ``hold`` inverter, so
+it keeps its value, its SE is on ``scan_en``, it is stitched into the chains
+by location like every other flop, and its clock pin is a sink of an
+ungated leaf of ``clk``. In the groups of the register port's management
+strip, west of the bundle row, ``flop_0`` is on ``mgmt_clk`` instead. An
+ECO that uses a spare flop rewires only its D, through a hold multiplexer
+made of a spare AND-OR cell where the bit has an enable, and leaves its
+clock as built. Cells are named ``spare_<group>_<cell>`` (for example
+``spare_g07_ao22_1``), and the logic cells and ties are kept from repair.
+
+The groups stand on a square grid of about 26 um. The farthest a row point
+can lie from a grid node is p/sqrt(2), 18.4 um at 26 um, so every placed
+cell is within the 20 um reach of a group with room for the group's own
+width. The core of 282.96 by 187.92 um takes 11 by 7 nodes at 25.72 by
+26.85 um. A node gets a group when three adjacent rows hold it within
+6 um; the 18 nodes over the macros get none. The flow then samples every
+other row at 1 um steps and adds a group wherever a point is more than
+19.2 um from a spare cell (0.8 um under the reach for the sampling), which
+added none in run 25. The groups sit on every standard-cell row, the rows
+of the south channels and of the port-register corner strips and the
+management strip included. Only the bundle channels, which carry no rows,
+and the 8 um in front of each channel mouth stay clear.
+
+This gives 59 groups, two of them in the management strip, 1,652 cells and
+197.9 um2, 1.94% of the standard-cell area of the final layout. The stage
+``flow/spares.tcl`` places and fixes them after scan insertion and before
+global placement, finding the rows, macros and channel blockages by query,
+so that the clock tree, stitching, hold repair and routing all see them. It
+writes ``build/flow/spares.txt``, and ``make views`` writes the list
+(name, cell, place, group and clock) from the final database for the chip
+team's own ECOs.
+
+``make check-spares`` (``scripts/check_spares.py``) holds a placed or final
+DEF to the plan: the kinds and count of every group, every logic input tied
+by its own group and every logic output open, each flop's hold loop, its
+SE, its clock traced through buffers alone to the port of its list entry,
+the management groups, each flop in its place on a chain, and the 20 um
+reach from every placed standard cell. ``make check-spares-case`` runs it
+on three damaged copies (an untied input, a flop off its chain, group g30
+moved 40 um) and passes only when each fails on its own message. CI runs
+both on the legalized placement and ``make signoff`` on the final layout.
+
 Checks
 ------
 

@@ -443,6 +443,108 @@ lengths from time 0 (4 ``clk`` and 8 ``mgmt_clk`` cycles), so the gate-level
 runs show that those lengths clear every start state. The other runs keep 6 and
 10 cycles.
 
+Counts that differ between the two simulators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every entry passes in both simulators, but most of them end on another
+cycle count, and two also on another header count. The figures come from
+the closing line of each run (``N headers out, N cycles, N core resets``).
+No ``FIGURE`` line differs. We ran ``make bench`` and ``make bench-4state``
+on the bench and RTL of release 1.3, and again with ``SIM_PERIOD=1.111``
+for the older core period:
+
+==============  ================  ==========================  ==========================
+run             simulator         1,000 ps                    1,111 ps
+==============  ================  ==========================  ==========================
+``registers``   Verilator         3,792 headers, 50,485       1,695 headers, 41,823
+                                  cycles                      cycles
+``registers``   four-state        3,736 headers, 50,341       2,010 headers, 42,815
+                                  cycles                      cycles
+``core_reset``  Verilator         374 headers, 30,948 cycles  374 headers, 29,459 cycles
+``core_reset``  four-state        377 headers, 30,948 cycles  372 headers, 29,542 cycles
+==============  ================  ==========================  ==========================
+
+The workload and management reset runs print the same lines at both
+periods. The ``registers`` counts of the run 20 record (3,027 and 2,472 at
+1,111 ps) were not reproduced with these sources.
+
+The simulators' own seeds play no part. The bench draws only from its
+xorshift generators. The four-state run of ``registers`` with the
+simulator's seed 2 instead of 1 again gives 3,736 headers, and a Verilator
+run with random initial values (``+verilator+rand+reset+2``) again gives
+3,792. A scratch test shows that both simulators draw the same words from
+the same seed. We found two causes with scratch copies of the bench that
+print every register request and every header sent.
+
+The main cause is the order in which a call's arguments are evaluated.
+Verilator evaluates them from the last to the first, and the four-state
+simulator from the first to the last. Concatenations go from left to right
+in both. SystemVerilog does not define this order, so neither simulator is
+wrong. Many calls of the bench draw in more than one argument, for example
+``slot_field`` in ``random_slot``, ``control_field`` in
+``random_control``, the second beat in ``make_header`` and the length, list
+and action row in ``random_header``. The same numbers then land in other
+fields. In the ``registers`` run the first 119 register requests are the
+same in both simulators, because no call before them draws in more than
+one argument. The 120th, a write of word 0 of bundle row 16, carries
+another word after the same 229 draws of the test generator, and from there
+the lists, the headers and the traffic timing part.
+
+The second cause is a fault of Verilator 5.046. It drops the test of the
+class handle ``src_cur`` from two conditions of the bench:
+
+==========================================  ==================================================
+condition                                   effect in Verilator
+==========================================  ==================================================
+the loop of ``drain``, which waits while    ``drain`` returns 8 to 10 cycles early when the
+``src_cur != null``                         source holds the only header left. This happens
+                                            6 times in ``registers`` (the single event of each
+                                            carry sequence). The 100-cycle wait that follows
+                                            covers it, so the checks are the same, but later
+                                            requests move.
+the arming of a core reset after the        The reset is armed at the first beat that moves,
+second input beat, which requires           so all 8 such resets of ``core_reset`` (5 of
+``src_cur == null``                         4 cycles and 3 single-edge ones) act after the
+                                            first beat, at both periods.
+==========================================  ==================================================
+
+The generated C++ shows the term missing in all 81 inlined copies of
+``drain``. With Verilator's bit-operation tree optimization turned off
+(``-fno-const-bit-op-tree``) both terms are kept. A scratch copy of the
+bench in which every call that draws in several arguments takes its draws
+in separate statements, built in Verilator with that option, gives the
+same output as the four-state simulator in all twelve runs at 1,000 and
+1,111 ps (3,736 and 2,010 headers in ``registers``). The only other
+difference we saw is harmless. Where a register request lands exactly
+50 ps after a ``clk`` rise, the two simulators order it and the source's
+drive of that time step differently, which changed one line of our own
+print-out and nothing that the bench reports.
+
+For coverage this means the following:
+
+* The argument order is an expected difference. Each simulator runs a
+  valid workload of its own that the model checks in full, so the two
+  together run two workloads per seed. A seed that fails in one simulator
+  does not replay the same workload in the other, and any figure that
+  depends on the draws (header and cycle counts, the ``EVENTS`` lines)
+  belongs to one simulator. The sign-off command runs the bench in
+  Verilator and so sees Verilator's workload.
+* The dropped terms change what Verilator checks. In ``make bench`` and in
+  CI no core reset acts right after the last input beat of a header,
+  although the core reset run is written to place one. Only
+  ``make bench-4state`` covers that case, and line and branch coverage
+  cannot show its absence. The sign-off command builds the bench with its
+  own Verilator options, which we did not examine, so its runs may miss
+  the case as well.
+
+The bench is left as it is. Since release 1.4 the project's Verilator
+builds (``make bench`` and the benches built the same way) turn the
+optimization off, which keeps both terms in the generated code. The twelve
+runs pass with it at 1,000 ps, and ``core_reset`` then ends on 370 headers
+(374 without it, 377 in the four-state simulator, the rest of the gap
+being the argument order). We did not instrument that build to watch the
+resets after the last beat themselves.
+
 Interpretations
 ---------------
 
