@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
   set iterm [$gate findITerm CLK]
   lappend macro_clock_pins [list $iterm $pin]
   $iterm disconnect
+  $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
 }
 
 # Clock wires are estimated on M5, where the tree is routed, and not at

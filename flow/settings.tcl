@@ -66,6 +66,11 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_tree_skew 40
+# Each macro's own clock gate drives the macro's 25 fF clock pin through up
+# to 42 um of wire. An ICGx4 took 59 to 74 ps for it and made the bundle
+# macros the latest sinks (run 27: 304.5 ps against 221.7 ps for the
+# earliest flop, 82.9 ps of skew), so the strongest gate stands there.
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set hold_margin 5
 # The routed repairs aim above the goals of 20 ps setup and 5 ps hold,
 # because the flow's extraction and sign-off's differ by a few ps either
