@@ -315,3 +315,59 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
      - ``make signoff`` (exit 0, 7,035 s) and ``--release`` (exit 0,
        3,864 s): SIGNOFF PASS, 31 checks each, every own check passes;
        power 72.68 mW, IR 1.50%, 166.67 Mpps, 13 cycles
+   * - 25
+     - first layout with 59 spare groups, routed
+     - +22.1
+     - 0
+     - +4.1
+     - 0
+     - router 0; deck not run
+     - 10,187.0
+     - sign-off stopped early: tie nets named like their cells, so the
+       netlist could not be read; hold under the 5 ps goal on the register
+       port's write data inputs
+   * - 26
+     - tie nets renamed, routed repair at 25 ps setup and 8 ps hold margins
+     - +40.6
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 10,182.6
+     - sign-off stopped after routing: 110 spare flops undecided in
+       ``equiv``; hold still +4.1 ps, because sign-off took a spare flop's
+       clock pin as the ``mgmt_clk`` reference, 4.5 ps earlier than the
+       flow's
+   * - 27
+     - 5 ps more ``mgmt_clk`` hold in the routed repair, spare flops' D
+       held in ``equiv``
+     - +40.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 10,183.2
+     - SIGNOFF PASS (30 checks), but the clock report fails: all sinks
+       82.9 ps at SS, the bundle macros' ICGx4 gates taking 59 to 74 ps
+   * - 28
+     - macro clock gates ICGx8DC (``2d75ef4``), the release 1.4 layout
+     - +68.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 10,190.1
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS (30 checks),
+       every own check passes (58 min); skew 63.2 ps, SLVT 20.74%, hold
+       buffers 4.50%, power 73.03 mW, IR 1.30%
+   * - 29
+     - trial metal-only change on a copy of run 28's layout
+     - +68.3
+     - 0
+     - +6.7
+     - 0
+     - 0 (router); deck 0
+     - 10,190.1
+     - 8 spare cells, 19 nets rerouted, 189.1 um of wire; ``frozen`` with
+       the base layers kept, ``equiv`` and ``rtl`` against the patched RTL
+       pass, and fail against the unpatched one
