@@ -389,6 +389,75 @@ the locked limits as they would become (S1 to S4).
        0.00 ps apart on run 21's layout and again on release 1.3's, run
        24).
 
+Release 1.4 findings
+--------------------
+
+The plan's section on release 1.4, release 1.3's function laid out afresh
+with spare cells for metal-only changes, was reviewed once before any work
+on it, by one reviewer who had only the requirements, the plan and the
+released design's documents and scripts (W1 to W4). The reviewer also
+found the group's area understated: one of each planned cell came to
+0.96% of the standard-cell area for 50 groups, so the group now holds two
+of each logic cell (3.35 um2, floorplan document, "Spare cells").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Spare flops with their clock and D tied give 100 register pins with
+       no clock and 100 endpoints with no clocked arrival, which the flow's
+       gate after global placement, sign-off's ``constrained`` check and
+       the clock report all fail.
+     - high
+     - Each spare flop is a sink of an ungated leaf of its clock and holds
+       its value through its D, its own output through an inverter of the
+       group.
+     - The flow's gate in ``make ci-flow`` (no unconstrained endpoint),
+       sign-off's ``constrained`` and ``slack`` checks and the clock report
+       with the spare flops among the sinks (run 28); ``make
+       check-spares`` (flop clocks, hold loops).
+   * - W2
+     - With the groups kept out of the channels, their mouths and the
+       port-register strips, cells in the template channel's rows lie
+       40.6 um from any allowed site, and cells in the register port's
+       north-west strip 48 um.
+     - high
+     - Groups go on every standard-cell row, the south channels' rows and
+       the corner and management strips included. Only the rowless bundle
+       channels and the 8 um in front of each channel mouth stay clear.
+     - ``make check-spares`` (reach) on the legalized placement in CI and
+       on the final layout in ``make signoff`` (worst 17.80 um, run 28),
+       and ``make check-spares-case`` with group g30 moved 40 um.
+   * - W3
+     - Plain spare flops are either swapped by scan insertion into
+       unplaced scan flops or, placed after it, break the rule that no
+       plain flop remains, and a bit added later would not be scanned.
+     - medium
+     - The spare flops are SDFH scan flops of the kind scan insertion
+       uses, placed after it and stitched by location like every other
+       flop.
+     - ``make check-floorplan`` (no plain flops, every scan flop on a
+       chain, chains of 352 and 353), the scan shift simulation through
+       every chain, and ``make check-spares`` (scan chains, scan enable).
+   * - W4
+     - Most flops near the counters sit behind clock gates, so a bit hung
+       on the nearest leaf would load only with an unrelated enable, and
+       the ``mgmt_clk`` domain had no spare flop.
+     - medium
+     - Spare flops hang on ungated leaves of their own clock, the two
+       groups in the management strip hold one flop on ``mgmt_clk``, and
+       an ECO gives a bit its enable through a hold multiplexer of a spare
+       AND-OR cell.
+     - ``make check-spares`` (flop clocks, management strip), and the
+       trial change of run 29, in which a spare flop takes a D through a
+       spare AO22 hold multiplexer.
+
 Suspected, not shown
 --------------------
 

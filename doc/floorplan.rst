@@ -452,6 +452,18 @@ ends (187.6 to 261.6 ps nominal at SS, 74.0 ps of skew over all sinks). The repo
 limits or without the gate lines (``tests/cases/clock_report_bad``,
 ``make clock-report-case``).
 
+In release 1.4 the spare groups moved the placement, and the bundle macros
+of slice 1 came to 304.5 ps against the payload leaf's 221.7 ps, 82.9 ps
+over all sinks (run 27). Each macro's own clock gate, an ICGx4 from the
+RTL, took 59 to 74 ps to drive the macro's 25 fF pin through the wire of
+its channel. The clock stage now swaps each of those 18 gates for an
+ICGx8DC (``macro_clock_gate`` in the settings) before it hangs them on
+their leaf nets. In run 28 the free flops span 221.2 to 259.9 ps, the gated
+flops 230.5 to 267.7 ps and the macros 222.2 to 284.4 ps at SS (latest late
+arrival 308.2 ps), which gives 46.6 ps over the flops and 63.2 ps over all
+sinks, and 46.1 ps at FF. The 118 spare flops are sinks of ungated leaves
+and count in these figures.
+
 ``scan_en`` gets its own buffer tree from ``repair_design``. The timer
 shows no slew on a net that the constraints hold constant, so every
 ``repair_design`` of the flow, and the ECO's repair, runs with the case
@@ -478,6 +490,18 @@ area, against a limit of 10%. Of these, 214 cells (0.17%) stand before
 macro pins and 5,388 (4.54%) before flops. By stage they are 3,097 after
 the tree, 359 in the shift session, 1,996 after global routing, 122 in the
 routed repair and 28 in the routed shift repair.
+
+The routed repair of stage 13 aims above the goals, at 25 ps of setup and
+8 ps of hold, and mends only the hold ends that miss, because the flow's
+extraction and sign-off's read a few ps apart in either direction (runs 25
+and 26). While it runs, ``mgmt_clk`` carries 5 ps more hold uncertainty.
+The register port's ports count from the ``mgmt_clk`` pin nearest the mean
+arrival, and sign-off's timer chose a pin 4.5 ps earlier at FF than the
+flow's (run 26), which took that much hold from the port's inputs. In
+release 1.4 (run 28) the hold buffers are 5,536 cells and 459.1 um2, 4.50%
+of the cell area with the spares and 4.59% without them: 3,113 after the
+tree, 285 in the shift session, 2,110 after global routing and 28 in the
+routed repair.
 
 Routing
 -------

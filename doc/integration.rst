@@ -97,7 +97,7 @@ pin       period     source on the chip                  assumed driver
 ``_clk``             asynchronous to ``clk``
 ========  =========  ==================================  =================
 
-Release 1.3 is the 1.0 GHz speed grade: the same function, outline, pins,
+Releases 1.3 and 1.4 are the 1.0 GHz speed grade: the same function, outline, pins,
 pin order and supply pins at a 1,000 ps core clock. A copy closed at 1,000 ps
 also serves the 0.9 GHz slot of releases up to 1.2: setup only gains at the
 longer period, and hold and the port budgets, which are absolute times, do
@@ -107,13 +107,13 @@ payload inputs and 470 ps to the outputs.
 
 The port budgets count from the mean clock arrival at the block's
 registers, which the chip should match at the neighbours' registers. That
-arrival is (run 24):
+arrival is (release 1.4, run 28):
 
 ===============  =========  =========  =========
 clock            SS         TT         FF
 ===============  =========  =========  =========
-``clk``          240.7 ps   177.8 ps   143.0 ps
-``mgmt_clk``     136.0 ps   103.2 ps   85.6 ps
+``clk``          246.5 ps   182.1 ps   146.5 ps
+``mgmt_clk``     144.9 ps   109.0 ps   89.7 ps
 ===============  =========  =========  =========
 
 In shift mode both clock pins take the tester's 10 ns clock in phase.
@@ -294,6 +294,8 @@ release  commit       what it is
                       traffic, with a clock gate in front of each macro
 1.3      ``34384d3``  the 1.2 function at a 1,000 ps core clock, which also
                       serves the 0.9 GHz slot
+1.4      (run 30)     the 1.3 function laid out afresh with spare cells for
+                      metal-only changes
 =======  ===========  ===============================================================
 
 Each release is rebuilt from its commit in a clean clone whose ``build/``
@@ -303,6 +305,43 @@ build/signoff/release`` is the release run. At ``676d575`` the first
 command builds release 1.0 and then the 1.1 ECO on it (views in
 ``build/eco/views/``), and the release run is ``signoff run
 signoff/mansoura_ae_eco.toml --release --out build/signoff/release_eco``.
+
+What changes for the chip team in release 1.4, against release 1.3:
+
+* Nothing at the pins, outline or supplies, nothing at the register map,
+  and the same 1,000 ps core clock. ``make lef-compare`` holds the abstract
+  to release 1.0's outline and pins, and sign-off compares the pin order.
+* The layout is new and carries 59 groups of spare cells (1,652 cells,
+  197.9 um2) for later changes in the metal and via layers alone. Every
+  logic input of a spare is tied by its group's tie cells and every logic
+  output is open. Each group has two scan flops that hold their own value,
+  on ungated leaves of ``clk`` (one on ``mgmt_clk`` in each of the two
+  groups in the register port's strip), so they are clock sinks and scan
+  elements like any other flop. The floorplan document ("Spare cells")
+  gives the plan.
+* The spare list, ``build/views/mansoura_ae_spares.txt`` from ``make
+  views``, names every spare cell with its cell, place (lower-left corner,
+  um), group and, for a flop, its clock. A metal-only ECO rewires spare
+  pins from that list, routes the touched nets with every other wire
+  held, and leaves cells, places and clocks as built. A spare flop keeps
+  its clock and takes its new D through a spare AND-OR hold multiplexer.
+  Run 29 made such a change (a revision bit and a scratch register) on a
+  copy of this layout in 20 rerouted nets, with sign-off's frozen check on
+  the base layers and its equivalence against patched RTL passing.
+* New timing views and SPEF. The mean clock arrivals above are release
+  1.4's (run 28): ``clk`` 246.5, 182.1 and 146.5 ps, ``mgmt_clk`` 144.9,
+  109.0 and 89.7 ps at SS, TT and FF. The macros' own clock gates are now
+  ICGx8DC, and at SS the flops' nominal arrivals span 221.2 to 267.7 ps,
+  the macros' 222.2 to 284.4 ps (latest late arrival 308.2 ps), and all
+  sinks spread 63.2 ps. The spare flops count as sinks in these figures.
+* Power over the traffic window is 73.03 mW (72.68 mW in release 1.3), of
+  which the spare cells draw 0.15 mW, mostly in their flops' clock pins.
+  The static drop is 1.30% on VDD and 1.04% on VSS. These rest on the
+  macros' abstract models and are estimates.
+* Scan. The 118 spare flops are in the chains, so the chains are stitched
+  anew: 26 of 353 flops and 6 of 352, chain 0 with its lockup latch and
+  the two ``mgmt_clk`` spare flops among its 89 management flops. The chip's
+  scan patterns must be generated again.
 
 What changes for the chip team in release 1.3 (``34384d3``), against
 release 1.2:
