@@ -233,7 +233,7 @@ def main():
     entries = []
     for label, instances, fill in UNITS:
         entries.append((fill, "%s %s" % (label, format(sum(counts[instance] for instance in instances), ","))))
-    entries.append((GREY, "clock tree, repair, other %s" % format(flow_cells, ",")))
+    entries.append((GREY, "clock tree, repair, other %s" % format(flow_cells - counts["spare"], ",")))
     entries.append((UNASSIGNED, "unassigned %s" % format(counts["unassigned"], ",")))
     entries.append((SPARE, "spare cells %s" % format(counts["spare"], ",")))
     swatches, legend_labels = legend(frame, entries, 4, 70.0)
