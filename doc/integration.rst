@@ -294,7 +294,7 @@ release  commit       what it is
                       traffic, with a clock gate in front of each macro
 1.3      ``34384d3``  the 1.2 function at a 1,000 ps core clock, which also
                       serves the 0.9 GHz slot
-1.4      (run 30)     the 1.3 function laid out afresh with spare cells for
+1.4      ``ef5368a``  the 1.3 function laid out afresh with spare cells for
                       metal-only changes
 =======  ===========  ===============================================================
 
@@ -326,7 +326,7 @@ What changes for the chip team in release 1.4, against release 1.3:
   held, and leaves cells, places and clocks as built. A spare flop keeps
   its clock and takes its new D through a spare AND-OR hold multiplexer.
   Run 29 made such a change (a revision bit and a scratch register) on a
-  copy of this layout in 20 rerouted nets, with sign-off's frozen check on
+  copy of this layout in 19 rerouted nets, with sign-off's frozen check on
   the base layers and its equivalence against patched RTL passing.
 * New timing views and SPEF. The mean clock arrivals above are release
   1.4's (run 28): ``clk`` 246.5, 182.1 and 146.5 ps, ``mgmt_clk`` 144.9,
