@@ -371,3 +371,16 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
      - 8 spare cells, 19 nets rerouted, 189.1 um of wire; ``frozen`` with
        the base layers kept, ``equiv`` and ``rtl`` against the patched RTL
        pass, and fail against the unpatched one
+   * - 30
+     - release 1.4 from a clean clone of ``ef5368a``; release 1.3 rebuilt
+       from ``34384d3`` in a clone made in an empty directory
+     - +68.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 10,190.1
+     - 1.4: ``make signoff`` (exit 0, 3,686 s) and ``--release`` (exit 0,
+       1,798 s), SIGNOFF PASS 31 checks each, every own check passes, DEF
+       byte-identical to run 28's; 1.3: ``make signoff`` exit 0 (3,674 s),
+       DEF byte-identical to run 24's
