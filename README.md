@@ -53,7 +53,7 @@ workload run at 1,000 ps).
 | Static IR drop per rail at the traffic-window power | <= 3% | 1.30% VDD, 1.04% VSS (estimate) |
 | Routing layers | signals M1 to M7, power M8 and M9 | as specified |
 | DRC, LVS | no error beyond a stock block's | pass |
-| Spare cells | about 50 groups, 1.5 to 2% of the cell area, every cell within 20 um | 59 groups of 28 cells, 197.9 um2 (1.94%), worst reach 17.8 um |
+| Spare cells (release 1.4's plan) | about 50 groups, 1.5 to 2% of the cell area, every cell within 20 um | 59 groups of 28 cells, 197.9 um2 (1.94%), worst reach 17.8 um |
 
 Setup, hold, power, IR drop, throughput, latency and the synthesized and
 placed counts are the sign-off command's figures. The clock, hold-buffer
@@ -140,17 +140,17 @@ when the content of its inputs changes.
 | `make routed-picture unit-picture` | `runs/routed.png` and `runs/units.png` from the final DEF |
 | `make bench` | the testbench's twelve runs (two-state), with the bound unit checks |
 | `make check-period` | the core period agrees in design.json, the limits and both modes' constraints |
-| `make bench-period-sweep` | the bench's `registers` run at every core period from 800 to 1,200 ps in 10 ps steps |
-| `make path-classes CLASS_DB=... CLASS_SPEF=...` | endpoints by path class at every mode and corner, and the worst setup paths in parts |
-| `make sequential-equivalence` | the proofs of the three SRAM wrappers against their release 1.1 form |
-| `make macro-model-equivalence` | the proofs of the wrapper proofs' macro-model copies against the locked models |
+| `make sequential-equivalence macro-model-equivalence` | the proofs of the SRAM wrappers against their release 1.1 form, and of their macro-model copies against the locked models |
 | `make bench-reset-write bench-reset-write-period-sweep` | the bench of resets during counter writes at 1,000 and 1,111 ps, and at every core period from 800 to 1,200 ps |
-| `make exact-checks` | the `registers` run's exact access-edge checks, counted with release 1.2's bench and the present one |
 | `make check-spares check-spares-case` | the spare groups of the final layout held to the plan and the 20 um reach, and four damaged copies that must fail |
 | `make trial` and `signoff run signoff/mansoura_ae_trial.toml --only frozen,equiv,rtl --out build/trial/signoff_logic` | the trial metal-only change on a copy of the final layout, and its sign-off (run 29) |
 | `make signoff` | every stage from synthesis to GDS, views and pictures, the sign-off command, and the project's own checks |
-| `python3 scripts/power_breakdown.py --signoff DIR --def DEF --flow build/flow` | power of a sign-off run by group, unit, clock network, hold-buffer kind and payload path |
 | `bash scripts/ci.sh` | the test command that CI runs (`.ci/run`) |
+
+Studies outside sign-off are described where they were first run: the
+power breakdown `scripts/power_breakdown.py` (run 14), `make path-classes`
+(runs 18 and 19), `make bench-period-sweep` (verification document) and
+`make exact-checks` (run 22).
 
 A release is signed off in a clean clone of its commit with `make signoff`
 and then `signoff run signoff/mansoura_ae.toml --release --out
