@@ -59,6 +59,9 @@ On the input link the block
 * takes a first beat only at the edges that the issue rules of
   :doc:`specification` allow, so ``hdr_in_tready`` may be low between headers
   and also between the two beats of one header when no credit is free,
+* takes no first beat while the intake is paused (see `Intake control and
+  status`_), but always takes the second beat of a header whose first beat
+  has moved,
 * holds ``hdr_in_tready`` low in every cycle in which the core reset acts,
 * never needs TVALID to stay high between the two beats of a header. A gap
   between beats only delays the list start.
@@ -113,7 +116,9 @@ address          target                   access
 0x4002           headers sent             read and write, 32 bits, wraps
 0x4003           malformed packets        read and write, 32 bits, wraps
 0x4004           list-length errors       read and write, 32 bits, wraps
-0x4005           revision                 read only, 0x00000101 (major 1, minor 1)
+0x4005           revision                 read only, 0x00000102 (major 1, minor 2)
+0x4006           intake control and       bit 0 ``pause`` read and write, bit 1
+                 status                   ``idle`` read only, bits 31:2 read 0
 all others       reserved                 writes are ignored, reads return 0
 ===============  =======================  ===========================================
 
@@ -211,14 +216,71 @@ before it relies on the count.
 Revision register
 ~~~~~~~~~~~~~~~~~
 
-The revision register at 0x4005 reads 0x00000101, and a write to it is
+The revision register at 0x4005 reads 0x00000102, and a write to it is
 acknowledged and changes nothing. The word names the revision of the
-function (major 1, minor 1), not the release of the layout, so it stays
-0x00000101 in release 1.2. Release 1.0 reads 0 at this address, and software
-tells it from later releases by reading the register. Releases 1.1 and 1.2
-read the same word and cannot be told apart by software. They need not be,
-because they behave identically at the ports (see `Releases`_). 0x4006 and
-0x4007 are reserved and read 0.
+function (major 1, minor 2), not the release of the layout. Release 1.0
+reads 0 at this address, releases 1.1 to 1.4 read 0x00000101 and release 1.5
+reads 0x00000102, so software tells 1.5, which has the intake pause, from
+the earlier releases by reading this register. Releases 1.1 to 1.4 read the
+same word and cannot be told apart by software. They need not be, because
+they behave identically at the ports (see `Releases`_). 0x4007 is reserved
+and reads 0.
+
+Intake control and status
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+0x4006 holds ``pause`` in bit 0 and ``idle`` in bit 1. Bits 31:2 read 0 and
+a write ignores them, and a write to bit 1 changes nothing. The core does
+reads and writes of 0x4006 at the access edge, as for the counters. A host
+that rewrites a list in place writes 1, polls until a read returns 3
+(``pause`` and ``idle``), rewrites the rows and writes 0.
+
+With ``pause`` written at access edge ``A``, the input link behaves as
+follows (``A+k`` is the ``k``-th ``clk`` edge after ``A``):
+
+===========================  ================================================
+write                        first beats on ``hdr_in``
+===========================  ================================================
+1, ``pause`` was 0           may still move at ``A`` and ``A+1``; none at
+                             ``A+2`` or later until ``pause`` is 0 again
+0, ``pause`` was 1           none at ``A`` or ``A+1``; may move from ``A+2``
+                             on, at the edges that the issue rules allow
+same value as ``pause``      no change
+===========================  ================================================
+
+A second beat of a header whose first beat has moved, and every beat of a
+malformed packet up to its TLAST, are taken as in release 1.4 whatever
+``pause`` is. ``hdr_in_tready`` is a register output, so it shows the
+intake's state one edge after the ready register decides it: it is low in
+the cycle after ``A+1`` unless the receiver waits for a second beat or drops
+a packet.
+
+A read with access edge ``X`` returns ``idle`` = 1 exactly when, before
+``X``, the receiver waited for a first beat (not inside a header, a drop run
+or a held one-beat packet) and all six credits were back. A header returns
+its credit at the edge after its second output beat moves. If the last
+header's second output beat moves at ``L``, reads with access edge ``L`` or
+``L+1`` return ``idle`` = 0 and reads from ``L+2`` on return 1, as long as
+no first beat moves in between. Output backpressure holds a header, and its
+credit, for as long as it lasts, so ``idle`` stays 0 until that header has
+left.
+
+Each reset alone acts on ``pause`` as follows:
+
+* The core reset clears ``pause`` in every cycle in which it acts, so the
+  intake is open after a core reset unless a write of 1 lands after it. A
+  write to 0x4006 that meets the core reset has the three outcomes of a
+  counter write (see `Status counters`_): done before the reset and
+  cleared, done again after the reset and in force, or either where the
+  order is free. Software writes 0x4006 again after a core reset.
+* A management reset alone leaves ``pause`` as it is, so a paused intake
+  stays shut through it. A write whose request fell before the core did the
+  access has no effect.
+
+After power-up the spurious access from the unknown request registers (see
+`Status counters`_) may set ``pause``. After both resets the host writes
+0x4006 while it loads the memories, 0 to open the intake, and until then the
+intake may be shut.
 
 Requests that meet
 ------------------
@@ -249,6 +311,15 @@ core reset during an access                     the core repeats the access afte
                                                 level had reached the management side (see "Status
                                                 counters" for a counter write); the host sees one
                                                 acknowledge; staged words survive
+a write of ``pause`` = 1 at the edge at which   the first beat moves and its header runs; one more first beat
+a first beat moves                              may move at the next edge, and none after it
+a read of ``idle`` while the last header        reads with access edge up to ``L+1`` return 0 and later
+leaves (second output beat at edge ``L``)       reads return 1
+management reset while paused                   ``pause`` stays 1 and the intake stays shut
+core reset while paused                         ``pause`` is cleared and the intake opens after the reset
+core reset during a write to 0x4006             the three outcomes of a counter write: done before the reset
+                                                and cleared, done again after it and in force, or either
+                                                where the order is free; software writes 0x4006 again
 ==============================================  ==============================================================
 
 Payload pass-through
@@ -283,4 +354,8 @@ release  commit    implementation                register port
                                                  wrap.
 1.1      676d575   ECO of the 1.0 layout         as described in this document
 1.2      872b6e1   new layout for lower power    unchanged from 1.1
+1.3      34384d3   new layout at 1,000 ps        unchanged from 1.1
+1.4      ef5368a   new layout with spare cells   unchanged from 1.1
+1.5      (open)    metal-only ECO of the 1.4     intake control and status at 0x4006, revision
+                   layout                        0x00000102, as described in this document
 =======  ========  ============================  =================================================

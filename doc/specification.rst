@@ -360,9 +360,10 @@ Status counters
 Three counters in the core domain count headers sent, malformed packets and
 list-length errors. They are 32 bits wide and wrap. A register write loads a
 counter, and a core reset clears it. Beside them, a read-only revision
-register at 0x4005 reads 0x00000101. :doc:`interface` gives the register
-map, the event rates and wrap times, what each reset does to the counters,
-and how earlier releases differ.
+register at 0x4005 reads 0x00000102 from release 1.5 (0x00000101 in
+releases 1.1 to 1.4). :doc:`interface` gives the register map, the event
+rates and wrap times, what each reset does to the counters, and how earlier
+releases differ.
 
 The lower half of each counter (bits 15:0) is clocked through its own clock
 gate, enabled by the counter's event, by a write to the counter or by the
@@ -375,6 +376,64 @@ both halves from the written word in the same cycle.
 The core reset takes priority over a write, and a write over the event. In a
 cycle in which the core reset acts the counter clears. Otherwise a write
 loads the written word, and otherwise the event counts.
+
+Intake pause
+~~~~~~~~~~~~
+
+From release 1.5 the word at 0x4006 lets software stop the intake of new
+headers, for example to rewrite a list of several bundle rows in place. A
+list spans up to six rows and each row commit is atomic, so a header that
+runs while its list is rewritten can see some old and some new bundles. The
+host sets ``pause``, polls ``idle`` until it reads 1, rewrites the rows and
+clears ``pause`` again.
+
+====  ========  ======  ======================================================
+bit   name      access  meaning
+====  ========  ======  ======================================================
+0     pause     R/W     1 stops the intake of first beats; cleared by the core
+                        reset
+1     idle      R       1 when the receiver waits for a first beat and all six
+                        credits are back
+31:2  reserved  R       read 0, writes are ignored
+====  ========  ======  ======================================================
+
+While ``pause`` is 1 the receiver takes no first beat. A header whose first
+beat has moved still takes its second beat, and a malformed packet that is
+being dropped still runs to its TLAST, so no header is split. Lists that have
+started finish, and headers inside the block leave as usual, after any output
+backpressure. The payload bus is not affected. With ``pause`` at 0 the block
+behaves exactly as release 1.4.
+
+The ready register of the input link takes ``first_allowed`` and not
+``pause`` at every edge at which the receiver will wait for a first beat, so
+``pause`` acts one edge after it is written. For a write to 0x4006 whose
+access edge (see :doc:`interface`) is ``A``:
+
+* Writing 1: a first beat can still move at ``A`` and at ``A+1``, and none
+  moves at ``A+2`` or later while ``pause`` stays 1. ``hdr_in_tready`` is
+  low from ``A+1`` on except while the receiver waits for a second beat or
+  drops a malformed packet.
+* Writing 0: ``hdr_in_tready`` can rise at ``A+1`` at the earliest, so the
+  first first beat moves at ``A+2`` or later, as the issue rules allow.
+
+``idle`` is read at the access edge ``X`` of the read from the state before
+that edge: the receiver waits for a first beat (it is not inside a header, a
+drop run or a held one-beat packet) and the sequencer holds six credits. A
+header holds a credit from its list start until the edge after its second
+output beat moves. If the last header's second output beat moves at edge
+``L`` and no first beat moves after it, a read with access edge ``L+1``
+still reads 0 and every read with access edge ``L+2`` or later reads 1.
+Software therefore polls ``idle``. With ``pause`` at 1, ``idle`` read as 1
+stays 1 until ``pause`` is cleared.
+
+The core reset clears ``pause`` in every cycle in which it acts, and a
+management reset alone leaves it as it is. A write to 0x4006 that meets a
+core reset has the three outcomes of a counter write (see :doc:`interface`),
+so software writes 0x4006 again after a core reset. At power-up the core may
+take one spurious access from the unknown request registers (see `Resets`_),
+and that access can set ``pause``. After both resets the host therefore
+writes 0x4006 as part of loading the memories (0 opens the intake), and until
+that write the intake may be shut.
 
 Resets
 ------
@@ -394,8 +453,8 @@ data, write enable) have no reset.
 reset             minimum length        what it clears
 ================  ====================  =====================================================
 ``rst_n``         4 cycles of ``clk``   receiver, sequencer, credits, pipeline valid flags,
-                                        output register and skid buffer, counters, core
-                                        side of the handshake
+                                        output register and skid buffer, counters, intake
+                                        pause (release 1.5), core side of the handshake
 ``mgmt_rst_n``    8 cycles of           request level, acknowledge, management side of the
                   ``mgmt_clk``          handshake
 ================  ====================  =====================================================
