@@ -349,7 +349,7 @@ def check_list(report, layout, groups, entries):
     report.expect("spare list", problems, f"{len(entries)} cells listed, the same instances, cells and positions as the DEF")
 
 
-def check_ties(report, layout, groups):
+def check_ties(report, layout, groups, used):
     problems = []
     checked = 0
     for group, members in sorted(groups.items()):
@@ -363,7 +363,7 @@ def check_ties(report, layout, groups):
             for kind in kinds:
                 for index in (0, 1):
                     instance = members.get(f"{kind}_{index}")
-                    if instance is None:
+                    if instance is None or instance in used:
                         continue
                     for pin in layout.pins(CONTENTS[kind], "INPUT"):
                         checked += 1
@@ -375,14 +375,14 @@ def check_ties(report, layout, groups):
     report.expect("ties", problems, f"{checked} gate inputs on their own group's tie nets")
 
 
-def check_outputs(report, layout, groups):
+def check_outputs(report, layout, groups, used):
     problems = []
     checked = 0
     for group, members in sorted(groups.items()):
         for kind in TIED_LOW + TIED_HIGH:
             for index in (0, 1):
                 instance = members.get(f"{kind}_{index}")
-                if instance is None:
+                if instance is None or instance in used:
                     continue
                 for pin in layout.pins(CONTENTS[kind], "OUTPUT"):
                     checked += 1
@@ -393,7 +393,7 @@ def check_outputs(report, layout, groups):
     report.expect("open outputs", problems, f"{checked} gate outputs open")
 
 
-def check_holds(report, layout, groups):
+def check_holds(report, layout, groups, used):
     problems = []
     for group, members in sorted(groups.items()):
         for index in (0, 1):
@@ -403,14 +403,42 @@ def check_holds(report, layout, groups):
             output, data = layout.net(flop, "QN"), layout.net(flop, "D")
             if output is None or layout.net(hold, "A") != output:
                 problems.append(f"{hold}/A is not on {flop}/QN")
-            if data is None or layout.net(hold, "Y") != data:
+            if flop in used:
+                pass
+            elif data is None or layout.net(hold, "Y") != data:
                 problems.append(f"{flop}/D is not driven by {hold}/Y")
             elif sorted(layout.nets[data]) != sorted([(hold, "Y"), (flop, "D")]):
                 problems.append(f"net {data} of {flop}/D has other pins")
             if output is not None:
                 problems += [f"{flop}/QN reaches {load}" for load in functional_loads(layout, output, {(hold, "A")})]
-    report.expect("hold loops", problems, "every spare flop holds its value through its own inverter "
-                  "and reaches only that inverter and the scan path")
+    report.expect("hold loops", problems, "every unused spare flop holds its value through its own inverter, "
+                  "and every spare flop reaches only that inverter and the scan path")
+
+
+def check_used(report, layout, groups, used):
+    """Each cell that an ECO lists as used is a spare and does work: a gate's
+    output drives a load, and a flop's D no longer comes from its hold
+    inverter alone."""
+    problems = []
+    spares = {name: (group, cell) for group, members in groups.items() for cell, name in members.items()}
+    for name in sorted(used):
+        if name not in spares:
+            problems.append(f"{name} is listed as used and is no spare cell")
+            continue
+        group, cell = spares[name]
+        master = layout.master(name)
+        if cell.startswith("flop_"):
+            hold = groups[group].get(cell.replace("flop", "hold"))
+            data = layout.net(name, "D")
+            if data is None or (hold and layout.net(hold, "Y") == data):
+                problems.append(f"{name} is listed as used and still holds its value through {hold}")
+            continue
+        outputs = [layout.net(name, pin) for pin in layout.pins(master, "OUTPUT")]
+        if not any(len([c for c in layout.nets.get(net, []) if c != (name, pin)]) > 0
+                   for net, pin in zip(outputs, layout.pins(master, "OUTPUT")) if net):
+            problems.append(f"{name} is listed as used and drives nothing")
+    detail = f"{len(used)} used: {' '.join(sorted(used))}" if used else "none used"
+    report.expect("used spares", problems, detail)
 
 
 def functional_loads(layout, net, allowed):
@@ -640,6 +668,7 @@ def main():
     parser.add_argument("--spares", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--reach", type=float, default=20.0, help="um from every cell to the nearest spare cell")
+    parser.add_argument("--used", help="list of the spare cells that an ECO uses, one name a line")
     args = parser.parse_args()
 
     try:
@@ -648,12 +677,20 @@ def main():
         chains = read_chains(args.chains)
         entries = read_spare_list(args.spares)
         groups = group_members(layout)
+        used = set()
+        if args.used:
+            with open(args.used) as handle:
+                used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+            if not used:
+                raise InputError(f"no spare cells in {args.used}")
         report = Report()
         check_list(report, layout, groups, entries)
         check_contents(report, layout, groups)
-        check_ties(report, layout, groups)
-        check_outputs(report, layout, groups)
-        check_holds(report, layout, groups)
+        check_ties(report, layout, groups, used)
+        check_outputs(report, layout, groups, used)
+        check_holds(report, layout, groups, used)
+        if args.used:
+            check_used(report, layout, groups, used)
         check_scan_enable(report, layout, groups)
         check_clocks(report, layout, groups, entries, traced_clocks(layout, groups))
         check_strip(report, layout, groups, entries)
