@@ -6,3 +6,4 @@ include tools/scan.mk
 include tools/proof.mk
 include tools/exact.mk
 include tools/trial.mk
+include tools/eco.mk
