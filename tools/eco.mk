@@ -134,8 +134,15 @@ eco-scan-sim:
 	@$(MAKE) --no-print-directory scan-sim SCAN_DIR=$(ECO_BUILD)/scan SCAN_ODB=$(ECO_BUILD)/mansoura_ae.odb \
 	  SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt
 
+# The clock report reads the hold-cell lists beside its database, which the
+# start step copies into the ECO's folder.
 eco-clock-report:
-	@$(MAKE) --no-print-directory clock-report FLOW_BUILD=$(ECO_BUILD) CLOCK_REPORT_DB=$(ECO_BUILD)/mansoura_ae.odb
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@CLOCK_DB=$(abspath $(ECO_BUILD)/mansoura_ae.odb) CLOCK_FIGURES=$(abspath $(ECO_BUILD)/reports/clock.txt) \
+	  CLOCK_GATES=$(abspath $(ECO_BUILD)/reports/clock_gates.txt) \
+	  CLOCK_LIMITS=scripts/clock_limits.tcl FLOW_BUILD=$(abspath $(ECO_BUILD)) FLOW_SDC=$(abspath $(SDC_FUNC)) \
+	  $(CLOCK_REPORT) > $(ECO_BUILD)/logs/clock_report.log 2>&1; status=$$?; \
+	  grep '^clock report' $(ECO_BUILD)/logs/clock_report.log || tail -20 $(ECO_BUILD)/logs/clock_report.log; exit $$status
 
 eco-slvt-share:
 	@$(MAKE) --no-print-directory slvt-share SCAN_DIR=$(ECO_BUILD)/scan SCAN_DEF=$(ECO_BUILD)/mansoura_ae.def
@@ -163,3 +170,25 @@ eco-check-spares-case:
 	  grep -qF "$$message" $(ECO_BUILD)/spares_case/$$name.log || { echo "eco spares case: $$name failed without '$$message'"; exit 1; }; \
 	done
 	@echo "eco spares case: both damaged lists fail"
+
+# Setup and hold of the ends that the ECO touches, before (release 1.4) and
+# after, in both modes at every corner, on each layout's own view SPEF
+ECO_ENDS := spare_g40_flop_0/D u_hdr_in.ready$$_DFF_P_/D u_reg_port.core_rdata[0]$$_DFF_P_/D \
+  u_reg_port.core_rdata[1]$$_DFF_P_/D u_hdr_in.state[0]$$_DFF_P_/D u_hdr_in.state[1]$$_DFF_P_/D
+ECO_ENDS_DIR := $(ECO_BUILD)/ends
+
+.PHONY: eco-end-slack
+
+eco-end-slack:
+	@mkdir -p $(ECO_ENDS_DIR)
+	@for layout in before:$(FLOW_BUILD)/mansoura_ae.odb:$(BUILD)/views after:$(ECO_BUILD)/mansoura_ae.odb:$(ECO_VIEWS); do \
+	  name=$${layout%%:*}; rest=$${layout#*:}; db=$${rest%%:*}; views=$${rest#*:}; \
+	  for mode in func shift; do for corner in SS TT FF; do \
+	    ( END_DB=$(abspath .)/$$db END_SPEF=$(abspath .)/$$views/mansoura_ae_$$corner.spef END_CORNER=$$corner \
+	      END_SDC=$(abspath constraints/mansoura_ae_$$mode.sdc) END_PINS='$(ECO_ENDS)' \
+	      END_OUT=$(abspath $(ECO_ENDS_DIR))/$${name}_$${mode}_$${corner}.txt \
+	      $(PNR) -threads 2 -no_splash -exit scripts/end_slack.tcl > $(ECO_ENDS_DIR)/$${name}_$${mode}_$${corner}.log 2>&1; \
+	      grep -q '^end slack: done' $(ECO_ENDS_DIR)/$${name}_$${mode}_$${corner}.log \
+	        || { echo "eco: end slack $$name $$mode $$corner failed"; tail -5 $(ECO_ENDS_DIR)/$${name}_$${mode}_$${corner}.log; } ) & \
+	  done; wait; done; done
+	@set -o pipefail; python3 scripts/end_slack_table.py $(ECO_ENDS_DIR) | tee $(ECO_ENDS_DIR)/table.rst
