@@ -533,9 +533,8 @@ For coverage this means the following:
   CI no core reset acts right after the last input beat of a header,
   although the core reset run is written to place one. Only
   ``make bench-4state`` covers that case, and line and branch coverage
-  cannot show its absence. The sign-off command builds the bench with its
-  own Verilator options, which we did not examine, so its runs may miss
-  the case as well.
+  cannot show its absence. Sign-off's own Verilator builds miss the case
+  too (below).
 
 The bench is left as it is. Since release 1.4 the project's Verilator
 builds (``make bench`` and the benches built the same way) turn the
@@ -544,6 +543,33 @@ runs pass with it at 1,000 ps, and ``core_reset`` then ends on 370 headers
 (374 without it, 377 in the four-state simulator, the rest of the gap
 being the argument order). We did not instrument that build to watch the
 resets after the last beat themselves.
+
+Sign-off builds the bench with Verilator itself, and its builds keep the
+fault. We read what run 30's sign-off left in its bench check's folder: the
+command line of the build, the generated C++ and the log of each run. The
+command line has no ``-fno-const-bit-op-tree``, and neither have those of
+its coverage, mutant, netlist and activity builds. In the generated C++ all
+79 inlined copies of ``drain`` test ``src_q``, ``exp_q`` and ``out_beat``
+but not ``src_cur``, and the second term of the arming condition is
+``arm_event == 1`` alone. The project's own build (``make bench``) in run
+30 keeps the term in all 81 copies of ``drain`` and in the arming
+condition. The closing lines of the runs differ the same way:
+
+==============  ========================  ===========================
+run             sign-off's bench check    project's Verilator build
+==============  ========================  ===========================
+``core_reset``  374 headers, 30,948       370 headers, 30,948 cycles
+                cycles
+``registers``   3,792 headers, 50,485     3,793 headers, 50,485 cycles
+                cycles
+==============  ========================  ===========================
+
+Sign-off's release run and its netlist, coverage and mutant runs of
+``core_reset`` also end on 374 headers. Its bench check passed in run 30
+(SIGNOFF PASS), so it passes without the two tests, and we list this as a
+weakness rather than a fault of the tool. Only the project's own Verilator
+build, which keeps the term, and ``make bench-4state`` can arm a core reset
+right after the last input beat.
 
 Interpretations
 ---------------

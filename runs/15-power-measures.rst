@@ -25,9 +25,8 @@ region                     wire per bit against about 285 straight      of its w
 3 Clock tree for power     898 tree buffers draw 3.76 mW, 1.30 of it    part of the 1.30 mW      not run: under 1% of the total,
                            in the cells; the rest drives the sinks'                              with 4.8 ps of skew margin in
                            pins and wire, which any tree must                                    run 14
-4 Sizing and threshold     standard-cell leakage is 0.058 mW at TT,     nothing measurable from  not pursued: laypnr's power
-voltage after timing       sign-off's power corner                      threshold swaps          recovery (``repair_timing
-                                                                                                 -recover_power 100``) changed no
+4 Sizing and threshold     standard-cell leakage is 0.058 mW at TT,     nothing measurable from  not pursued: the power recovery
+voltage after timing       sign-off's power corner                      threshold swaps          of ``repair_timing`` changed no
                                                                                                  cell of trial a's routed layout
 5 RTL gating of            9,952 of 11,173 flops are behind clock       35.7 mW                  trial a: 35.97 mW off the macros'
 registers that load        gates; the free ones are the payload stages                           figure, 104.77 to 68.97 mW
