@@ -374,6 +374,23 @@ set change {
   u_reg_port.core_rdata[1]$_DFF_P_ D eco_rdata_1_d
 }
 
+# Manhattan distance in um from an instance to the nearest other pin of a net
+proc tap_distance {net inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return [microns $best]
+}
+
 # A spare input must sit on a tie of its group and a spare flop's D on its
 # hold inverter. A register pin is cut from the net that it is on.
 set spare_cells {}
@@ -413,6 +430,8 @@ foreach {inst_name pin net_name} $change {
     set net_name [$net getName]
   } elseif {[dict exists $signals $net_name]} {
     set net [dict get $signals $net_name]
+    set tap [tap_distance $net $inst]
+    puts [format "eco: %s/%s taps %s (%s) %.1f um from its nearest pin" $inst_name $pin $net_name [$net getName] $tap]
     set net_name [$net getName]
   } elseif {[string match eco_* $net_name]} {
     set net [$block findNet $net_name]

@@ -25,6 +25,7 @@ UNITS = [
 GREY = "#6f747c"
 UNASSIGNED = "#ffffff"
 SPARE = "#00ff66"
+USED_SPARE = "#ff00ff"
 
 # Cells added by the layout flow, known by the prefixes of their names
 CLOCK_TREE = ("clkbuf_",)
@@ -160,8 +161,18 @@ def main():
     design = Design(os.environ["FLOW_DEF"], connections=True)
     units, rounds = assign(design, pins)
 
+    # An ECO's used spare cells, drawn apart and framed by group
+    used = set()
+    if os.environ.get("FLOW_USED_SPARES"):
+        with open(os.environ["FLOW_USED_SPARES"]) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        missing = sorted(used - set(design.components))
+        if not used or missing:
+            sys.exit("unit picture: FAIL, used spare cells not in the DEF: %s" % (" ".join(missing) or "none listed"))
+    used_boxes = collections.defaultdict(list)
+
     group = {instance: number for number, (_, instances, _) in enumerate(UNITS) for instance in instances}
-    grey, unassigned, spare = len(UNITS), len(UNITS) + 1, len(UNITS) + 2
+    grey, unassigned, spare, used_spare = len(UNITS), len(UNITS) + 1, len(UNITS) + 2, len(UNITS) + 3
     counts = collections.Counter()
     named = collections.Counter()
     served = collections.Counter()
@@ -171,7 +182,10 @@ def main():
             continue
         unit = units.get(name)
         kind = category(name) or ("other" if unit == "other" else None)
-        if kind == "spare":
+        if kind == "spare" and name in used:
+            counts["used spare"] += 1
+            layer = used_spare
+        elif kind == "spare":
             counts[kind] += 1
             layer = spare
         elif kind:
@@ -189,8 +203,10 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         cells.append((layer, (x, y, x + width, y + height)))
+        if layer == used_spare:
+            used_boxes[name.split("_")[1]].append((x, y, x + width, y + height))
 
-    flow_cells = counts["clock tree"] + counts["repair"] + counts["other"] + counts["spare"]
+    flow_cells = counts["clock tree"] + counts["repair"] + counts["other"] + counts["spare"] + counts["used spare"]
     logic = len(cells) - flow_cells
     share = counts["unassigned"] / max(logic, 1)
     print("unit picture: %d cells without fill and taps, %d of them outside the clock tree, repair, "
@@ -201,7 +217,7 @@ def main():
         for instance in instances:
             print("unit picture: %-18s %7d %7d %7d %7d" % (instance, counts[instance], named[instance],
                                                           counts[instance] - named[instance], served[instance]))
-    for kind in ("clock tree", "repair", "other", "spare", "unassigned"):
+    for kind in ("clock tree", "repair", "other", "spare", "used spare", "unassigned"):
         print("unit picture: %-18s %7d" % (kind, counts[kind]))
     print("unit picture: %d cells unassigned, %.2f%% of those outside the clock tree, repair and scan and "
           "reset paths" % (counts["unassigned"], 100.0 * share))
@@ -215,8 +231,9 @@ def main():
     # cells cover only about 29% of the die outside the macros, so a pixel
     # is drawn at full strength once they cover a third of it.
     frame = Frame(design.die, legend_height=37.0)
-    area = coverage(frame, cells, len(UNITS) + 3)
-    palette = np.array([color(fill) for _, _, fill in UNITS] + [color(GREY), color(UNASSIGNED), color(SPARE)])
+    area = coverage(frame, cells, len(UNITS) + 4)
+    palette = np.array([color(fill) for _, _, fill in UNITS]
+                       + [color(GREY), color(UNASSIGNED), color(SPARE), color(USED_SPARE)])
     total = area.sum(axis=0)
     mixed = np.einsum("khw,kc->hwc", area, palette) / np.maximum(total, 1e-9)[:, :, None]
     image = np.empty((frame.height, frame.width, 3))
@@ -233,9 +250,12 @@ def main():
     entries = []
     for label, instances, fill in UNITS:
         entries.append((fill, "%s %s" % (label, format(sum(counts[instance] for instance in instances), ","))))
-    entries.append((GREY, "clock tree, repair, other %s" % format(flow_cells - counts["spare"], ",")))
+    entries.append((GREY, "clock tree, repair, other %s" % format(
+        flow_cells - counts["spare"] - counts["used spare"], ",")))
     entries.append((UNASSIGNED, "unassigned %s" % format(counts["unassigned"], ",")))
     entries.append((SPARE, "spare cells %s" % format(counts["spare"], ",")))
+    if used:
+        entries.append((USED_SPARE, "spare cells used by the ECO %d, framed by group" % counts["used spare"]))
     swatches, legend_labels = legend(frame, entries, 4, 70.0)
     legend_labels.append(Label("Registers and clock gates keep the unit of their RTL path, and other logic "
                                "takes the unit of the registers it feeds.", frame.die[0], frame.legend_top - 28.0,
@@ -244,6 +264,14 @@ def main():
     shapes = swatches + [("fill", "#dee2e6", pin_marks(design)), ("frame", OUTLINE, [design.die])]
     for name, box in macros:
         shapes.append(("frame", UNITS[group[instance_of(name)]][2], [box]))
+    # Used cells are a few pixels each, so each group gets a frame 3 um
+    # outside its used cells and its name.
+    for spare_group, boxes in sorted(used_boxes.items()):
+        frame_box = (min(b[0] for b in boxes) - 3.0, min(b[1] for b in boxes) - 3.0,
+                     max(b[2] for b in boxes) + 3.0, max(b[3] for b in boxes) + 3.0)
+        shapes.append(("frame", USED_SPARE, [frame_box]))
+        labels.append(Label(spare_group, frame_box[0], frame_box[3] + 1.0, 3.0, False, "left"))
+        print("unit picture: %s has %d used spare cells" % (spare_group, len(boxes)))
     shapes.append(("text", TEXT, labels + edge_labels(design) + legend_labels))
     render(frame, image, shapes, os.environ["FLOW_PICTURE"], 64)
     print("unit picture: %d by %d pixels, %.1f s" % (frame.width, frame.height, time.time() - start))

@@ -36,6 +36,12 @@ function_lane() {
     step reset-write make bench-reset-write
     step reset-write-case make bench-reset-write-fault
     step reset-write-clock make bench-reset-write-clock-faults
+
+    # release 1.5: the ECO configuration's lock, design, bench and mutants
+    # on the patched copies
+    step eco-source make eco-src
+    step eco-function signoff run signoff/mansoura_ae_eco.toml --only lock,design,bench,mutants \
+        --out build/ci/eco_function -j 8
 }
 
 flow_lane() {
