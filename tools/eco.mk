@@ -192,3 +192,29 @@ eco-end-slack:
 	        || { echo "eco: end slack $$name $$mode $$corner failed"; tail -5 $(ECO_ENDS_DIR)/$${name}_$${mode}_$${corner}.log; } ) & \
 	  done; wait; done; done
 	@set -o pipefail; python3 scripts/end_slack_table.py $(ECO_ENDS_DIR) | tee $(ECO_ENDS_DIR)/table.rst
+
+# Mask layers whose shapes differ from the 1.4 GDS, compared layer by layer
+.PHONY: eco-gds-layers eco-picture eco-drc-windows
+
+eco-gds-layers:
+	@mkdir -p $(ECO_BUILD)/reports
+	@set -o pipefail; $(PYTHON_EXE) scripts/compare_gds_layers.py $(FLOW_BUILD)/mansoura_ae.gds $(ECO_BUILD)/mansoura_ae.gds \
+	  | tee $(ECO_BUILD)/reports/gds_layers.txt
+
+# The unit picture of the ECO layout with the used spares framed
+eco-picture: runs/units-1-5.png
+
+runs/units-1-5.png: $(call eco_sum,flow/unit_picture.py flow/routed_picture.py $(ECO_BUILD)/mansoura_ae.def $(ECO_BUILD)/spares_used.txt)
+	@mkdir -p $(ECO_BUILD)/logs
+	@FLOW_DEF=$(abspath $(ECO_BUILD)/mansoura_ae.def) FLOW_USED_SPARES=$(abspath $(ECO_BUILD)/spares_used.txt) \
+	  FLOW_PICTURE=$(abspath $@) $(PYTHON_EXE) flow/unit_picture.py \
+	  > $(ECO_BUILD)/logs/unit_picture.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/unit_picture.log; exit 1; }
+	@grep '^unit picture:' $(ECO_BUILD)/logs/unit_picture.log | tail -6
+
+# DRC windows that the touched nets cross, against the draws of sign-off's
+# DRC in the given output folders (ECO_DRC_RUNS)
+ECO_DRC_RUNS ?= $(BUILD)/signoff/mansoura_ae_eco
+
+eco-drc-windows:
+	@set -o pipefail; $(PYTHON_EXE) scripts/drc_windows.py --start $(ECO_BUILD)/start.def --eco $(ECO_BUILD)/mansoura_ae.def \
+	  --nets $(ECO_BUILD)/reports/eco_nets.txt $(ECO_DRC_RUNS) | tee $(ECO_BUILD)/reports/drc_windows.txt
