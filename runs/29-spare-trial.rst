@@ -267,3 +267,13 @@ The DRC deck ran on the windows that sign-off drew. Two of them hold
 ``core_rdata[0]`` and part of the new wire to it, but none holds group g40
 or g29, so the deck did not see the spare cells' new connections. The
 router's check of the whole layout is the only rule check there.
+
+The trial's files
+-----------------
+
+The trial's script, patch, design file and configuration (``eco/trial.tcl``,
+``eco/trial_rtl.patch``, ``eco/trial_design.json``,
+``signoff/mansoura_ae_trial.toml``) and its make rules (``tools/trial.mk``)
+left main when release 1.5's ECO replaced the trial. Commit ``4ef269b`` is
+the last that holds them, and ``git checkout 4ef269b`` with ``make trial``
+builds the trial again.

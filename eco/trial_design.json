@@ -1,94 +1,0 @@
-{
-  "top": "mansoura_ae",
-  "files": [
-    "build/trial/rtl/mae_action_mem.v",
-    "build/trial/rtl/mae_alu_slot.v",
-    "build/trial/rtl/mae_bundle_mem.v",
-    "build/trial/rtl/mae_clock_gate.v",
-    "build/trial/rtl/mae_decode.v",
-    "build/trial/rtl/mae_execute.v",
-    "build/trial/rtl/mae_hdr_in.v",
-    "build/trial/rtl/mae_hdr_out.v",
-    "build/trial/rtl/mae_payload.v",
-    "build/trial/rtl/mae_realign.v",
-    "build/trial/rtl/mae_reg_port.v",
-    "build/trial/rtl/mae_reset_sync.v",
-    "build/trial/rtl/mae_sequencer.v",
-    "build/trial/rtl/mae_sram_256x128.v",
-    "build/trial/rtl/mae_sram_256x256.v",
-    "build/trial/rtl/mae_sram_256x64.v",
-    "build/trial/rtl/mae_sync.v",
-    "build/trial/rtl/mae_template_mem.v",
-    "build/trial/rtl/mansoura_ae.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "mgmt_clk",
-      "period_ns": 4.0,
-      "target_ns": 4.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "mgmt_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "mansoura_ae_tb",
-    "files": [
-      "model/mae_model.sv",
-      "tb/mae_tb_pkg.sv",
-      "tb/mansoura_ae_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=short +seed=1",
-      "+test=stalls +seed=1",
-      "+test=conflicts +seed=1",
-      "+test=conflicts +seed=2",
-      "+test=realign +seed=1",
-      "+test=malformed +seed=1",
-      "+test=registers +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=mgmt_reset +seed=1"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/mae_model.sv",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram_256x128",
-    "fakeram7_256x256"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/mansoura_ae_func.sdc",
-      "constraints/mansoura_ae_shift.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
