@@ -5,5 +5,4 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/proof.mk
 include tools/exact.mk
-include tools/trial.mk
 include tools/eco.mk
