@@ -554,6 +554,104 @@ same layout (run 23).
 All figures here come from the flow's own timer. Every path through a
 fakeram is an estimate, since the macro views are typical only.
 
+Release 1.5 ECO plan
+--------------------
+
+Release 1.5 adds the intake pause and idle status of :doc:`specification`
+("Intake pause") to the routed 1.4 database in metal and vias alone. The
+patched RTL needs one register bit and 20 gates. Each gate is mapped to a
+spare cell of the group nearest the nets that it taps, and the script
+``eco/pause.tcl`` finds those nets by what they compute from their
+registers (an address or data decode, the framing state, the credit count,
+the core reset) and takes the copy nearest the spare cell. Only the
+status read and status write terms are taken by the names that synthesis
+gave them, each checked against the registers that it must reach. The
+distances below are from the spare cell to the nearest pin of the tapped
+net in the 1.4 database.
+
+=================  ==================  =========================================  ==============
+spare cell         term                inputs (tap distance)                      function
+=================  ==================  =========================================  ==============
+g29 ``ao21_0``     address 6           addr[2] (10.9 um), addr[1:0] = 2 (11.1)    AND (B low)
+g29 ``ao21_1``     address 5           addr[2] (0.3), addr[1:0] = 1 (10.3)        AND (B low)
+g29 ``nand2_0``    pause write, low    status write (12.7), address 6
+g29 ``inv_0``      pause write         pause write, low
+g29 ``nand2_1``    revision read, low  status read (10.9), address 5
+g29 ``inv_1``      revision read       revision read, low
+g29 ``ao22_0``     0x4006 read         status read (0.9), address 6               AND (B low)
+g40 ``aoi22_0``    next pause, low     write and wdata[0] (35.3), write low and
+                                       pause (0.4)
+g40 ``nor2_0``     pause D             core reset (22.5), next pause low          synchronous
+                                                                                  clear
+g40 ``flop_0``     ``pause``           pause D                                    spare flop
+g40 ``ao22_0``     read data bit 0     old D (16.3) and revision read low,
+                                       0x4006 read and pause (1.1)
+g40 ``buf4_0``     pause, west         pause (0.5)                                long wire
+g49 ``xnor2_0``    framing next is     framing D bits 0 (5.1) and 1 (5.5)
+                   FIRST or HOLD
+g49 ``nand2_0``    ready allowed       pause west, framing next FIRST or HOLD
+g49 ``ao21_0``     ready D             old ready D (2.7), ready allowed           AND (B low)
+g49 ``nand2_1``    waiting, low        framing FIRST (1.1), credits[0] low (5.1)
+g49 ``ao21_1``     credits not full    credits[1] low (6.0), high tie,            OR
+                                       credits[2] low (4.6)
+g49 ``nor2_0``     ``idle``            waiting low, credits not full
+g49 ``buf4_0``     idle, east          idle                                       long wire
+g28 ``ao21_0``     read data bit 1     0x4006 read and idle, revision read
+                   set
+g28 ``ao21_1``     read data bit 1     set term, high tie, old D (13.5)           OR
+=================  ==================  =========================================  ==============
+
+The ready register of the input link keeps its function with ``pause`` at
+0. Its new D is the old D AND NOT (``pause`` AND the framing's next state
+is FIRST or HOLD), and the next state is read from the framing register's
+own D, which is 00 for FIRST and under the core reset and 11 for HOLD. So
+the second beat of a header and a drop run still open the link, as the
+specification requires. Read data bit 0 becomes the old bit with the
+revision read removed (0x101 has bit 0 set) plus ``pause`` at 0x4006, and
+bit 1 becomes the old bit plus the revision read (bit 1 of 0x102) plus
+``idle`` at 0x4006. ``idle`` is FIRST AND credits = 6, from the framing and
+credit registers' inverted outputs.
+
+The pause bit is ``spare_g40_flop_0``, whose clock pin is already a sink of
+the ungated leaf ``clknet_leaf_87_clk`` (the core reset synchronizer's
+leaf), and which keeps that leaf and its place on its scan chain. Its hold
+inverter ``spare_g40_hold_0`` stays and now gives the true ``pause`` to the
+hold multiplexer, the read multiplexer and the buffer of the long wire. The
+multiplexer is an AOI22 into a NOR2 whose other input is the core reset, so
+``pause`` clears synchronously while the core reset acts.
+
+Two wires run across the die: ``pause`` from g40 (140, 121 um) to the
+receiver's g49 (89, 144 um), and ``idle`` from g49 back to g28 (115, 95 um).
+Each is driven by a spare BUFx4 so that neither the hold loop nor a x1 gate
+drives 70 to 90 um of wire. Every other new net stays within its group or
+runs 20 to 35 um between neighbouring groups.
+
+The change touches 44 nets, which is the configuration's ``nets_rerouted``
+bound: the 20 new nets, the 13 existing nets that gain a spare input
+(address and data decodes, status read and write, core reset, framing D
+bits, the receiver's FIRST term, the three credit bits), the three
+register D nets that move to a spare's input (``u_hdr_in.ready``,
+``core_rdata[0]`` and ``core_rdata[1]``), the pause flop's hold net, and
+seven tie nets that lose or gain spare inputs. No cell is added, removed,
+moved or resized, and the clock tree is not touched.
+
+Expected slack of each touched end, from the 1.4 layout's own views (our
+timer on the 1.4 SPEF, ``make eco-end-slack``) and about 12 to 18 ps for
+each x1 gate and 25 ps for each buffered long wire at SS:
+
+======================  =============  ================  =============  ============
+end                     1.4 setup, SS  expected, SS      1.4 hold, FF   expected, FF
+======================  =============  ================  =============  ============
+``u_hdr_in.ready/D``    +91.8 ps       about +55 ps      +56.9 ps       +55 ps or more
+``core_rdata[0]/D``     +166.8 ps      about +120 ps     +72.4 ps       +30 ps or more
+``core_rdata[1]/D``     +150.4 ps      about +110 ps     +94.8 ps       +90 ps or more
+``spare_g40_flop_0/D``  (hold loop)    over +250 ps      +20.6 ps       +20 ps or more
+======================  =============  ================  =============  ============
+
+Every end keeps more than the 20 ps setup goal at SS and the 5 ps hold goal
+at FF, so the plan needs no hold repair. Had one been needed, it would use
+the spare BUFx2 and BUFx4 of the group. Run 32 gives the measured figures.
+
 Releases 1.1 and 1.2
 --------------------
 
