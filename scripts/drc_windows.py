@@ -132,6 +132,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--eco", required=True, help="DEF after the ECO")
     parser.add_argument("--nets", required=True, help="touched nets, one name a line first")
+    parser.add_argument("--all", action="store_true", help="exit 3 while a needed window is not drawn")
     parser.add_argument("runs", nargs="+", help="sign-off output folders that ran drc")
     args = parser.parse_args()
 
@@ -176,7 +177,7 @@ def main():
             undrawn.append(tile)
     print(f"drc windows: {len(needed) - len(undrawn)} of {len(needed)} needed windows drawn; not drawn: "
           f"{' '.join(f'({c}, {r})' for c, r in undrawn) or 'none'}")
-    return 0
+    return 3 if args.all and undrawn else 0
 
 
 if __name__ == "__main__":
