@@ -218,3 +218,26 @@ ECO_DRC_RUNS ?= $(BUILD)/signoff/mansoura_ae_eco
 eco-drc-windows:
 	@set -o pipefail; $(PYTHON_EXE) scripts/drc_windows.py --start $(ECO_BUILD)/start.def --eco $(ECO_BUILD)/mansoura_ae.def \
 	  --nets $(ECO_BUILD)/reports/eco_nets.txt $(ECO_DRC_RUNS) | tee $(ECO_BUILD)/reports/drc_windows.txt
+
+# Further draws of sign-off's DRC, three at a time and at most twelve,
+# until every window that a touched net crosses has been drawn. The first
+# draw is the whole ECO run's own.
+ECO_DRC_BATCHES := 1,2,3 4,5,6 7,8,9 10,11,12
+
+.PHONY: eco-drc-draws
+
+eco-drc-draws:
+	@runs="$(BUILD)/signoff/mansoura_ae_eco"; \
+	for batch in $(ECO_DRC_BATCHES); do \
+	  if $(PYTHON_EXE) scripts/drc_windows.py --all --start $(ECO_BUILD)/start.def --eco $(ECO_BUILD)/mansoura_ae.def \
+	      --nets $(ECO_BUILD)/reports/eco_nets.txt $$runs > /dev/null; then break; fi; \
+	  for seed in $${batch//,/ }; do \
+	    ( signoff run signoff/mansoura_ae_eco.toml --only drc --seed $$seed --out $(BUILD)/signoff/eco_drc_seed$$seed \
+	      > $(ECO_BUILD)/logs/drc_seed$$seed.log 2>&1 ) & \
+	  done; wait; \
+	  for seed in $${batch//,/ }; do \
+	    grep -q '^PASS  drc' $(ECO_BUILD)/logs/drc_seed$$seed.log || { echo "eco: DRC draw $$seed did not pass"; exit 1; }; \
+	    runs="$$runs $(BUILD)/signoff/eco_drc_seed$$seed"; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory eco-drc-windows ECO_DRC_RUNS="$$runs"
