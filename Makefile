@@ -60,7 +60,7 @@ OWN_CHECKS := check-period check-period-case bench bench-4state check-floorplan 
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/mansoura_ae_eco
 ECO_OWN_CHECKS := eco-bench eco-bench-4state eco-bench-reset-write eco-xcheck eco-xcheck-synth eco-xcheck-final \
   eco-scan-sim eco-clock-report eco-slvt-share eco-check-spares eco-check-spares-case eco-lef-compare \
-  eco-gds-layers eco-picture eco-end-slack
+  eco-gds-layers eco-picture eco-end-slack eco-end-slack-signoff
 
 signoff:
 	$(MAKE) synth

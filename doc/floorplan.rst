@@ -635,22 +635,24 @@ register D nets that move to a spare's input (``u_hdr_in.ready``,
 seven tie nets that lose or gain spare inputs. No cell is added, removed,
 moved or resized, and the clock tree is not touched.
 
-Expected slack of each touched end, from the 1.4 layout's own views (our
-timer on the 1.4 SPEF, ``make eco-end-slack``) and about 12 to 18 ps for
-each x1 gate and 25 ps for each buffered long wire at SS:
+Expected slack of each touched end, from release 1.4's sign-off reports
+(run 30, per-endpoint slack in both modes) and about 12 to 18 ps for each
+x1 gate and 25 ps for each buffered long wire at SS:
 
 ======================  =============  ================  =============  ============
 end                     1.4 setup, SS  expected, SS      1.4 hold, FF   expected, FF
 ======================  =============  ================  =============  ============
-``u_hdr_in.ready/D``    +91.8 ps       about +55 ps      +56.9 ps       +55 ps or more
-``core_rdata[0]/D``     +166.8 ps      about +120 ps     +72.4 ps       +30 ps or more
-``core_rdata[1]/D``     +150.4 ps      about +110 ps     +94.8 ps       +90 ps or more
-``spare_g40_flop_0/D``  (hold loop)    over +250 ps      +20.6 ps       +20 ps or more
+``u_hdr_in.ready/D``    +97.4 ps       about +60 ps      +58.6 ps       +55 ps or more
+``core_rdata[0]/D``     +185.3 ps      about +140 ps     +71.5 ps       +30 ps or more
+``core_rdata[1]/D``     +159.7 ps      about +115 ps     +92.5 ps       +90 ps or more
+``spare_g40_flop_0/D``  (hold loop)    over +250 ps      +20.2 ps       +20 ps or more
 ======================  =============  ================  =============  ============
 
-Every end keeps more than the 20 ps setup goal at SS and the 5 ps hold goal
-at FF, so the plan needs no hold repair. Had one been needed, it would use
-the spare BUFx2 and BUFx4 of the group. Run 32 gives the measured figures.
+The hold of ``core_rdata[0]`` falls because ``pause`` reaches it through one
+AO22 from a flop beside it. Every end keeps more than the 20 ps setup goal
+at SS and the 5 ps hold goal at FF, so the plan needs no hold repair. Had
+one been needed, it would use the spare BUFx2 and BUFx4 of the group. Run 32
+gives the measured figures.
 
 Releases 1.1 and 1.2
 --------------------
