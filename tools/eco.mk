@@ -241,3 +241,13 @@ eco-drc-draws:
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory eco-drc-windows ECO_DRC_RUNS="$$runs"
+
+# The same table from sign-off's own per-endpoint slack of release 1.4's run
+# and the ECO's run
+ECO_BEFORE_RUN ?= $(SIGNOFF_OUT)
+
+.PHONY: eco-end-slack-signoff
+
+eco-end-slack-signoff:
+	@set -o pipefail; python3 scripts/end_slack_table.py --signoff $(ECO_BEFORE_RUN) $(BUILD)/signoff/mansoura_ae_eco $(foreach end,$(ECO_ENDS),'$(end)') \
+	  | tee $(ECO_ENDS_DIR)/table_signoff.rst
