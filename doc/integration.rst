@@ -296,15 +296,55 @@ release  commit       what it is
                       serves the 0.9 GHz slot
 1.4      ``ef5368a``  the 1.3 function laid out afresh with spare cells for
                       metal-only changes
+1.5      (open)       the intake pause and idle status at 0x4006, as a metal-only
+                      ECO of the 1.4 layout with 21 of its spare cells
 =======  ===========  ===============================================================
 
 Each release is rebuilt from its commit in a clean clone whose ``build/``
 is empty: ``make signoff`` builds it from synthesis to GDS and the views and
 signs it off, and ``signoff run signoff/mansoura_ae.toml --release --out
-build/signoff/release`` is the release run. At ``676d575`` the first
+build/signoff/release`` is the release run. From release 1.5 on, ``make
+signoff`` builds release 1.4 and then the 1.5 ECO on its database, and the
+1.5 release run is ``signoff run signoff/mansoura_ae_eco.toml --release
+--out build/signoff/release_eco``. At ``676d575`` the first
 command builds release 1.0 and then the 1.1 ECO on it (views in
 ``build/eco/views/``), and the release run is ``signoff run
 signoff/mansoura_ae_eco.toml --release --out build/signoff/release_eco``.
+
+What changes for the chip team in release 1.5, against release 1.4:
+
+* Base masks. Every cell of release 1.4 keeps its place, size and
+  orientation, and the clock tree and the M1 and V0 shapes are unchanged.
+  Compared layer by layer (``make eco-gds-layers``), the GDS differs from
+  release 1.4's in M2 to M7 and V1 to V6 and in no other layer, so a chip
+  built on 1.4's base masks takes release 1.5 with new masks for those
+  twelve layers. M8, M9, V7 and V8, the supply layers, are unchanged.
+* Pins, outline, pin order, supply pins and the LEF are release 1.4's
+  (``make eco-lef-compare``).
+* Register map. 0x4006 becomes the intake control and status word: bit 0
+  ``pause`` (read and write, cleared by the core reset) stops the intake of
+  new headers, and bit 1 ``idle`` (read only) tells that no header is held
+  in the block. The revision word at 0x4005 reads 0x00000102, and software
+  tells release 1.5 from 1.1 to 1.4 (0x00000101) by it. With ``pause`` at 0
+  the block behaves exactly as release 1.4. :doc:`interface` ("Intake
+  control and status") gives the exact edges.
+* Start-up. A spurious access at power-up may set ``pause``, so the host
+  writes 0x4006 after both resets, while it loads the memories (0 opens
+  the intake), and again after any core reset.
+* New views from ``make eco-views`` in ``build/eco/views/``: the netlist,
+  SPEF and Liberty at SS, TT and FF, the SDC of each mode, the GDS, and the
+  spare list ``mansoura_ae_spares_marked.txt``, in which the 21 cells that
+  the ECO uses are marked ``used`` and the other 1,631 ``free``.
+* Timing. The ECO adds gates on three paths. The worst setup path is now
+  the input ready register's, at +64.3 ps at SS (+68.3 ps in release 1.4),
+  and hold stays +6.7 ps at FF. The clock tree is not touched, and the
+  clock report of the ECO layout gives release 1.4's figures above within
+  0.6 ps.
+* Scan. The pause bit is a spare flop that was already in the chains, so
+  the chains and their order are release 1.4's, and so are the chip's scan
+  patterns for shifting. Captured values of that flop and of the three
+  registers whose D changed differ, so a pattern set that checks captured
+  values must be generated again.
 
 What changes for the chip team in release 1.4, against release 1.3:
 
