@@ -960,6 +960,189 @@ than power-up, since the bench never loads the macros directly. The bench
 model is read by Yosys's Verilog reader rather than by the simulators, and
 its four-state reading is Yosys's encoding, not the simulator's.
 
+Release 1.5: intake pause
+-------------------------
+
+Release 1.5 adds the intake control and status word at 0x4006 and the
+revision word 0x00000102, as a metal-only ECO of the 1.4 layout. The 1.4
+model and benches stay as they are. Their release 1.5 forms are two patches,
+``eco/model.patch`` and ``eco/tb.patch``, which ``make eco-src`` applies to
+copies beside the patched RTL. Both were written from the specification
+("Intake pause", "Resets") and the interface document ("Intake control and
+status", "Requests that meet") by someone other than the author of the RTL
+change, without reading that change.
+
+Model and checks in every run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model keeps ``pause`` and the edges at which it took each value, that is
+the access edge ``A`` of each write and every edge at which the core reset
+acts.
+Where the bench does not know an access edge to the edge, the change is held
+as either value from the request to ``reg_ack``. From this history the model
+gives the intake rule. A first beat may move at edge ``e`` only if ``pause``
+stood at 0 after edge ``e-2``, and ``hdr_in_tready`` must be low after edge
+``e`` if ``pause`` stood at 1 after ``e-1`` and no packet has begun. These
+are the edges of the interface table, so first beats still move at ``A`` and
+``A+1`` after a write of 1, and none moves at ``A`` or ``A+1`` after a write
+of 0.
+
+The bench applies both rules to every first beat and every cycle of every
+run. It predicts ``idle`` from the port events alone. A read with access
+edge ``X`` must return 1 exactly when every packet whose first beat moved
+before ``X`` has had its last beat before ``X`` and its second output beat at
+``X-2`` or earlier. The access edge is the malformed counter's calibrated
+event edge (see `Status counters`_), because that counter counts a packet at
+the edge of its last beat. A read of 0x4006 with a clear access edge and no
+reset near it is checked to the bit, and any other read only for bits 31:2
+and a ``pause`` that cannot have changed.
+
+Because the spurious access at power-up may set ``pause``, every run writes 0
+to 0x4006 after both resets, as the host does. The registers run no longer
+treats 0x4006 as reserved (0x4008 takes its place in the list), reads the
+revision 0x00000102, and writes 0xFFFFFFFF and then 0xFFFFFFFE to 0x4006,
+which must read back 3 and 2.
+
+Tests
+~~~~~
+
+Sign-off allows twelve runs, and ``design.json`` already has twelve. The
+pause tests therefore run at the end of ``registers``, where the access edge
+is already calibrated, and ``+test=pause`` runs them alone. The power-up test
+is the start of ``mgmt_reset``, and ``+test=power_up`` runs it with a short
+traffic phase.
+
+=================================  ===================================================================
+test                               what it checks
+=================================  ===================================================================
+write at a first beat              a write of 1 with a header's first beat placed from ``A-2`` to
+                                   ``A+3``. Beats up to ``A+1`` move on their edge, later ones wait,
+                                   and after a placed write of 0 at ``A'`` the held beat moves at
+                                   exactly ``A'+2``.
+write inside a packet              the write lands while a header waits 5 cycles for its second beat,
+                                   during a five-beat drop run, and while a one-beat packet taken at
+                                   the earliest edge after a six-bundle header is held. The packet runs
+                                   to its end and leaves, and the header behind it waits.
+idle at the exit                   a header held at the closed output, then let go so that its second
+                                   output beat moves at ``L``. Reads with access edges ``L-2`` to
+                                   ``L+3`` and ``L+8`` give ``idle`` 0 up to ``L+1`` and 1 from
+                                   ``L+2``, paused (3) and not paused (2). A read during the hold gives
+                                   0, and with ``pause`` at 1 ``idle`` stays 1 with a header offered.
+idle inside a packet               ``idle`` is 0 while a header waits for its second beat and during a
+                                   drop run, with every credit back
+pause in traffic                   16 pauses of 5 to 80 cycles in mixed traffic (one-beat, drop and
+                                   holed packets, gaps) with 70% output ready, each with a read
+list rewrite                       three rounds of 40 headers on a six-bundle list, in which the host
+                                   pauses, polls until 3, rewrites all six rows and opens. Bundle
+                                   ``k`` XORs its own tag into word ``k``, so a header that mixed old
+                                   and new bundles would differ from the model. The header waiting at
+                                   the intake moves at ``A+2``.
+core reset while paused            in mid-traffic with headers inside, followed by a read and, in a
+                                   second case, a write of 1 in the first cycle after the reset ends.
+                                   ``pause`` reads 0, and the next first beat moves at the fourth edge
+                                   after the pin rises.
+management reset while paused      ``pause`` reads 1 in the first cycle after the reset ends, and no
+                                   first beat moves until a write of 0, after which the waiting one
+                                   moves at ``A+2``
+power-up                           the management reset comes 24 ``mgmt_clk`` cycles after time 0,
+                                   with the port holding a write of 0xFFFFFFFF to 0x4006 meanwhile.
+                                   After both resets the host writes the counters, reads 0x4006
+                                   (``idle`` 1, ``pause`` either), offers a header, which must wait
+                                   while ``pause`` reads 1, and writes 0, after which it must move.
+=================================  ===================================================================
+
+Verilator starts the management side from zeros, takes the spurious write
+and reads ``pause`` 1 after both resets. The four-state simulator holds the
+management side unknown until its reset, takes no access and reads 0. Both
+outcomes are allowed.
+
+The bench of resets during counter writes adds 16 core reset cases (the reset
+acting from 3 cycles before the access cycle to 12 after it) and 10
+management reset cases during a write of 0x4006, judged by the three
+outcomes of a counter write. A read of 0x4006 must give ``idle`` 1 and the
+expected ``pause``, and with ``pause`` at 1 ``hdr_in_tready`` must stay low
+for 100 cycles with a first beat offered, before a write of 0 opens the
+intake and traffic must flow.
+
+The four-state reset check reads 0x4002 to 0x4006 after its second core reset
+(0, 0, 0, 0x102 and 2), writes 0 to 0x4006 and reads 2 again. It judges
+``hdr_in_tready`` only from the first edge at which the second core reset
+acts, since the spurious access before the management reset may leave
+``pause`` unknown, and nothing clears it before the core reset acts again.
+Every other control output is judged as before.
+
+Results
+~~~~~~~
+
+The figures come from the simulation rules (``make bench``,
+``bench-4state``, ``bench-reset-write`` and ``xcheck``), run on copies of
+``rtl/``, ``model/`` and ``tb/`` patched as ``make eco-src`` patches them.
+
+===================================  ==========================================================
+run                                  result
+===================================  ==========================================================
+``make bench``, twelve entries       12 of 12 pass. The workload prints 166.67 Mpps and 13
+                                     cycles, as in release 1.4. Its traffic window starts and
+                                     ends 28 ns later (11,087 and 14,738 ns) because of the
+                                     host's write of 0x4006.
+``make bench-4state``                12 of 12 pass
+``+test=pause``, seeds 1 to 3        all pass in both simulators, each with 104 writes and 52
+                                     reads of 0x4006 at exact access edges
+``make bench-reset-write``           12 of 12 pass, every phase bin hit
+``make xcheck``                      passes, with 18 of 18 macros and 7 of 7 status accesses
+===================================  ==========================================================
+
+The 1.4 bench fails on the patched RTL, as it should. Its ``registers`` run
+reads revision 00000102 where it expects 00000101 and 0x4006 as 00000003 after
+its write to a reserved address, after which the paused intake leaves 299
+headers unsent. The 1.4 reset check and reset-write bench fail on the
+revision word alone (four-state simulator).
+
+Every new check was seen to fail on a damaged copy of the patched RTL. The
+main bench ran in the four-state simulator with ``+test=pause``,
+``registers`` and ``mgmt_reset``:
+
+=================================  ==============================================================
+damaged copy                       first failures
+=================================  ==============================================================
+``eco_intake_term_missing``        ``hdr_in_tready is high after edge ... with the intake paused
+                                   and no packet begun`` (pause, registers)
+``eco_pause_one_edge_late``        the same message at ``A+1`` (pause, registers)
+``eco_pause_blocks_second_beat``   ``the packet offered at edge ... moved from ... to -1``, a
+                                   split header (pause, registers)
+``eco_idle_one_edge_early``        ``intake register read 00000003 at access edge L+1, not
+                                   00000001`` (pause, registers)
+``eco_idle_without_receiver``      ``intake register read 00000002 while a header waits for its
+                                   second beat, not 00000000`` (pause, registers)
+``eco_pause_kept_by_core_reset``   ``core reset acting from 8 cycles after the access cycle, write
+                                   97be5de5 to 4006: 0x4006 read 00000003, expected 00000002``
+                                   in the reset-write bench in both simulators,
+                                   ``hdr_in_tready x`` after the second core reset in the reset
+                                   check, and in the main bench ``hdr_in_tready is unknown``
+                                   (pause, registers) and the power-up check (mgmt_reset)
+=================================  ==============================================================
+
+The copies are made by the patches of these names in ``tests/cases/``, which
+apply to the patched RTL. In order, the ready register loses the ``pause``
+term, samples ``pause`` through an extra flop, also takes ``pause`` for the
+second beat and the drop run, and ``idle`` is taken from the sequencer's next
+credit count, drops the receiver's state, and ``pause`` loses its reset.
+
+What remains open:
+
+* The main bench's damaged copies ran in the four-state simulator only. A
+  Verilator build of the bench takes about 5 minutes.
+* Sign-off's bench, mutant and coverage checks were not run on the release
+  1.5 benches.
+* ``mgmt_reset`` passes on every damaged copy except the one that keeps
+  ``pause`` through the core reset, so the pause checks rest on ``registers``.
+* With twelve runs allowed, the pause tests run with seed 1 only in
+  ``design.json``. Seeds 2 and 3 were run by hand.
+* A held one-beat packet is read as not idle, but no read is placed on the
+  single edge of the hold. A core reset during a write of 0x4006 is judged in
+  the reset-write bench only, and the main bench counts ``pause`` as either
+  value from such a write until the next one.
+
 Not covered
 -----------
 
