@@ -458,6 +458,82 @@ of each logic cell (3.35 um2, floorplan document, "Spare cells").
        trial change of run 29, in which a spare flop takes a D through a
        spare AO22 hold multiplexer.
 
+Release 1.5 findings
+--------------------
+
+The plan's section on release 1.5, the intake pause and idle status as a
+metal-only ECO of release 1.4, was reviewed once before any work on it, by
+one reviewer who had only the requirements, the plan and the released
+design's documents, scripts and sign-off reports (Q1 to Q5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The core may take one spurious access from the unknown request
+       registers at power-up, which can set ``pause``. In the four-state
+       reset check ``pause`` and the ready register's D are then unknown,
+       and ``hdr_in_tready`` is unknown until the second core reset; in
+       silicon the intake can stay shut after both resets.
+     - high
+     - The reset order stays free. After both resets the host writes
+       0x4006 while it loads the memories, and until then the intake may
+       be shut (specification, "Intake pause"). The four-state check
+       judges ``hdr_in_tready`` from the second core reset, with its reason
+       in the bench.
+     - ``make eco-xcheck``, ``eco-xcheck-synth`` and ``eco-xcheck-final``
+       on the patched RTL, its synthesis and the ECO netlist, and the
+       power-up case at the start of the ``mgmt_reset`` run (also
+       ``+test=power_up``).
+   * - Q2
+     - A core reset that meets a write of 0x4006 can find it done and
+       clear it, or find it not done and repeat it after the reset, so
+       ``pause`` can be 1 after the reset, against a rule that the intake
+       opens after a core reset.
+     - medium
+     - The table of requests that meet gives the counter writes' three
+       outcomes for a write of 0x4006, and software writes 0x4006 again
+       after a core reset (interface, "Intake control and status").
+     - The reset-write bench's 16 core-reset and 10 management-reset cases
+       on writes of 0x4006, in ``make eco-bench-reset-write`` and sign-off's
+       extra bench.
+   * - Q3
+     - The four-state reset bench and the reset-write bench also expect
+       revision 0x101 and fail on the 1.5 netlist, and the latter would
+       fail sign-off's mutant check.
+     - low
+     - ``eco/tb.patch`` covers every bench that reads the register port:
+       the main bench, the reset-write bench and the four-state check.
+     - The ECO configuration's bench, extra bench and mutant checks, and
+       the four-state check on the ECO netlist.
+   * - Q4
+     - Sign-off's DRC draws a fifth of the 10 um windows, and the ECO's
+       wires cross about 20 or more of them, so one run is unlikely to
+       draw them all.
+     - medium
+     - Sign-off's DRC is run again with further seeds, each with its own
+       output folder, at most 12, and the windows drawn and not drawn are
+       recorded. Those never drawn are covered only by the router's check.
+     - ``make eco-drc-draws`` and the DRC-window table of the ECO's run
+       record.
+   * - Q5
+     - The credit comes back at the edge after the last output beat moves,
+       so a read whose access edge is that edge reads ``idle`` 0 while the
+       output register is already empty.
+     - low
+     - ``idle`` is defined by the framing state and the six credits, and
+       the specification gives the edge from which it reads 1 (``L+2``);
+       software polls it.
+     - The ``registers`` run's reads of ``idle`` at access edges ``L-2`` to
+       ``L+3`` and ``L+8`` around a header held by output backpressure
+       (also ``+test=pause``).
+
 Suspected, not shown
 --------------------
 
