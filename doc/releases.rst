@@ -18,6 +18,8 @@ release  commit       what it is                                               s
                       speed grade), which also serves the 0.9 GHz slot
 1.4      ``ef5368a``  the 1.3 function laid out afresh with 59 spare-cell      run 30
                       groups for metal-only changes
+1.5      (open)       the intake pause and idle status at 0x4006, a            run 34
+                      metal-only ECO of the 1.4 layout with 21 spare cells
 =======  ===========  =======================================================  =============
 
 The figures of the present release stand in the README against the
@@ -318,11 +320,17 @@ threshold voltages each offered under 1% of the total.
 Rebuilding a release
 --------------------
 
-Release 1.4 is rebuilt in a clone of ``ef5368a`` whose ``build/`` is empty,
-beside the folder of locked files so that the lock check compares them::
+Release 1.5 is rebuilt in a clone of its commit whose ``build/`` is empty,
+beside the folder of locked files so that the lock check compares them.
+``make signoff`` builds release 1.4 from synthesis to GDS and then the 1.5
+ECO on its database, and signs off both; the release runs follow::
 
     make signoff
+    signoff run signoff/mansoura_ae_eco.toml --release --out build/signoff/release_eco
     signoff run signoff/mansoura_ae.toml --release --out build/signoff/release
+
+Release 1.4 alone is rebuilt the same way from ``ef5368a``, with the first
+and last commands.
 
 An older release is rebuilt from its commit in a clone made in an empty
 directory (not beside a folder of locked files), whose ``build/`` is empty.

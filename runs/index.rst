@@ -384,3 +384,26 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
        1,798 s), SIGNOFF PASS 31 checks each, every own check passes, DEF
        byte-identical to run 28's; 1.3: ``make signoff`` exit 0 (3,674 s),
        DEF byte-identical to run 24's
+   * - 31
+     - reading of run 30's saved stage databases (no new run)
+     - +68.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 10,190.1
+     - SLVT share by stage: the repair on global-route estimates swapped
+       6,497 cells to SLVT and added 2,098 (12.98% to 20.74% against 1.3);
+       0.19 mW above LVT at TT
+   * - 32
+     - release 1.5 ECO on a copy of run 30's database; sign-off without the
+       function checks; 12 further DRC draws
+     - +64.3
+     - 0
+     - +6.7
+     - 0
+     - 0 (router); deck 0 in 13 draws
+     - 10,190.1
+     - 21 spare cells, 44 nets rerouted, 510.2 um of wire, no cell changed;
+       frozen, equiv, rtl, timing, LVS pass; 12 mask layers differ; 51 of
+       64 windows of the touched nets drawn, 6 with new metal never
