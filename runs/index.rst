@@ -407,3 +407,15 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
      - 21 spare cells, 44 nets rerouted, 510.2 um of wire, no cell changed;
        frozen, equiv, rtl, timing, LVS pass; 12 mask layers differ; 51 of
        64 windows of the touched nets drawn, 6 with new metal never
+   * - 33
+     - the ECO configuration's function checks, then the whole configuration
+       with ``--record``, on run 32's layout
+     - +64.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 10,190.1
+     - SIGNOFF PASS 31 checks (2,429 s); mutants and coverage 100%, no
+       survivor; nets_rerouted 44 of 44; power 73.03 mW, IR 1.30/1.04%;
+       own checks pass
