@@ -102,7 +102,8 @@ end                             corner  setup before  setup after  hold before  
 ``core_rdata[1]/D``             FF      433.0         402.0        92.5         99.5
 ==============================  ======  ============  ===========  ===========  ==========
 
-In shift mode the hold figures are the same and setup has 7 to 9 ns more.
+In shift mode the hold figures are the same and setup has 7 to 9 ns more
+(both modes at every corner in ``runs/33-touched-ends.txt``).
 The state bits gain one load each (the XNOR2) and appear because their D
 nets were touched. Every end keeps the 20 ps setup and 5 ps hold goals, so
 no hold repair was needed and no spare buffer was spent on one. The plan
