@@ -419,3 +419,16 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
      - SIGNOFF PASS 31 checks (2,429 s); mutants and coverage 100%, no
        survivor; nets_rerouted 44 of 44; power 73.03 mW, IR 1.30/1.04%;
        own checks pass
+   * - 34
+     - release 1.5 from a clean clone of ``f7a0568``: release 1.4 rebuilt
+       from synthesis and the 1.5 ECO on it
+     - +64.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 10,190.1
+     - ``make signoff`` exit 0 (7,073 s), SIGNOFF PASS for both
+       configurations, every own check passes; ``--release`` of the ECO
+       exit 0 (2,496 s); 1.4 DEF byte-identical to run 30's, ECO DEF to
+       run 33's
