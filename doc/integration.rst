@@ -296,7 +296,7 @@ release  commit       what it is
                       serves the 0.9 GHz slot
 1.4      ``ef5368a``  the 1.3 function laid out afresh with spare cells for
                       metal-only changes
-1.5      (open)       the intake pause and idle status at 0x4006, as a metal-only
+1.5      ``f7a0568``  the intake pause and idle status at 0x4006, as a metal-only
                       ECO of the 1.4 layout with 21 of its spare cells
 =======  ===========  ===============================================================
 

@@ -356,6 +356,6 @@ release  commit    implementation                register port
 1.2      872b6e1   new layout for lower power    unchanged from 1.1
 1.3      34384d3   new layout at 1,000 ps        unchanged from 1.1
 1.4      ef5368a   new layout with spare cells   unchanged from 1.1
-1.5      (open)    metal-only ECO of the 1.4     intake control and status at 0x4006, revision
+1.5      f7a0568   metal-only ECO of the 1.4     intake control and status at 0x4006, revision
                    layout                        0x00000102, as described in this document
 =======  ========  ============================  =================================================

@@ -18,7 +18,7 @@ release  commit       what it is                                               s
                       speed grade), which also serves the 0.9 GHz slot
 1.4      ``ef5368a``  the 1.3 function laid out afresh with 59 spare-cell      run 30
                       groups for metal-only changes
-1.5      (open)       the intake pause and idle status at 0x4006, a            run 34
+1.5      ``f7a0568``  the intake pause and idle status at 0x4006, a            run 34
                       metal-only ECO of the 1.4 layout with 21 spare cells
 =======  ===========  =======================================================  =============
 
