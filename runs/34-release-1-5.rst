@@ -10,7 +10,7 @@ three release commands one after the other:
 * ``signoff run signoff/mansoura_ae_eco.toml --release --out
   build/signoff/release_eco``: exit 0 after 2,496 s, SIGNOFF PASS, 32 checks.
 * ``signoff run signoff/mansoura_ae.toml --release --out
-  build/signoff/release``: running when this record was first written.
+  build/signoff/release``: exit 0 after 1,991 s, SIGNOFF PASS, 31 checks.
 
 ``make signoff`` built release 1.4 from synthesis to GDS and its views,
 then the patched copies, the patched RTL's netlist, the ECO on the 1.4
@@ -54,7 +54,6 @@ runs it on 1.4's views only. The touched ends' before-and-after table that
 ``make signoff`` wrote (``make eco-end-slack-signoff``) equals
 ``runs/33-touched-ends.txt``.
 
-What was not run: CI was not timed alone at this commit before landing
-(its ECO lane took 388 s from a fresh clone while this run's 1.4 sign-off
-shared the machine); the further DRC draws were not repeated in the clone,
-since the GDS shapes equal those that run 32 drew.
+What was not run: the further DRC draws were not repeated in the clone,
+since the GDS shapes equal those that run 32 drew. CI's time alone is
+given below once measured.

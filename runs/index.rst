@@ -430,5 +430,5 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
      - 10,190.1
      - ``make signoff`` exit 0 (7,073 s), SIGNOFF PASS for both
        configurations, every own check passes; ``--release`` of the ECO
-       exit 0 (2,496 s); 1.4 DEF byte-identical to run 30's, ECO DEF to
-       run 33's
+       (exit 0, 2,496 s) and of 1.4 (exit 0, 1,991 s) SIGNOFF PASS; 1.4
+       DEF byte-identical to run 30's, ECO DEF to run 33's

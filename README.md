@@ -11,18 +11,20 @@ flat, so sign-off's timing is its flat timing.
 
 <img src="runs/units-1-5.png" width="480" alt="Release 1.5 layout coloured by unit, with the 59 spare groups in green and the four groups whose spare cells the ECO uses (g28, g29, g40, g49) framed in magenta: bundle memory along the north edge, action-data and template memories along the south edge, execute (west) and realign (east) in the corridor between them">
 
-**Release 1.5 is being signed off at commit `f7a0568` (run 34, in a clean
-clone); until that run is recorded here, the figures below are run 33's on
-the same sources.** Release 1.5 adds an intake pause and idle
+**Release 1.5 is commit `f7a0568`.** It adds an intake pause and idle
 status word at register address 0x4006 and the revision word 0x00000102
 (specification, "Intake pause"), made in metal and vias alone on release
 1.4's routed database with 21 of its spare cells: no cell was added,
 removed, moved or resized, the clock tree and the base layers are 1.4's,
 and 12 mask layers (M2 to M7, V1 to V6) change. With `pause` at 0 the
 block behaves exactly as release 1.4. `make signoff` builds release 1.4 and
-then the ECO on its database, and signs off both. Run 33 gave SIGNOFF PASS for the ECO
-configuration with every own check on the ECO passing
-([run 33](runs/33-eco-signoff.rst)).
+then the ECO on its database, and signs off both. Run 34 did so in a clean
+clone beside the folder of locked files: `make signoff` gave SIGNOFF PASS
+for both configurations with every own check passing, and both release
+runs gave SIGNOFF PASS, with `tb/pending` empty
+([run 34](runs/34-release-1-5.rst)). The 1.4 DEF it rebuilt is
+byte-identical to run 30's. Later commits add only records, documents and
+this README.
 
 Release 1.4 (`ef5368a`), whose database the ECO starts from, and the
 earlier releases, their figures and how each is rebuilt are in
@@ -30,8 +32,7 @@ earlier releases, their figures and how each is rebuilt are in
 
 ## Targets and results
 
-The figures come from run 33 on commit `24351a1` (the ECO configuration)
-and run 32 (the own layout checks). Power is sign-off's
+The figures come from run 34 on commit `f7a0568`. Power is sign-off's
 figure over the workload's traffic window (600 headers of six-bundle lists
 at full rate, with new payload data every cycle, from 11,087 to 14,738 ns of
 the workload run at 1,000 ps; the host's start-up write of 0x4006 moved the
@@ -73,7 +74,7 @@ count. The `cells` entry of the sign-off limits (100,000) is a ceiling.
 
 ## Closed and open
 
-The figures of this section come from commit `24351a1`. Closed in
+The figures of this section come from commit `f7a0568` (runs 32 to 34). Closed in
 release 1.5:
 
 * The specification and the interface document give the intake word's
@@ -91,7 +92,8 @@ release 1.5:
   (floorplan document, "Release 1.5 ECO plan"; [run 32](runs/32-eco-layout.rst)).
 * `signoff/mansoura_ae_eco.toml` holds the ECO to the frozen 1.4 layout and
   to every 1.4 goal; bench, coverage, mutants, gate-level simulation,
-  equivalence, timing, power, IR, DRC and LVS pass ([run 33](runs/33-eco-signoff.rst)).
+  equivalence, timing, power, IR, DRC and LVS pass ([run 33](runs/33-eco-signoff.rst),
+  [run 34](runs/34-release-1-5.rst)).
 * The SLVT rise of release 1.4 is traced by stage and path class
   ([run 31](runs/31-slvt-trace.rst)), and sign-off's own Verilator builds
   were read for the two dropped null tests (verification document).
@@ -165,7 +167,8 @@ power breakdown `scripts/power_breakdown.py` (run 14), `make path-classes`
 Release 1.5 is signed off in a clean clone of its commit with `make
 signoff` and then `signoff run signoff/mansoura_ae_eco.toml --release --out
 build/signoff/release_eco` and `signoff run signoff/mansoura_ae.toml
---release --out build/signoff/release`. CI runs the function checks
+--release --out build/signoff/release`. Run 34 ran them on `f7a0568` in
+7,073 s, 2,496 s and 1,991 s. CI runs the function checks
 of both configurations with mutants (coverage for 1.4's), the flow through
 global placement with its gate, the spare check on the legalized
 placement, equivalence, early sign-off and the own checks with their bad
