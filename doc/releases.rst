@@ -368,8 +368,12 @@ A release is signed off with two commands in a clean clone of its commit,
 at the flow's fixed thread counts. ``make signoff`` runs every stage from
 synthesis to GDS, the views and pictures, the sign-off command and every own
 check. ``signoff run signoff/mansoura_ae.toml --release --out
-build/signoff/release`` is the release run. Run 30 ran them on ``ef5368a``
-in 3,686 s and 1,798 s, run 24 on ``34384d3`` in 7,035 s and 3,864 s, and
+build/signoff/release`` is the release run. From release 1.5,
+``make signoff`` also builds the ECO and runs its configuration, and
+``signoff run signoff/mansoura_ae_eco.toml --release --out
+build/signoff/release_eco`` is the ECO's release run; run 34 ran the three
+commands on ``f7a0568`` in 7,073 s, 2,496 s and 1,991 s. Run 30 ran release
+1.4's two on ``ef5368a`` in 3,686 s and 1,798 s, run 24 on ``34384d3`` in 7,035 s and 3,864 s, and
 runs 17, 13 and 10 did so for releases 1.2, 1.1 and 1.0.
 
 These are the project's own checks in ``make signoff``, and each also runs
@@ -393,6 +397,12 @@ on a bad input that it must fail:
 * the Liberty views against the port budgets, and the abstract against
   release 1.0's
 * the spare groups against the plan and the 20 um reach (from release 1.4)
+* from release 1.5, on the patched copies and the ECO layout: both benches,
+  the reset-write bench, the four-state reset check on the RTL, its
+  synthesis and the ECO netlist, the scan shift simulation, the clock
+  report, the SLVT share, the spare check with the used cells named (and
+  two damaged lists), the LEF and pin order against 1.4's, the mask layers
+  that differ, the touched ends before and after, and the picture
 
 CI runs all of them but the routed-layout checks, the reset-write period
 sweep and the macro-model proofs (13 minutes), on the flow through global
