@@ -55,5 +55,10 @@ runs it on 1.4's views only. The touched ends' before-and-after table that
 ``runs/33-touched-ends.txt``.
 
 What was not run: the further DRC draws were not repeated in the clone,
-since the GDS shapes equal those that run 32 drew. CI's time alone is
-given below once measured.
+since the GDS shapes equal those that run 32 drew.
+
+After the three commands, with nothing else running, ``.ci/run`` from a
+fresh clone of ``9c7c010`` (release 1.5's sources with runs 31 to 34's
+records) passed 31 steps in 766 s, against 640 s for 29 steps on release
+1.4. The new lane's two steps (``make eco-src`` and the ECO configuration's
+lock, design, bench and mutants) took 413 s beside the other two lanes.

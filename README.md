@@ -172,9 +172,9 @@ build/signoff/release_eco` and `signoff run signoff/mansoura_ae.toml
 of both configurations with mutants (coverage for 1.4's), the flow through
 global placement with its gate, the spare check on the legalized
 placement, equivalence, early sign-off and the own checks with their bad
-inputs, in three lanes. The ECO lane took 388 s from a fresh clone while
-other runs shared the machine; CI as a whole was not timed alone at this
-commit.
+inputs, in three lanes. Timed alone from a fresh clone of `9c7c010`
+(release 1.5's sources with its records), `.ci/run` passed 31 steps in
+766 s.
 
 The sign-off command `signoff` (installed on the machine, version 1.6d) is a
 tool the project needs. `signoff/mansoura_ae.toml` configures it for
