@@ -1,4 +1,7 @@
-# Release 1.5 ECO on the 1.4 database: patched copies of the RTL, model and
+# Release 1.5 ECO on the 1.4 database, kept for rebuilding release 1.5 at
+# commit f7a0568, where tools.mk includes it. Release 1.6 lays the merged RTL
+# out anew, so the build no longer reads this file.
+# Patched copies of the RTL, model and
 # benches, gatesyn on the patched RTL, the ECO in laypnr, its views and the
 # project's own checks on the ECO layout
 

@@ -5,4 +5,3 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/proof.mk
 include tools/exact.mk
-include tools/eco.mk
