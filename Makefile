@@ -54,27 +54,14 @@ OWN_CHECKS := check-period check-period-case bench bench-4state check-floorplan 
   sequential-equivalence sequential-equivalence-case macro-model-equivalence macro-model-equivalence-case \
   check-spares check-spares-case
 
-# Release 1.5 follows on the same build: the ECO on the 1.4 database, its
-# own configuration, and the project's checks on the patched copies and the
-# ECO layout.
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/mansoura_ae_eco
-ECO_OWN_CHECKS := eco-bench eco-bench-4state eco-bench-reset-write eco-xcheck eco-xcheck-synth eco-xcheck-final \
-  eco-scan-sim eco-clock-report eco-slvt-share eco-check-spares eco-check-spares-case eco-lef-compare \
-  eco-gds-layers eco-picture eco-end-slack eco-end-slack-signoff
-
 signoff:
 	$(MAKE) synth
 	$(MAKE) final gds views routed-picture unit-picture
-	$(MAKE) eco-src eco-synth eco-views
 	@status=0; \
 	  signoff run signoff/mansoura_ae.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check SCAN_ODB=$(FLOW_BUILD)/mansoura_ae.odb SCAN_DEF=$(FLOW_BUILD)/mansoura_ae.def \
 	      || { echo "signoff: $$check failed"; status=1; }; \
-	  done; \
-	  signoff run signoff/mansoura_ae_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	  for check in $(ECO_OWN_CHECKS); do \
-	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
 	  exit $$status
 

@@ -3,7 +3,8 @@
 // beat with TLAST starts its list. A one-beat packet, a packet without TLAST on
 // its second beat, or a first beat whose TKEEP is not contiguous from bit 0
 // becomes an error header with a null list. TREADY is a register that opens
-// for a first beat only when the sequencer allows it at the next edge.
+// for a first beat only when the sequencer allows it at the next edge and the
+// intake is not paused.
 module mae_hdr_in (
     input  wire         clk,
     input  wire         rst,
@@ -18,6 +19,8 @@ module mae_hdr_in (
 
     input  wire         first_allowed,
     input  wire         issue_ok,
+    input  wire         pause,
+    output wire         waiting,
     output wire         start,
     output wire         start_null,
     output wire         read_pending,
@@ -110,11 +113,12 @@ module mae_hdr_in (
             else if (state_next == HOLD)
                 ready <= 1'b0;
             else
-                ready <= first_allowed;
+                ready <= first_allowed & ~pause;
         end
     end
 
     assign hdr_in_tready = ready & ~rst;
+    assign waiting       = (state == FIRST);
 
     // error flag
     always @(posedge clk) begin

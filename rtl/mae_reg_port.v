@@ -1,6 +1,7 @@
 // Register port: management-side request registers, the handshake into the
 // core, the register map, the row staging buffer and the status counters
-// (release 1.1: 32-bit writable counters and the revision register).
+// (release 1.1: 32-bit writable counters and the revision register;
+// release 1.5: the intake control and status word).
 // The management side raises a request level and holds address and data
 // while it is high. The core copies them when it sees the level, does the
 // access when the memory is free, and holds a done level until the request
@@ -44,7 +45,10 @@ module mae_reg_port #(
 
     input  wire         header_sent,
     input  wire         malformed,
-    input  wire         length_error
+    input  wire         length_error,
+
+    input  wire         intake_idle,
+    output reg          pause
 );
 
     // management side
@@ -337,6 +341,18 @@ module mae_reg_port #(
     assign malformed_count    = counts[63:32];
     assign length_error_count = counts[95:64];
 
+    // intake pause
+    // It has no asynchronous path and clears through the synchronized core
+    // reset, which acts for at least two edges.
+    wire pause_write = status_write & (addr[2:0] == 3'd6);
+
+    always @(posedge clk) begin
+        if (rst)
+            pause <= 1'b0;
+        else if (pause_write)
+            pause <= wdata[0];
+    end
+
     // read data
     reg [31:0] status_value;
 
@@ -347,7 +363,8 @@ module mae_reg_port #(
             3'd2:    status_value = sent_count;
             3'd3:    status_value = malformed_count;
             3'd4:    status_value = length_error_count;
-            3'd5:    status_value = 32'h0000_0101;
+            3'd5:    status_value = 32'h0000_0102;
+            3'd6:    status_value = {30'd0, intake_idle, pause};
             default: status_value = 32'd0;
         endcase
     end

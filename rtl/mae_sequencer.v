@@ -20,6 +20,7 @@ module mae_sequencer (
 
     output wire        first_allowed,
     output wire        issue_ok,
+    output wire        credits_full,
 
     output wire        bundle_read,
     output wire [9:0]  bundle_row,
@@ -164,6 +165,7 @@ module mae_sequencer (
 
     assign issue_ok      = (issue_count == 3'd0);
     assign first_allowed = (issue_next <= 3'd1) & (credits_next != 3'd0);
+    assign credits_full  = (credits == 3'd6);
 
     // memory cycles the register port must leave alone
     assign bundle_busy   = reading | read_pending;

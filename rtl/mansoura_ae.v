@@ -59,6 +59,8 @@ module mansoura_ae #(
     // receiver
     wire         first_allowed;
     wire         issue_ok;
+    wire         pause;
+    wire         waiting;
     wire         start;
     wire         start_null;
     wire         read_pending;
@@ -80,6 +82,8 @@ module mansoura_ae #(
         .hdr_in_tready (hdr_in_tready),
         .first_allowed (first_allowed),
         .issue_ok      (issue_ok),
+        .pause         (pause),
+        .waiting       (waiting),
         .start         (start),
         .start_null    (start_null),
         .read_pending  (read_pending),
@@ -108,6 +112,7 @@ module mansoura_ae #(
     wire         action_busy;
     wire         template_busy;
     wire         length_error;
+    wire         credits_full;
 
     mae_sequencer u_sequencer (
         .clk            (clk),
@@ -123,6 +128,7 @@ module mansoura_ae #(
         .credit_return  (header_sent),
         .first_allowed  (first_allowed),
         .issue_ok       (issue_ok),
+        .credits_full   (credits_full),
         .bundle_read    (bundle_read),
         .bundle_row     (bundle_row),
         .action_read    (action_read),
@@ -156,6 +162,9 @@ module mansoura_ae #(
     wire [31:0]  bundle_read_word;
     wire [31:0]  action_read_word;
     wire [31:0]  template_read_word;
+
+    // intake status
+    wire intake_idle = waiting & credits_full;
 
     mae_reg_port #(
         .N_SLOTS (N_SLOTS)
@@ -192,7 +201,9 @@ module mansoura_ae #(
         .template_read_data  (template_read_word),
         .header_sent         (header_sent),
         .malformed           (malformed),
-        .length_error        (length_error)
+        .length_error        (length_error),
+        .intake_idle         (intake_idle),
+        .pause               (pause)
     );
 
     // memories

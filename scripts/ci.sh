@@ -23,8 +23,8 @@ step() {
     fi
 }
 
-# Three lanes run side by side. The second owns synthesis and the flow, and
-# every step that reads their results; the first and third need neither.
+# Two lanes run side by side. The second owns synthesis and the flow, and
+# every step that reads their results; the first needs neither.
 function_lane() {
     # lock, design, bench, mutants and coverage
     step function signoff run signoff/mansoura_ae.toml --only lock,design,bench,mutants,coverage \
@@ -36,14 +36,6 @@ function_lane() {
     step reset-write make bench-reset-write
     step reset-write-case make bench-reset-write-fault
     step reset-write-clock make bench-reset-write-clock-faults
-}
-
-# release 1.5: the ECO configuration's lock, design, bench and mutants on
-# the patched copies
-eco_lane() {
-    step eco-source make eco-src
-    step eco-function signoff run signoff/mansoura_ae_eco.toml --only lock,design,bench,mutants \
-        --out build/ci/eco_function -j 6
 }
 
 flow_lane() {
@@ -85,7 +77,6 @@ flow_lane() {
 
 function_lane &
 flow_lane &
-eco_lane &
 wait
 
 passed=$(grep -c ' PASS ' "$results")

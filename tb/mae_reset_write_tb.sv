@@ -1,4 +1,5 @@
-// Resets that land during a status counter write (release 1.1 counters)
+// Resets that land during a status counter write (release 1.1 counters) or a write of
+// the intake word (release 1.5)
 `timescale 1ns/1ps
 
 module mae_reset_write_tb;
@@ -741,6 +742,161 @@ module mae_reset_write_tb;
         check_counters({name, ", write repeated"});
     endtask
 
+    // intake control and status (release 1.5)
+    // A write of 0x4006 that meets a reset has the outcomes of a counter write. Pause is
+    // checked by a read, with idle 1 and bits 31:2 at 0 since the block is empty, and by
+    // the intake itself: shut while pause is 1, open again after a write of 0.
+    localparam bit [15:0] ADDR_INTAKE = 16'h4006;
+    localparam int INTAKE_WAIT = 100;
+
+    task automatic check_intake(string when, bit pause, bit either = 1'b0, output bit read_pause);
+        bit [31:0] data;
+        int offered;
+        reg_read(ADDR_INTAKE, data);
+        checks++;
+        read_pause = data[0];
+        if (data[31:1] !== 31'd1 || (!either && data[0] !== pause) || $isunknown(data[0]))
+            fail($sformatf("%s: 0x4006 read %h, expected %h", when, data, {30'd0, 1'b1, either ? 1'bx : pause}));
+        if (data[0] === 1'b1) begin
+            @(posedge clk);
+            #(DRIVE_PS / 1000.0);
+            hdr_in_tdata = {16{random32()}};
+            hdr_in_tkeep = 64'h0000_0000_0000_00FF;
+            hdr_in_tlast = 1'b1;
+            hdr_in_tvalid = 1'b1;
+            offered = 0;
+            repeat (INTAKE_WAIT) begin
+                @(posedge clk);
+                if (in_ready !== 1'b0)
+                    offered++;
+            end
+            hdr_in_tvalid = 1'b0;
+            hdr_in_tlast = 1'b0;
+            checks++;
+            if (offered != 0)
+                fail($sformatf("%s: pause read 1, and hdr_in_tready was high in %0d of %0d cycles with a first beat offered",
+                               when, offered, INTAKE_WAIT));
+            reg_write(ADDR_INTAKE, 32'd0);
+        end
+        // a shut intake fails here, since no beat is taken
+        send_events();
+    endtask
+
+    // core reset during a write of 1 to 0x4006, with pause at 0 before it
+    task automatic core_intake_case(int offset);
+        int request_edge, access, pin_edge, acts_from, acks, rises_before, waited, bin, first_after;
+        longint two_cycles;
+        bit [31:0] word = random32() | 32'h1;
+        bit cleared, free, pause;
+        string name, outcome;
+
+        preset_counters();
+        reg_write(ADDR_INTAKE, 32'd0);
+        bin = draw_bin(1'b0);
+        wait_for_clear_edge(1, 0, 0, 0, bin, request_edge);
+        access = access_edge(request_edge);
+        pin_edge = access - 3 + offset;
+        acts_from = pin_edge + 2;
+        first_after = mgmt_edge_at_or_before(clk_time(access)) + 1;
+        two_cycles = mgmt_time(first_after + 2) - mgmt_time(first_after);
+        cleared = clk_time(access + offset) - clk_time(access) >= two_cycles;
+        free = offset > 0 && !cleared;
+        name = $sformatf("core reset acting from %s, write %h to 4006", phase_name(offset), word);
+
+        rises_before = ack_rises;
+        reg_we = 1'b1;
+        reg_addr = ADDR_INTAKE;
+        reg_wdata = word;
+        reg_req = 1'b1;
+        core_pulse_busy = 1'b1;
+        fork
+            core_reset_pulse(pin_edge, CORE_RESET_CYCLES + random_below(2));
+        join_none
+        waited = 0;
+        while (ack_now !== 1'b1) begin
+            host_step();
+            if (++waited > ACK_LIMIT) begin
+                fail($sformatf("%s: no reg_ack", name));
+                finish_run();
+            end
+        end
+        release_request();
+        wait (!core_pulse_busy);
+        acks = ack_rises - rises_before;
+        checks++;
+        if (acks != 1)
+            fail($sformatf("%s: the host saw %0d reg_ack pulses", name, acks));
+        expected = '{0, 0, 0};
+        repeat (4) host_step();
+
+        check_intake(name, !cleared, free, pause);
+        outcome = cleared ? "must be cleared" : "must hold pause";
+        if (free)
+            outcome = pause ? "free window, took pause" : "free window, took cleared";
+        $display("%s: request edge at %0d ps of clk, access edge %0d at %0.3f ns, reset acts from edge %0d at %0.3f ns, reg_ack seen at %0.3f ns, %s",
+                 name, edge_phase(request_edge), access, clk_time(access) / 1000.0, acts_from,
+                 clk_time(acts_from) / 1000.0, ack_seen_ps / 1000.0, outcome);
+        count_phases(request_edge, mgmt_edge_at_or_before(clk_time(acts_from)) + 1, bin, 1'b0, name);
+        check_counters({name, ", then events"});
+    endtask
+
+    // management reset alone during a write of 0x4006 that flips pause: done, the write is in
+    // force; not done, pause keeps its value. Either way the host then repeats the write.
+    task automatic mgmt_intake_case(int lead, bit was_paused);
+        int request_edge, reset_edge, access, fall_seen, acks, rises_before, bin;
+        bit [31:0] word = {random32()} & ~32'h1 | 32'(!was_paused);
+        bit done, aborted, pause;
+        string name, outcome;
+
+        preset_counters();
+        reg_write(ADDR_INTAKE, 32'(was_paused));
+        bin = draw_bin(1'b1);
+        wait_for_clear_edge(4, 0, lead + 1, lead, bin, request_edge);
+        reset_edge = request_edge + lead;
+        access = access_edge(request_edge);
+        fall_seen = clk_edge_after(mgmt_time(reset_edge + 1)) + 1;
+        done = lead >= 0 && fall_seen >= access;
+        name = $sformatf("management reset acting from %s, write %h to 4006", request_phase_name(lead), word);
+
+        mgmt_pulse_busy = 1'b1;
+        fork
+            mgmt_reset_pulse(reset_edge - 2, MGMT_RESET_CYCLES + random_below(2));
+        join_none
+        repeat (3) host_step();
+        rises_before = ack_rises;
+        reg_we = 1'b1;
+        reg_addr = ADDR_INTAKE;
+        reg_wdata = word;
+        reg_req = 1'b1;
+        aborted = 1'b0;
+        forever begin
+            host_step();
+            if (ack_now === 1'b1)
+                break;
+            if (mgmt_edge_at_or_before(now_ps()) >= reset_edge) begin
+                aborted = 1'b1;
+                break;
+            end
+        end
+        release_request();
+        outcome = done ? "write done" : "write not done";
+        if (!aborted)
+            outcome = {outcome, ", acknowledged before the reset"};
+        $display("%s: reset acts from %0d ps of clk, access edge %0d at %0.3f ns, %s", name,
+                 edge_phase(reset_edge), access, clk_time(access) / 1000.0, outcome);
+        count_phases(request_edge, reset_edge, bin, 1'b1, name);
+        wait (!mgmt_pulse_busy);
+        acks = ack_rises - rises_before;
+        checks++;
+        if (acks != (aborted ? 0 : 1))
+            fail($sformatf("%s: the host saw %0d reg_ack pulses", name, acks));
+        check_intake(name, done ? !was_paused : was_paused, 1'b0, pause);
+        check_counters(name);
+
+        reg_write(ADDR_INTAKE, word);
+        check_intake({name, ", write repeated"}, !was_paused, 1'b0, pause);
+    endtask
+
     // memories: the length-0 list at row 0, the row read after it and action-data row 0
     task automatic load_memories();
         for (int word = 0; word < 6; word++) begin
@@ -800,9 +956,10 @@ module mae_reset_write_tb;
         if (data !== 32'h4D41_4531)
             fail($sformatf("identification register read %h", data));
         reg_read(ADDR_REVISION, data);
-        if (data !== 32'h0000_0101)
-            fail($sformatf("revision register read %h, expected 00000101 (writable 32-bit counters)", data));
+        if (data !== 32'h0000_0102)
+            fail($sformatf("revision register read %h, expected 00000102 (intake pause)", data));
         load_memories();
+        reg_write(ADDR_INTAKE, 32'd0);
         expected = '{0, 0, 0};
         check_counters("after both resets");
 
@@ -823,6 +980,12 @@ module mae_reset_write_tb;
         foreach (order[i])
             for (int lead = -1; lead <= 3; lead++)
                 mgmt_reset_case(order[i], lead);
+
+        for (int offset = -3; offset <= 12; offset++)
+            core_intake_case(offset);
+        for (int lead = -1; lead <= 3; lead++)
+            for (int paused = 0; paused < 2; paused++)
+                mgmt_intake_case(lead, paused[0]);
 
         finish_run();
     end

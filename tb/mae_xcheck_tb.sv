@@ -1,5 +1,6 @@
 // Four-state check: no control output or macro enable is unknown once both resets have acted,
-// and the 96 counter bits of release 1.1 are known and zero
+// the 96 counter bits of release 1.1 are known and zero, and the intake word of release 1.5
+// reads idle
 `timescale 1ns/1ps
 
 module mae_xcheck_tb;
@@ -87,6 +88,7 @@ module mae_xcheck_tb;
     int mgmt_edges = 0;
     int core_judged_from = 1 << 30;
     int mgmt_judged_from = 1 << 30;
+    int ready_judged_from = 1 << 30;
     int failures = 0;
     int checks = 0;
 
@@ -206,10 +208,14 @@ module mae_xcheck_tb;
     always @(negedge clk)
         macros_judged = core_edges >= core_judged_from && core_edges >= macro_judged_from;
 
+    // The spurious access from the power-up request registers may write 0x4006 and leave
+    // pause unknown, and pause has no reset of its own until the core reset acts again. So
+    // hdr_in_tready is judged only from the core reset that follows the management reset.
     always @(negedge clk)
         if (core_edges >= core_judged_from) begin
             checks++;
-            if ($isunknown({hdr_in_tready, hdr_out_tvalid, hdr_out_tlast, hdr_out_tkeep})) begin
+            if ($isunknown({hdr_out_tvalid, hdr_out_tlast, hdr_out_tkeep})
+                    || (core_edges >= ready_judged_from && $isunknown(hdr_in_tready))) begin
                 failures++;
                 $error("cycle %0d after the core reset fell: hdr_in_tready %b hdr_out_tvalid %b hdr_out_tlast %b hdr_out_tkeep %h",
                        core_edges - core_judged_from + 3, hdr_in_tready, hdr_out_tvalid, hdr_out_tlast, hdr_out_tkeep);
@@ -235,6 +241,7 @@ module mae_xcheck_tb;
         @(posedge clk);
         #0.05;
         rst_n = 1'b0;
+        ready_judged_from = core_edges + 3;
         repeat (CORE_RESET_CYCLES) @(posedge clk);
         #0.05;
         rst_n = 1'b1;
@@ -242,12 +249,18 @@ module mae_xcheck_tb;
     endtask
 
     // status registers
-    // Once both resets have acted the host reads 0x4002 to 0x4005 through the
-    // register port: the counters' 96 bits must be known and zero, and the
-    // revision 0x101. Status reads reach no macro, so the enables stay judged.
-    // The host drives its write data known for them, as it does in a system.
-    localparam int STATUS_READS = 4;
-    localparam logic [31:0] STATUS_EXPECTED [STATUS_READS] = '{32'h0, 32'h0, 32'h0, 32'h0000_0101};
+    // Once both resets have acted the host reads 0x4002 to 0x4006 through the
+    // register port: the counters' 96 bits must be known and zero, the revision
+    // 0x102, and the intake word 2 (idle, not paused). It then writes 0 to 0x4006,
+    // as after every power-up, and reads it again. Status accesses reach no macro,
+    // so the enables stay judged. The host drives its write data known for them,
+    // as it does in a system.
+    localparam int STATUS_READS = 7;
+    localparam logic [15:0] STATUS_ADDRESS [STATUS_READS] = '{16'h4002, 16'h4003, 16'h4004, 16'h4005, 16'h4006,
+                                                               16'h4006, 16'h4006};
+    localparam bit STATUS_WRITE [STATUS_READS] = '{0, 0, 0, 0, 0, 1, 0};
+    localparam logic [31:0] STATUS_EXPECTED [STATUS_READS] = '{32'h0, 32'h0, 32'h0, 32'h0000_0102, 32'h2,
+                                                               32'h0, 32'h2};
     logic [31:0] status_read [STATUS_READS];
     int status_done = 0;
     int status_failures = 0;
@@ -259,16 +272,16 @@ module mae_xcheck_tb;
         for (int read = 0; read < STATUS_READS; read++) begin
             @(posedge mgmt_clk);
             #0.1;
-            reg_we = 1'b0;
+            reg_we = STATUS_WRITE[read];
             reg_wdata = '0;
-            reg_addr = 16'h4002 + read;
+            reg_addr = STATUS_ADDRESS[read];
             reg_req = 1'b1;
             fork
                 wait (reg_ack === 1'b1);
                 repeat (40) @(posedge mgmt_clk);
             join_any
             disable fork;
-            status_read[read] = reg_ack === 1'b1 ? reg_rdata : 'x;
+            status_read[read] = reg_ack !== 1'b1 ? 'x : STATUS_WRITE[read] ? 32'h0 : reg_rdata;
             @(posedge mgmt_clk);
             #0.1;
             reg_req = 1'b0;
@@ -286,10 +299,10 @@ module mae_xcheck_tb;
         for (int read = 0; read < STATUS_READS; read++)
             if (read >= status_done || status_read[read] !== STATUS_EXPECTED[read]) begin
                 status_failures++;
-                $error("status register %h read %h, expected %h", 16'h4002 + read,
+                $error("status register %h read %h, expected %h", 32'(STATUS_ADDRESS[read]),
                        read < status_done ? status_read[read] : 'x, STATUS_EXPECTED[read]);
             end
-        $display("XCHECK status: %0d of %0d reads done, %0d wrong or unknown", status_done, STATUS_READS,
+        $display("XCHECK status: %0d of %0d accesses done, %0d wrong or unknown", status_done, STATUS_READS,
                  status_failures);
         for (int macro = 0; macro < MACROS; macro++) begin
             if (macro_probes[macro] != 1) begin
