@@ -57,8 +57,9 @@ TVALID holds it and the beat's signals until the beat moves.
 On the input link the block
 
 * takes a first beat only at the edges that the issue rules of
-  :doc:`specification` allow, so ``hdr_in_tready`` may be low between headers
-  and also between the two beats of one header when no credit is free,
+  :doc:`specification` allow, so ``hdr_in_tready`` may be low between
+  packets. From a packet's first beat until its last beat it stays high,
+  except while the core reset acts,
 * takes no first beat while the intake is paused (see `Intake control and
   status`_), but always takes the second beat of a header whose first beat
   has moved,
@@ -92,8 +93,9 @@ A transfer is a four-phase handshake on ``mgmt_clk``:
 4. The block drops ``reg_ack``. The host raises the next request only after
    it sees ``reg_ack`` low.
 
-An access to a free memory raises ``reg_ack`` within 16 ``mgmt_clk`` cycles
-of the request. ``reg_ack`` stays low while the management reset acts.
+An access to a status or reserved address, or to a memory that no list
+reads and no waiting header holds off from the request until ``reg_ack``,
+raises ``reg_ack`` within 16 ``mgmt_clk`` cycles of the request. ``reg_ack`` stays low while the management reset acts.
 
 Register map
 ~~~~~~~~~~~~
@@ -124,9 +126,9 @@ all others       reserved                 writes are ignored, reads return 0
 
 A write to a memory word below the commit word stores it in the staging
 buffer at position ``word``. A write to the commit word writes the row from
-staging words 0 to ``word - 1`` and the written word. A read of any memory
-word, reserved bundle words included, reads the row from the macros and
-returns that word, or 0 for a reserved word. Writes to read-only and
+staging words 0 to ``word - 1`` and the written word. A read of a memory
+word reads the row from the macros and returns that word. A read of a
+reserved bundle word (6 or 7) returns 0 without a memory cycle. Writes to read-only and
 reserved addresses are acknowledged and have no effect.
 
 Status counters
@@ -135,7 +137,10 @@ Status counters
 The headers-sent counter counts every header, error headers included, whose
 second output beat has moved. The malformed counter counts every malformed
 packet when its last beat moves. The list-length counter counts every list
-whose head bundle holds a length of 0 or 7, when the bundle is read.
+whose head bundle holds a length of 0 or 7, when the bundle is read. A
+header is counted at the edge after its second output beat moves, a
+malformed packet at the edge at which its last beat moves, and a list-length
+error at the edge after its list starts.
 
 Each counter is 32 bits wide and wraps. The core does every read and write of
 0x4000 to 0x4007 at the second ``clk`` edge after the one at which its
@@ -161,27 +166,28 @@ pile up behind a stalled output:
 =====================  ========================================  ==========
 counter                worst event rate, and what reaches it     wrap time
 =====================  ========================================  ==========
-headers sent (0x4002)  one in 3 cycles sustained, 300 Mpps       14.3 s
+headers sent (0x4002)  one in 3 cycles sustained, 333 Mpps       12.9 s
                        (back-to-back lists of 1 to 3 bundles).
                        Two events may come 2 cycles apart, and
                        after a stall the held headers leave one
                        in 2 cycles.
-malformed (0x4003)     one in 3 cycles sustained, 300 M/s        14.3 s
+malformed (0x4003)     one in 3 cycles sustained, 333 M/s        12.9 s
                        (one-beat fragments, each of which
                        starts an error header). Two events may
                        come 2 cycles apart.
-list-length errors     one in 3 cycles sustained, 300 M/s        14.3 s
+list-length errors     one in 3 cycles sustained, 333 M/s        12.9 s
 (0x4004)               (back-to-back lists whose head holds 0,
                        run as one bundle), never closer than 3
                        cycles
 =====================  ========================================  ==========
 
-A wrap time is 2^32 events at the sustained rate. Closer events come only in
+A wrap time is 2^32 events at the sustained rate with ``clk`` at 1,000 ps.
+Closer events come only in
 bursts, which add at most six events (the six credits) over any stretch of
 one event in three cycles, and that changes no figure above. Software that
-reads a counter at least once every 14 s sees every wrap, and the difference
-of two reads taken modulo 2^32 is then exact. At the 150 Mpps of the
-six-bundle line-rate workload the headers-sent counter wraps after 28.6 s.
+reads a counter at least once every 12 s sees every wrap, and the difference
+of two reads taken modulo 2^32 is then exact. At the 166.7 Mpps of the
+six-bundle workload the headers-sent counter wraps after 25.8 s.
 
 Each reset alone acts on the counters as follows:
 
@@ -193,10 +199,11 @@ Each reset alone acts on the counters as follows:
   depends on whether the done level of the access had reached the management
   side's synchronizer before the reset cleared it:
 
-  - A reset that acts in the core cycle of the access or earlier finds the
-    write not done, and the counter holds the written word after the reset.
-  - A reset that acts two or more ``mgmt_clk`` cycles after the access
-    (8 ns, about 7 core cycles) finds the write done, and clears it.
+  - A reset that acts at the access edge or earlier finds the write not
+    done, and the counter holds the written word after the reset.
+  - A reset whose first acting edge is two or more ``mgmt_clk`` cycles after
+    the access edge (8 ns, about 7 core cycles) finds the write done, and
+    clears it.
   - Between the two the order is free, so software that resets the core
     writes each counter again after the reset before it relies on it.
 * A management reset alone does not touch the counters, which go on

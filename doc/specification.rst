@@ -127,7 +127,7 @@ MSET is the masked set. It reads the destination word itself in place of
 ``A``, and ``M`` is a byte mask built from field ``a``: bit 3 of ``a``
 selects bits 31:24 (byte ``4*dest``), bit 2 bits 23:16, bit 1 bits 15:8 and
 bit 0 bits 7:0. Bit 4 of ``a`` is ignored. For example, MSET with ``a`` =
-0b00010 and an immediate of 0x40 on word 2 sets byte 10 of the header to 0x40
+0b00010 and an immediate of 0x4000 on word 2 sets byte 10 of the header to 0x40
 and leaves bytes 8, 9 and 11 alone.
 
 Bundle semantics:
@@ -260,7 +260,9 @@ edge at or after ``s + max(n - 1, 2)`` of the running list, so the second
 beat arrives on the edge where the next list can start. For a six-bundle list
 that is the edge of its last read, and for short lists it is the edge at
 which the buffered header moves into the working vector. Every six-bundle
-header therefore leaves in 13 cycles.
+header therefore leaves in 13 cycles. The receiver takes a first beat at the
+first edge that the issue rules, the credits, the intake pause and the
+resets allow, and ``hdr_in_tready`` is high at exactly those edges.
 
 This gives these sustained rates at 1.0 GHz with the output always ready:
 
@@ -290,7 +292,9 @@ realign stages, the output register and the two-entry skid buffer. Each holds
 its header for as long as the output link is stalled. The sequencer holds six
 credits, takes one when a list starts, and gets it back when the header's
 second output beat is accepted. A list starts only when a credit is free, and
-the receiver accepts a first beat only when a credit is free. A stall of any
+the receiver accepts a first beat only when a credit is free. A credit
+returns at the edge after the header's second output beat moves, so a credit
+that returns at ``L+1`` admits a first beat at ``L+2``. A stall of any
 length therefore loses or reorders no header. ``hdr_out_tready`` reaches only
 the output register and the skid buffer.
 
@@ -340,7 +344,8 @@ therefore sees a bundle either wholly old or wholly new.
 
 A commit or a read-back takes a memory cycle only when no list reads that
 memory in that cycle. List reads keep priority, and the access waits. A
-header that waits for its second beat also holds off accesses to the bundle
+header whose first beat has a contiguous TKEEP and that waits for its second
+beat also holds off accesses to the bundle
 and action-data memories, because its list may start on the edge of that
 beat.
 ``reg_ack`` rises only when the access is done. Under sustained back-to-back
@@ -442,8 +447,12 @@ Each domain has its own reset: ``rst_n`` for the core domain on ``clk`` and
 ``mgmt_rst_n`` for the management domain on ``mgmt_clk``. Both are active low
 and asynchronous at the pin. Each passes through a two-flop reset
 synchronizer in its own domain, and every flop with a reset is reset
-synchronously from the synchronizer's output. A reset acts from the second
-edge of its clock after the pin falls until the second edge after it rises.
+synchronously from the synchronizer's output. The synchronizer's output is
+high from the second edge after the pin falls to the second edge after it
+rises, so the reset acts (clears the flops it resets) at each edge from the
+third after the fall to the second after the rise, and a pin low for one
+cycle acts at exactly one edge. After a core reset ``hdr_in_tready`` rises at
+the first edge after the last acting edge.
 
 The payload stages, the working vector data, the staging buffer, the
 read-data register and the management request registers (address, write
