@@ -139,7 +139,9 @@ short and makes the handshake's timing argument hold with margin:
   held data are settled a full core cycle before they are copied.
 * The core loads its read-data register on the edge that raises done, and the
   management side takes it only after done has passed its two synchronizer
-  flops, at least 8 ns later.
+  flops, at least 8 ns later. The register loads again only for a new
+  access, which starts after the request has fallen, and a core reset keeps
+  the done level and the register as they are until then.
 * The minimum reset lengths in the specification (section Resets) allow one
   cycle of margin for the reset pin's arrival against the clock, which the
   1,000 ps bound on the pin-to-synchronizer path provides.

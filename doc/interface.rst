@@ -191,21 +191,26 @@ six-bundle workload the headers-sent counter wraps after 25.8 s.
 
 Each reset alone acts on the counters as follows:
 
-* The core reset clears all 32 bits of every counter, in every cycle in
-  which it acts. A counter write that meets it lands either before the reset,
-  and is cleared with the counter, or after it, when the core leaves reset
-  and sees the request still high, and the counter then holds the written
-  word. The host sees one acknowledge either way. Which of the two happens
-  depends on whether the done level of the access had reached the management
-  side's synchronizer before the reset cleared it:
+* The core reset clears all 32 bits of every counter, at every edge at
+  which it acts. A counter write that meets it lands either before the
+  reset, and is cleared with the counter, or after it, and the counter then
+  holds the written word. The host sees one acknowledge either way. The
+  reset's first acting edge decides which:
 
   - A reset that acts at the access edge or earlier finds the write not
-    done, and the counter holds the written word after the reset.
-  - A reset whose first acting edge is two or more ``mgmt_clk`` cycles after
-    the access edge (8 ns, about 7 core cycles) finds the write done, and
-    clears it.
-  - Between the two the order is free, so software that resets the core
-    writes each counter again after the reset before it relies on it.
+    done. The core does it when it leaves reset and sees the request still
+    high, and the counter holds the written word after the reset.
+  - A reset whose first acting edge is after the access edge finds the write
+    done. The core keeps the access's done level through the reset until the
+    request falls, so the write is not done again and is lost with the
+    cleared counter.
+
+  A read that meets the core reset is decided the same way. One whose access
+  edge comes before the reset's first acting edge returns the word loaded at
+  that edge, and the core reset never reloads the read-data register while
+  the done level is high. Any other read is done after the reset and returns
+  the counter as it then stands. Software that resets the core therefore
+  writes each counter again after the reset before it relies on it.
 * A management reset alone does not touch the counters, which go on
   counting. A write whose request fell before the core did the access has no
   effect, and a write that the core had done stays done.
@@ -276,10 +281,10 @@ Each reset alone acts on ``pause`` as follows:
 
 * The core reset clears ``pause`` in every cycle in which it acts, so the
   intake is open after a core reset unless a write of 1 lands after it. A
-  write to 0x4006 that meets the core reset has the three outcomes of a
-  counter write (see `Status counters`_): done before the reset and
-  cleared, done again after the reset and in force, or either where the
-  order is free. Software writes 0x4006 again after a core reset.
+  write to 0x4006 that meets the core reset has the two outcomes of a
+  counter write (see `Status counters`_): done after the reset and in force
+  if the reset acts at the access edge or earlier, and otherwise done before
+  the reset and cleared. Software writes 0x4006 again after a core reset.
 * A management reset alone leaves ``pause`` as it is, so a paused intake
   stays shut through it. A write whose request fell before the core did the
   access has no effect.
@@ -314,8 +319,10 @@ a counter write and the counter's event in one  the written word is loaded and t
 core cycle
 management reset during an access               the access is done or not done as a whole; the host repeats
                                                 it after the reset
-core reset during an access                     the core repeats the access after its reset unless the done
-                                                level had reached the management side (see "Status
+core reset during an access                     an access whose done level rose before the reset's first
+                                                acting edge keeps it until the request falls and is not
+                                                done again, and a read returns the word of its access edge;
+                                                any other access is done again after the reset (see "Status
                                                 counters" for a counter write); the host sees one
                                                 acknowledge; staged words survive
 a write of ``pause`` = 1 at the edge at which   the first beat moves and its header runs; one more first beat
@@ -324,9 +331,10 @@ a read of ``idle`` while the last header        reads with access edge up to ``L
 leaves (second output beat at edge ``L``)       reads return 1
 management reset while paused                   ``pause`` stays 1 and the intake stays shut
 core reset while paused                         ``pause`` is cleared and the intake opens after the reset
-core reset during a write to 0x4006             the three outcomes of a counter write: done before the reset
-                                                and cleared, done again after it and in force, or either
-                                                where the order is free; software writes 0x4006 again
+core reset during a write to 0x4006             the two outcomes of a counter write: done again after the
+                                                reset and in force if the reset acts at the access edge or
+                                                earlier, otherwise done before it and cleared; software
+                                                writes 0x4006 again
 ==============================================  ==============================================================
 
 Payload pass-through

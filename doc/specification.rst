@@ -433,7 +433,7 @@ stays 1 until ``pause`` is cleared.
 
 The core reset clears ``pause`` in every cycle in which it acts, and a
 management reset alone leaves it as it is. A write to 0x4006 that meets a
-core reset has the three outcomes of a counter write (see :doc:`interface`),
+core reset has the two outcomes of a counter write (see :doc:`interface`),
 so software writes 0x4006 again after a core reset. At power-up the core may
 take one spurious access from the unknown request registers (see `Resets`_),
 and that access can set ``pause``. After both resets the host therefore
@@ -455,15 +455,16 @@ cycle acts at exactly one edge. After a core reset ``hdr_in_tready`` rises at
 the first edge after the last acting edge.
 
 The payload stages, the working vector data, the staging buffer, the
-read-data register and the management request registers (address, write
-data, write enable) have no reset.
+read-data register, the management request registers (address, write data,
+write enable) and the core's request synchronizer have no reset.
 
 ================  ====================  =====================================================
 reset             minimum length        what it clears
 ================  ====================  =====================================================
 ``rst_n``         4 cycles of ``clk``   receiver, sequencer, credits, pipeline valid flags,
                                         output register and skid buffer, counters, intake
-                                        pause (release 1.5), core side of the handshake
+                                        pause, core side of the handshake except a done
+                                        level whose request is still high
 ``mgmt_rst_n``    8 cycles of           request level, acknowledge, management side of the
                   ``mgmt_clk``          handshake
 ================  ====================  =====================================================
@@ -472,10 +473,18 @@ A core reset alone abandons every header inside the block and any header in
 flight on either link. ``hdr_in_tready`` and ``hdr_out_tvalid`` are low in
 every cycle in which the core reset acts, so no beat is taken or offered by
 logic in reset. The match stage and the deparser share ``rst_n`` with the
-block. The memories and the staging buffer keep their contents. An access in
-progress on the register port is dropped in the core and done again when the
-core leaves reset and sees the request still high. Repeating a staged write,
-a commit or a read is harmless, so the host sees one access.
+block. The memories and the staging buffer keep their contents.
+
+An access on the register port whose done level has not risen before the
+reset's first acting edge is dropped, and done again when the core leaves
+reset and sees the request still high. Repeating a staged write, a commit or
+a read is harmless. An access whose done level has risen keeps that level
+through the reset until the request falls, because the management side may
+already have seen it and be about to take the read data. Such an access is
+never done again, and the read-data register keeps the word loaded with the
+done level. The core's request synchronizer runs through the reset for this,
+so the core sees the request fall while it is in reset. The host sees one
+acknowledge either way.
 
 The core reset's minimum length covers the two synchronizer flops and one
 edge in which the reset acts, with one cycle of margin for the pin's arrival

@@ -1,11 +1,11 @@
 // Register port: management-side request registers, the handshake into the
-// core, the register map, the row staging buffer and the status counters
-// (release 1.1: 32-bit writable counters and the revision register;
-// release 1.5: the intake control and status word).
+// core, the register map, the row staging buffer, the status counters and
+// the intake control and status word.
 // The management side raises a request level and holds address and data
 // while it is high. The core copies them when it sees the level, does the
 // access when the memory is free, and holds a done level until the request
-// falls. The management side then answers the host on reg_ack.
+// falls, through a core reset too. The management side then answers the
+// host on reg_ack.
 module mae_reg_port #(
     parameter N_SLOTS = 5
 ) (
@@ -144,9 +144,12 @@ module mae_reg_port #(
     wire      request_sync;
     reg [1:0] state;
 
+    // The core reset leaves this synchronizer running, so the core still
+    // sees the request fall while it is in reset. It refills from the
+    // request level within two edges of any start state.
     mae_sync u_request_sync (
         .clk      (clk),
-        .rst      (rst),
+        .rst      (1'b0),
         .async_in (request),
         .sync_out (request_sync)
     );
@@ -208,10 +211,22 @@ module mae_reg_port #(
     assign template_go = go & is_template;
     assign port_write  = we;
 
+    // A done level may already have reached the management side, which
+    // then takes the read data and drops the request. The core reset
+    // therefore keeps a done level until the request falls, so the access
+    // is never served twice and core_rdata never reloads under the
+    // management side's capture edge.
+    wire done_held = (state == DONE) & request_sync;
+
     always @(posedge clk) begin
         if (rst) begin
-            state <= IDLE;
-            done  <= 1'b0;
+            if (done_held) begin
+                state <= DONE;
+                done  <= 1'b1;
+            end else begin
+                state <= IDLE;
+                done  <= 1'b0;
+            end
         end else begin
             case (state)
                 IDLE: begin
