@@ -231,12 +231,13 @@ Revision register
 The revision register at 0x4005 reads 0x00000102, and a write to it is
 acknowledged and changes nothing. The word names the revision of the
 function (major 1, minor 2), not the release of the layout. Release 1.0
-reads 0 at this address, releases 1.1 to 1.4 read 0x00000101 and release 1.5
-reads 0x00000102, so software tells 1.5, which has the intake pause, from
-the earlier releases by reading this register. Releases 1.1 to 1.4 read the
-same word and cannot be told apart by software. They need not be, because
-they behave identically at the ports (see `Releases`_). 0x4007 is reserved
-and reads 0.
+reads 0 at this address, releases 1.1 to 1.4 read 0x00000101 and releases
+1.5 and 1.6 read 0x00000102, so software tells a release with the intake
+pause from the earlier ones by reading this register. Releases that read the
+same word cannot be told apart by software. They need not be, because they
+behave identically at the ports, except where release 1.6 keeps a finished
+access through a core reset, which software handles the same way in every
+release (see `Releases`_). 0x4007 is reserved and reads 0.
 
 Intake control and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,10 +368,20 @@ release  commit    implementation                register port
                                                  counter wraps in 218 us at the sustained rate,
                                                  so only polls at most 218 us apart see every
                                                  wrap.
-1.1      676d575   ECO of the 1.0 layout         as described in this document
+1.1      676d575   ECO of the 1.0 layout         as described in this document, except that
+                                                 0x4006 is reserved and reads 0, the revision
+                                                 reads 0x00000101, and a core reset can repeat a
+                                                 finished access as in release 1.5
 1.2      872b6e1   new layout for lower power    unchanged from 1.1
 1.3      34384d3   new layout at 1,000 ps        unchanged from 1.1
 1.4      ef5368a   new layout with spare cells   unchanged from 1.1
 1.5      f7a0568   metal-only ECO of the 1.4     intake control and status at 0x4006, revision
-                   layout                        0x00000102, as described in this document
+                   layout                        0x00000102. A core reset whose first acting edge
+                                                 comes after an access's done level rose can make
+                                                 the core do the access again, and a read can then
+                                                 return a word that changed under the management
+                                                 side's capture edge.
+1.6      current   new layout of the 1.5         as described in this document
+                   function with the core
+                   reset's handshake mended
 =======  ========  ============================  =================================================

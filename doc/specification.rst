@@ -407,7 +407,8 @@ beat has moved still takes its second beat, and a malformed packet that is
 being dropped still runs to its TLAST, so no header is split. Lists that have
 started finish, and headers inside the block leave as usual, after any output
 backpressure. The payload bus is not affected. With ``pause`` at 0 the block
-behaves exactly as release 1.4.
+behaves as release 1.4 did, except where a core reset meets a register
+access (see `Resets`_).
 
 The ready register of the input link takes ``first_allowed`` and not
 ``pause`` at every edge at which the receiver will wait for a first beat, so
