@@ -52,7 +52,7 @@ OWN_CHECKS := check-period check-period-case bench bench-4state check-floorplan 
   bench-unit-faults sdc-compare sdc-compare-case lib-budgets lib-budgets-case picture-case \
   lef-compare lef-compare-case bench-reset-write bench-reset-write-fault bench-reset-write-clock-faults bench-reset-write-period-sweep \
   sequential-equivalence sequential-equivalence-case macro-model-equivalence macro-model-equivalence-case \
-  check-spares check-spares-case
+  check-spares check-spares-case bench-reset-write-handshake-fault
 
 signoff:
 	$(MAKE) synth
@@ -64,6 +64,13 @@ signoff:
 	      || { echo "signoff: $$check failed"; status=1; }; \
 	  done; \
 	  exit $$status
+
+# The reset-write bench on a copy whose core reset clears the handshake's
+# done level, as before release 1.6: every run must fail.
+.PHONY: bench-reset-write-handshake-fault
+
+bench-reset-write-handshake-fault:
+	$(MAKE) bench-reset-write-fault RESET_WRITE_FAULT=reset_write_done_cleared
 
 # Synthesis, floorplan and global placement with its gate, and the DEF
 # that the early sign-off run reads

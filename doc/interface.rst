@@ -280,7 +280,7 @@ left.
 
 Each reset alone acts on ``pause`` as follows:
 
-* The core reset clears ``pause`` in every cycle in which it acts, so the
+* The core reset clears ``pause`` at every edge at which it acts, so the
   intake is open after a core reset unless a write of 1 lands after it. A
   write to 0x4006 that meets the core reset has the two outcomes of a
   counter write (see `Status counters`_): done after the reset and in force

@@ -432,7 +432,7 @@ still reads 0 and every read with access edge ``L+2`` or later reads 1.
 Software therefore polls ``idle``. With ``pause`` at 1, ``idle`` read as 1
 stays 1 until ``pause`` is cleared.
 
-The core reset clears ``pause`` in every cycle in which it acts, and a
+The core reset clears ``pause`` at every edge at which it acts, and a
 management reset alone leaves it as it is. A write to 0x4006 that meets a
 core reset has the two outcomes of a counter write (see :doc:`interface`),
 so software writes 0x4006 again after a core reset. At power-up the core may

@@ -35,6 +35,7 @@ function_lane() {
     step unit-checks-case make -j 3 bench-unit-faults
     step reset-write make bench-reset-write
     step reset-write-case make bench-reset-write-fault
+    step reset-write-handshake-case make bench-reset-write-handshake-fault
     step reset-write-clock make bench-reset-write-clock-faults
 }
 

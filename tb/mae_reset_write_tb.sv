@@ -1,4 +1,4 @@
-// Resets that land during a status counter write (release 1.1 counters) or a write of
+// Resets that land during a status counter access (release 1.1 counters) or an access of
 // the intake word (release 1.5)
 `timescale 1ns/1ps
 
@@ -234,14 +234,20 @@ module mae_reset_write_tb;
     // phase bins
     // Bins are PHASE_BIN_PS wide from the clk rise, and the last one takes the rest of the
     // period. Each case aims one of its mgmt_clk edges at a bin drawn from a shuffled deck,
-    // so that every bin is aimed at once before any is aimed at again.
+    // so that every bin is aimed at once before any is aimed at again. The read cases have
+    // a deck and a histogram of their own.
     localparam longint PHASE_BIN_PS = 50;
     localparam int PHASE_BINS_MAX = 64;
+    localparam int WRITE_DECK = 0;
+    localparam int RESET_DECK = 1;
+    localparam int READ_DECK = 2;
     int phase_bins;
     int write_phases [PHASE_BINS_MAX];
     int reset_phases [PHASE_BINS_MAX];
+    int read_phases [PHASE_BINS_MAX];
     int write_deck [$];
     int reset_deck [$];
+    int read_deck [$];
 
     function automatic int phase_bin(longint phase);
         int bin = int'(phase / PHASE_BIN_PS);
@@ -256,9 +262,13 @@ module mae_reset_write_tb;
         return edge_phases[m % PHASE_MEMORY];
     endfunction
 
-    function automatic int draw_bin(bit reset);
+    function automatic int draw_bin(int kind);
         int deck [$];
-        deck = reset ? reset_deck : write_deck;
+        case (kind)
+            RESET_DECK: deck = reset_deck;
+            READ_DECK:  deck = read_deck;
+            default:    deck = write_deck;
+        endcase
         if (deck.size() == 0) begin
             for (int bin = 0; bin < phase_bins; bin++)
                 deck.push_back(bin);
@@ -270,10 +280,11 @@ module mae_reset_write_tb;
             end
         end
         draw_bin = deck.pop_front();
-        if (reset)
-            reset_deck = deck;
-        else
-            write_deck = deck;
+        case (kind)
+            RESET_DECK: reset_deck = deck;
+            READ_DECK:  read_deck = deck;
+            default:    write_deck = deck;
+        endcase
     endfunction
 
     // count the write and reset edges of one case, and check the one aimed at aimed_bin
@@ -286,6 +297,14 @@ module mae_reset_write_tb;
         if ((aimed_at_reset ? reset_bin : write_bin) != aimed_bin)
             fail($sformatf("%s: the %s edge fell in phase bin %0d, not in bin %0d where it was placed", name,
                            aimed_at_reset ? "reset" : "write", aimed_at_reset ? reset_bin : write_bin, aimed_bin));
+    endfunction
+
+    function automatic void count_read_phase(int request_edge, int aimed_bin, string name);
+        int read_bin = phase_bin(edge_phase(request_edge));
+        read_phases[read_bin]++;
+        if (read_bin != aimed_bin)
+            fail($sformatf("%s: the read edge fell in phase bin %0d, not in bin %0d where it was placed", name,
+                           read_bin, aimed_bin));
     endfunction
 
     function automatic string histogram(int counts [PHASE_BINS_MAX], output int hit);
@@ -301,7 +320,7 @@ module mae_reset_write_tb;
 
     // resets
     // The pin falls DRIVE_PS after edge e and rises DRIVE_PS after edge e + length, so
-    // the reset acts in the cycles after edges e + 2 to e + length + 1.
+    // the reset acts at edges e + 3 to e + length + 2.
     int mgmt_acting_from = 0;
     int mgmt_acting_to = 0;
     bit core_pulse_busy = 1'b0;
@@ -578,31 +597,24 @@ module mae_reset_write_tb;
     endfunction
 
     // core reset during a counter write
-    // offset counts the first cycle in which the reset acts from the cycle that ends at
-    // the access edge. A reset acting in that cycle or earlier finds the write not done,
-    // and one acting two mgmt_clk cycles or more later finds it done. In between, the
-    // counter may hold either the written word or 0.
-    // The two mgmt_clk cycles are those that follow the access edge, as generated, since
-    // their length moves by up to 40 ps with the ramps.
+    // The reset's first acting edge is offset edges after the access edge. At the access
+    // edge or earlier it finds the write not done, and the core does the write after the
+    // reset. Later, the done level has risen and is kept through the reset, so the write
+    // is lost with the cleared counter.
     task automatic core_reset_case(int counter, int offset);
-        int request_edge, access, pin_edge, acts_from, acks, rises_before, waited, bin, first_after;
-        longint two_cycles;
+        int request_edge, access, pin_edge, first_acting, acks, rises_before, waited, bin;
         bit [31:0] word = random32() | 32'h0002_0000;
-        bit [31:0] data;
-        bit cleared, free;
+        bit cleared;
         bit [15:0] addr = ADDR_COUNTER + 16'(counter);
         string name, outcome;
 
         preset_counters();
-        bin = draw_bin(1'b0);
+        bin = draw_bin(WRITE_DECK);
         wait_for_clear_edge(1, 0, 0, 0, bin, request_edge);
         access = access_edge(request_edge);
         pin_edge = access - 3 + offset;
-        acts_from = pin_edge + 2;
-        first_after = mgmt_edge_at_or_before(clk_time(access)) + 1;
-        two_cycles = mgmt_time(first_after + 2) - mgmt_time(first_after);
-        cleared = clk_time(access + offset) - clk_time(access) >= two_cycles;
-        free = offset > 0 && !cleared;
+        first_acting = pin_edge + 3;
+        cleared = offset > 0;
         name = $sformatf("core reset acting from %s, write %h to %s", phase_name(offset), word,
                          counter_name(counter));
 
@@ -636,26 +648,11 @@ module mae_reset_write_tb;
             expected[counter] = word;
         repeat (4) host_step();
 
-        // free window, either outcome counts on
         outcome = cleared ? "must be cleared" : "must hold the written word";
-        if (free) begin
-            reg_read(addr, data);
-            checks++;
-            if (data === word)
-                outcome = "free window, took the written word";
-            else if (data === 32'd0)
-                outcome = "free window, took cleared";
-            else begin
-                outcome = "free window, took neither";
-                fail($sformatf("%s: counter %s read %h, neither the written word nor 0", name,
-                               counter_name(counter), data));
-            end
-            expected[counter] = data;
-        end
-        $display("%s: request edge at %0d ps of clk, access edge %0d at %0.3f ns, reset acts from edge %0d at %0.3f ns, reg_ack seen at %0.3f ns, %s",
-                 name, edge_phase(request_edge), access, clk_time(access) / 1000.0, acts_from,
-                 clk_time(acts_from) / 1000.0, ack_seen_ps / 1000.0, outcome);
-        count_phases(request_edge, mgmt_edge_at_or_before(clk_time(acts_from)) + 1, bin, 1'b0, name);
+        $display("%s: request edge at %0d ps of clk, access edge %0d at %0.3f ns, first acting edge %0d at %0.3f ns, reg_ack seen at %0.3f ns, %s",
+                 name, edge_phase(request_edge), access, clk_time(access) / 1000.0, first_acting,
+                 clk_time(first_acting) / 1000.0, ack_seen_ps / 1000.0, outcome);
+        count_phases(request_edge, mgmt_edge_at_or_before(clk_time(first_acting - 1)) + 1, bin, 1'b0, name);
         check_counters(name, counter, cleared ? word : 32'd0);
 
         send_events();
@@ -676,7 +673,7 @@ module mae_reset_write_tb;
 
         preset_counters();
         kept = expected;
-        bin = draw_bin(1'b1);
+        bin = draw_bin(RESET_DECK);
         wait_for_clear_edge(4, 0, lead + 1, lead, bin, request_edge);
         reset_edge = request_edge + lead;
         access = access_edge(request_edge);
@@ -749,14 +746,13 @@ module mae_reset_write_tb;
     localparam bit [15:0] ADDR_INTAKE = 16'h4006;
     localparam int INTAKE_WAIT = 100;
 
-    task automatic check_intake(string when, bit pause, bit either = 1'b0, output bit read_pause);
+    task automatic check_intake(string when, bit pause);
         bit [31:0] data;
         int offered;
         reg_read(ADDR_INTAKE, data);
         checks++;
-        read_pause = data[0];
-        if (data[31:1] !== 31'd1 || (!either && data[0] !== pause) || $isunknown(data[0]))
-            fail($sformatf("%s: 0x4006 read %h, expected %h", when, data, {30'd0, 1'b1, either ? 1'bx : pause}));
+        if (data !== {30'd0, 1'b1, pause})
+            fail($sformatf("%s: 0x4006 read %h, expected %h", when, data, {30'd0, 1'b1, pause}));
         if (data[0] === 1'b1) begin
             @(posedge clk);
             #(DRIVE_PS / 1000.0);
@@ -784,23 +780,19 @@ module mae_reset_write_tb;
 
     // core reset during a write of 1 to 0x4006, with pause at 0 before it
     task automatic core_intake_case(int offset);
-        int request_edge, access, pin_edge, acts_from, acks, rises_before, waited, bin, first_after;
-        longint two_cycles;
+        int request_edge, access, pin_edge, first_acting, acks, rises_before, waited, bin;
         bit [31:0] word = random32() | 32'h1;
-        bit cleared, free, pause;
+        bit cleared;
         string name, outcome;
 
         preset_counters();
         reg_write(ADDR_INTAKE, 32'd0);
-        bin = draw_bin(1'b0);
+        bin = draw_bin(WRITE_DECK);
         wait_for_clear_edge(1, 0, 0, 0, bin, request_edge);
         access = access_edge(request_edge);
         pin_edge = access - 3 + offset;
-        acts_from = pin_edge + 2;
-        first_after = mgmt_edge_at_or_before(clk_time(access)) + 1;
-        two_cycles = mgmt_time(first_after + 2) - mgmt_time(first_after);
-        cleared = clk_time(access + offset) - clk_time(access) >= two_cycles;
-        free = offset > 0 && !cleared;
+        first_acting = pin_edge + 3;
+        cleared = offset > 0;
         name = $sformatf("core reset acting from %s, write %h to 4006", phase_name(offset), word);
 
         rises_before = ack_rises;
@@ -829,14 +821,80 @@ module mae_reset_write_tb;
         expected = '{0, 0, 0};
         repeat (4) host_step();
 
-        check_intake(name, !cleared, free, pause);
+        check_intake(name, !cleared);
         outcome = cleared ? "must be cleared" : "must hold pause";
-        if (free)
-            outcome = pause ? "free window, took pause" : "free window, took cleared";
-        $display("%s: request edge at %0d ps of clk, access edge %0d at %0.3f ns, reset acts from edge %0d at %0.3f ns, reg_ack seen at %0.3f ns, %s",
-                 name, edge_phase(request_edge), access, clk_time(access) / 1000.0, acts_from,
-                 clk_time(acts_from) / 1000.0, ack_seen_ps / 1000.0, outcome);
-        count_phases(request_edge, mgmt_edge_at_or_before(clk_time(acts_from)) + 1, bin, 1'b0, name);
+        $display("%s: request edge at %0d ps of clk, access edge %0d at %0.3f ns, first acting edge %0d at %0.3f ns, reg_ack seen at %0.3f ns, %s",
+                 name, edge_phase(request_edge), access, clk_time(access) / 1000.0, first_acting,
+                 clk_time(first_acting) / 1000.0, ack_seen_ps / 1000.0, outcome);
+        count_phases(request_edge, mgmt_edge_at_or_before(clk_time(first_acting - 1)) + 1, bin, 1'b0, name);
+        check_counters({name, ", then events"});
+    endtask
+
+    // core reset of the minimum length during a read of 0x4002 or 0x4006
+    // The reset's first acting edge is offset edges after the read's access edge. From
+    // offset 1 on, the done level rose before the reset and the host must get the word
+    // loaded at the access edge: the written counter, or 3 (pause and idle) after a write
+    // of 1 to 0x4006. Otherwise the core does the read after the reset, and it returns 0
+    // for the cleared counter (no events come) or 2 with pause cleared.
+    // The mgmt_clk edge after the request edge, which first samples done, is kept clear
+    // of clk as well, so that both simulators take the same handshake.
+    task automatic core_read_case(bit intake, int offset);
+        int request_edge, access, pin_edge, first_acting, acks, rises_before, waited, bin;
+        bit [15:0] addr = intake ? ADDR_INTAKE : ADDR_COUNTER;
+        bit [31:0] word = intake ? 32'd1 : random32() | 32'h0002_0000;
+        bit [31:0] loaded = intake ? 32'd3 : word;
+        bit [31:0] after_reset = intake ? 32'd2 : 32'd0;
+        bit [31:0] data, wanted;
+        string name, note;
+
+        reg_write(addr, word);
+        bin = draw_bin(READ_DECK);
+        wait_for_clear_edge(1, 0, 1, 0, bin, request_edge);
+        access = access_edge(request_edge);
+        pin_edge = access - 3 + offset;
+        first_acting = pin_edge + 3;
+        wanted = offset > 0 ? loaded : after_reset;
+        name = $sformatf("core reset acting from %s, read of %h after a write of %h", phase_name(offset), addr, word);
+
+        rises_before = ack_rises;
+        reg_we = 1'b0;
+        reg_addr = addr;
+        reg_wdata = random32();
+        reg_req = 1'b1;
+        core_pulse_busy = 1'b1;
+        fork
+            core_reset_pulse(pin_edge, CORE_RESET_CYCLES);
+        join_none
+        waited = 0;
+        while (ack_now !== 1'b1) begin
+            host_step();
+            if (++waited > ACK_LIMIT) begin
+                fail($sformatf("%s: no reg_ack", name));
+                finish_run();
+            end
+        end
+        data = rdata_now;
+        release_request();
+        wait (!core_pulse_busy);
+        repeat (4) host_step();
+
+        acks = ack_rises - rises_before;
+        checks++;
+        if (acks != 1)
+            fail($sformatf("%s: the host saw %0d reg_ack pulses", name, acks));
+        checks++;
+        note = data === (offset > 0 ? after_reset : loaded) ? " (the other outcome)" : "";
+        if ($isunknown(data))
+            fail($sformatf("%s: reg_rdata is %h with reg_ack high", name, data));
+        else if (data !== wanted)
+            fail($sformatf("%s: the host read %h, expected %h%s", name, data, wanted, note));
+        $display("%s: request edge at %0d ps of clk, access edge %0d at %0.3f ns, first acting edge %0d at %0.3f ns, reg_ack seen at %0.3f ns, read %h",
+                 name, edge_phase(request_edge), access, clk_time(access) / 1000.0, first_acting,
+                 clk_time(first_acting) / 1000.0, ack_seen_ps / 1000.0, data);
+        count_read_phase(request_edge, bin, name);
+
+        expected = '{0, 0, 0};
+        check_intake(name, 1'b0);
         check_counters({name, ", then events"});
     endtask
 
@@ -845,12 +903,12 @@ module mae_reset_write_tb;
     task automatic mgmt_intake_case(int lead, bit was_paused);
         int request_edge, reset_edge, access, fall_seen, acks, rises_before, bin;
         bit [31:0] word = {random32()} & ~32'h1 | 32'(!was_paused);
-        bit done, aborted, pause;
+        bit done, aborted;
         string name, outcome;
 
         preset_counters();
         reg_write(ADDR_INTAKE, 32'(was_paused));
-        bin = draw_bin(1'b1);
+        bin = draw_bin(RESET_DECK);
         wait_for_clear_edge(4, 0, lead + 1, lead, bin, request_edge);
         reset_edge = request_edge + lead;
         access = access_edge(request_edge);
@@ -890,11 +948,11 @@ module mae_reset_write_tb;
         checks++;
         if (acks != (aborted ? 0 : 1))
             fail($sformatf("%s: the host saw %0d reg_ack pulses", name, acks));
-        check_intake(name, done ? !was_paused : was_paused, 1'b0, pause);
+        check_intake(name, done ? !was_paused : was_paused);
         check_counters(name);
 
         reg_write(ADDR_INTAKE, word);
-        check_intake({name, ", write repeated"}, !was_paused, 1'b0, pause);
+        check_intake({name, ", write repeated"}, !was_paused);
     endtask
 
     // memories: the length-0 list at row 0, the row read after it and action-data row 0
@@ -909,11 +967,13 @@ module mae_reset_write_tb;
 
     // end of run
     task automatic finish_run();
-        int write_hit, reset_hit;
+        int write_hit, reset_hit, read_hit;
         string write_line = histogram(write_phases, write_hit);
         string reset_line = histogram(reset_phases, reset_hit);
+        string read_line = histogram(read_phases, read_hit);
         $display("write edges against clk in %0d ps bins:%s", PHASE_BIN_PS, write_line);
         $display("reset edges against clk in %0d ps bins:%s", PHASE_BIN_PS, reset_line);
+        $display("read edges against clk in %0d ps bins:%s", PHASE_BIN_PS, read_line);
         $display("FIGURE phase_bins=%0d write_bins_hit=%0d reset_bins_hit=%0d", phase_bins, write_hit, reset_hit);
         $display("%0d checks, %0d headers through the block", checks, headers_out);
         if (errors == 0 && checks > 0)
@@ -986,6 +1046,10 @@ module mae_reset_write_tb;
         for (int lead = -1; lead <= 3; lead++)
             for (int paused = 0; paused < 2; paused++)
                 mgmt_intake_case(lead, paused[0]);
+
+        for (int offset = -3; offset <= 12; offset++)
+            for (int intake = 0; intake < 2; intake++)
+                core_read_case(intake[0], offset);
 
         finish_run();
     end
