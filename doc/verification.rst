@@ -659,36 +659,53 @@ Resets during counter writes
 ----------------------------
 
 ``tb/mae_reset_write_tb.sv`` is a bench of its own beside the locked one,
-written from the interface document. It writes each counter and lets a core
-reset act from 3 cycles before the core's access cycle to 12 after it, at
-the reset's minimum length, and a management reset from the ``mgmt_clk``
-edge before the request edge to 3 edges after it, with events flowing. It
-then reads all three counters back, counts ``reg_ack`` pulses, requires
-``reg_ack`` low and known while the management reset acts, and checks that
-the counters count on from what they hold. The sign-off configuration lists
-it as an extra bench for mutants and coverage. ``make bench-reset-write``
-runs seeds 1 to 3 in both simulators, at the core period of ``design.json``
-and at 1,111 ps.
+written from the interface document. It writes each counter and 0x4006 and
+lets a core reset act from 3 cycles before the core's access cycle to 12
+after it, at the reset's minimum length, and a management reset from the
+``mgmt_clk`` edge before the request edge to 3 edges after it, with events
+flowing. It then reads the counters and 0x4006 back, counts ``reg_ack``
+pulses, requires ``reg_ack`` low and known while the management reset acts,
+and checks that the counters count on from what they hold. The sign-off
+configuration lists it as an extra bench for mutants and coverage. ``make
+bench-reset-write`` runs seeds 1 to 3 in both simulators, at the core period
+of ``design.json`` and at 1,111 ps.
 
-Its first version failed on the design: a core reset acting 2 to 11 cycles
-after the access, before the host saw ``reg_ack``, left the counter at 0,
-where the interface document then said the write is done again. The trace
-showed that the write had been done and its done level had reached the
-management side's synchronizer before the reset cleared it, so the host got
-its acknowledge and dropped the request, and the reset then cleared the
-counter with the word in it. The function is locked (release 1.2 keeps
-1.1's), and the outcome keeps the order of the two events, so the document
-was corrected: the written word survives a reset acting in the access cycle
-or earlier, a reset acting two ``mgmt_clk`` cycles or more after the access
-clears it, and between the two the order is free. The bench checks that
-text. With the fixed management clock of release 1.2 at 1,111 ps, the 63
-cases in the free window over seeds 1 to 3 took the written word 30 times
-and 0 33 times, the written word always at 1 cycle and 0 always at 6 and 7
-cycles after the access. Every run fails on a copy whose
-lower counter gates lose their reset term
-(``tests/cases/reset_write_lower_gate.patch``), for example "core reset
-acting from 3 cycles before the access cycle, write 7ab60ebf to 4002:
-counter 4003 read 00007034, expected 00000000".
+The core reset's first acting edge decides every outcome, as the interface
+document gives it. A reset that acts at the access edge or earlier must
+leave the written word in the counter (or ``pause`` at the written bit),
+and one whose first acting edge comes later must leave the counter at 0 (or
+``pause`` at 0), whatever the phase of ``mgmt_clk``.
+
+Each run also reads through a core reset in 32 cases. Sixteen read 0x4002
+after a write of a random word with bit 17 set, and sixteen read 0x4006
+after a write of 1. Each applies a core reset of exactly 4 cycles whose
+first acting edge falls from 3 edges before the read's access edge ``X`` to
+12 edges after it. From ``X+1`` on the done level has risen before the
+reset acts, so the host must read the word loaded at ``X`` (the written
+word, or 3 for 0x4006). With the first acting edge at ``X`` or earlier the
+core does the read after the reset, and the host must read 0, or 2 for
+0x4006. Every case requires exactly one ``reg_ack`` pulse and a known
+``reg_rdata``, and after the read 0x4006 must read 2, the intake must take
+packets and the counters must count on from 0. A run makes 1,057 checks.
+
+Every run fails on two damaged copies of the RTL. In
+``tests/cases/reset_write_lower_gate.patch`` the lower counter gates lose
+their reset term, for example "core reset acting from 3 cycles before the
+access cycle, write 7ab60ebf to 4002: counter 4003 read 00007034, expected
+00000000". ``tests/cases/reset_write_done_cleared.patch`` is the register
+port of releases 1.0 to 1.5, whose core reset cleared the request
+synchronizer and the done level. After a short reset that core served a
+finished access again, so the first failures at 1,000 ps, seed 1, are
+"core reset acting from 1 cycle after the access cycle, write 47372580 to
+4004: counter 4004 read 47372580, expected 00000000 (the other outcome)"
+and "..., read of 4002 after a write of 8a7f51db: the host read 00000000,
+expected 8a7f51db (the other outcome)", and 0x4006 reads 2 where 3 is
+expected. At 1,000 ps the read cases failed at ``X+1`` in every run, and at
+1,111 ps also at ``X+2`` and ``X+3``. The write cases failed from ``X+1`` to
+``X+3`` at 1,000 ps and to ``X+5`` at 1,111 ps. The bench as it stood
+before these cases passed all 12 runs on that copy. ``make
+bench-reset-write-handshake-fault`` and a ``[[fault]]`` of the sign-off
+configuration require the failure.
 
 The four-state reset check also judges the counters. The core may take one
 access from the unknown request registers before the management reset
@@ -747,15 +764,10 @@ edge and fails if none comes. At the end of a run the bench prints how many
 write and reset edges fell in each bin, and a ``FIGURE`` line with the
 number of bins hit.
 
-Three details changed with the moving clock. Request edges need only be
+Two details changed with the moving clock. Request edges need only be
 20 ps clear of a ``clk`` edge instead of 100 ps, so that the first and last
 bins can be reached. Any gap orders the two edges in a zero-delay
-simulation. The two ``mgmt_clk`` cycles after which a core reset must clear
-the written word are now the two periods that follow the access, as
-generated, because their sum moves by up to 40 ps with the ramps. At
-1,000 ps a reset acting 8 cycles after the access therefore falls in the
-free window while the clock is in its long ramp, and must clear the counter
-otherwise. Finally, the phase of each edge is taken 1 ps after the edge, so
+simulation. Finally, the phase of each edge is taken 1 ps after the edge, so
 that a ``clk`` rise at the same instant is counted alike in both simulators.
 
 The results:
@@ -769,23 +781,21 @@ The results:
    * - ``make bench-reset-write``: seeds 1 to 3 in both simulators at
        1,000 and 1,111 ps
      - 12 of 12 pass, and both simulators print the same case lines. Every
-       run hits all 20 bins with its write and its reset edges at 1,000 ps.
-       At 1,111 ps the write edges hit all 22 bins and the reset edges 21 or
-       22. A run simulates 33 to 36 us in 0.4 to 1.1 s.
+       run hits all 20 bins with its write and its reset edges at 1,000 ps,
+       and all 22 at 1,111 ps. A run simulates 58 to 63 us in 0.4 to 1.6 s.
    * - ``make bench-reset-write-period-sweep``: seeds 1 to 3 in Verilator
        at every core period from 800 to 1,200 ps in 10 ps steps
-     - 123 of 123 pass in 1 min 50 s. The write edges of every run hit every
-       bin. The reset edges hit every bin in 76 runs and miss at most three
-       (1,120 ps with seed 2 and 1,160 ps with seed 1), and the three seeds
-       together hit every bin at all 41 periods. The target fails if a
+     - 123 of 123 pass. The write and the reset edges of every run hit
+       every bin. The target fails if a
        run's write edges miss a bin, if a run at the core period of
        ``design.json`` misses a bin with either kind of edge, or if the
        seeds together miss a reset bin.
    * - ``make bench-reset-write-fault``: the lower counter gates without
        their reset term, at both periods in both simulators
-     - 12 of 12 runs fail, for example "core reset acting from 3 cycles
-       before the access cycle, write 7ab60ebf to 4002: counter 4003 read
-       00007034, expected 00000000" at 1,000 ps.
+     - 12 of 12 runs fail (messages above).
+   * - ``make bench-reset-write-handshake-fault``: the register port of
+       releases 1.0 to 1.5, at both periods in both simulators
+     - 12 of 12 runs fail, with 16 to 23 failures each (messages above).
    * - ``make bench-reset-write-clock-faults``: seeds 1 to 3 in Verilator
        at 1,000 ps on two damaged copies of the bench
      - 6 of 6 runs fail. With the fixed 4.0 ns clock
@@ -806,25 +816,12 @@ write        3 3 3 2 3 4 3 2 4 2 3 4 2 4 2 5 4 3 3 4
 reset        4 3 2 2 2 6 2 4 2 3 1 4 1 5 2 4 3 7 3 3
 ===========  ==========================================================
 
-The outcomes in the free window still follow the order of the two events.
-Over seeds 1 to 3 (``make bench-reset-write``, Verilator runs), the cases
-that took the written word and those that took 0 were:
-
-===================================  ======  ======  ======  ======  ======  ======  ======  ======
-core reset acts from, cycles after   1       2       3       4       5       6       7       8
-===================================  ======  ======  ======  ======  ======  ======  ======  ======
-1,000 ps, written word / 0           9 / 0   9 / 0   4 / 5   0 / 9   0 / 9   0 / 9   0 / 9   0 / 3
-1,111 ps, written word / 0           9 / 0   9 / 0   5 / 4   3 / 6   1 / 8   0 / 9   0 / 9
-===================================  ======  ======  ======  ======  ======  ======  ======  ======
-
-At 1,000 ps the other 6 cases at 8 cycles were outside the free window and
-cleared the counter as required.
-
 Weaknesses that remain:
 
 * A run has 15 management reset cases, fewer than the bins at 800 ps and
-  above. Away from 1,000 ps a single run can therefore miss up to three
-  reset bins, and only the seeds together cover them.
+  above. In the last sweep every run hit every reset bin, but away from
+  1,000 ps nothing in a single run forces it, and only the target's check
+  of the seeds together does.
 * Only the placed edge of a case is aimed at a bin. The write edges of the
   management reset cases and the reset edges of the core reset cases fall
   where the sequence puts them.
