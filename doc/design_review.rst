@@ -487,31 +487,31 @@ design's documents, scripts and sign-off reports (Q1 to Q5).
        be shut (specification, "Intake pause"). The four-state check
        judges ``hdr_in_tready`` from the second core reset, with its reason
        in the bench.
-     - ``make eco-xcheck``, ``eco-xcheck-synth`` and ``eco-xcheck-final``
-       on the patched RTL, its synthesis and the ECO netlist, and the
-       power-up case at the start of the ``mgmt_reset`` run (also
-       ``+test=power_up``).
+     - ``make xcheck``, ``xcheck-synth`` and ``xcheck-final`` on the RTL,
+       its synthesis and the final netlist, and the power-up case at the
+       start of the ``mgmt_reset`` run (also ``+test=power_up``).
    * - Q2
      - A core reset that meets a write of 0x4006 can find it done and
        clear it, or find it not done and repeat it after the reset, so
        ``pause`` can be 1 after the reset, against a rule that the intake
        opens after a core reset.
      - medium
-     - The table of requests that meet gives the counter writes' three
-       outcomes for a write of 0x4006, and software writes 0x4006 again
-       after a core reset (interface, "Intake control and status").
+     - The table of requests that meet gives a write of 0x4006 the
+       counter writes' outcomes, and software writes 0x4006 again after a
+       core reset (interface, "Intake control and status"). From release
+       1.6 the reset's first acting edge decides the outcome (row V1).
      - The reset-write bench's 16 core-reset and 10 management-reset cases
-       on writes of 0x4006, in ``make eco-bench-reset-write`` and sign-off's
+       on writes of 0x4006, in ``make bench-reset-write`` and sign-off's
        extra bench.
    * - Q3
      - The four-state reset bench and the reset-write bench also expect
        revision 0x101 and fail on the 1.5 netlist, and the latter would
        fail sign-off's mutant check.
      - low
-     - ``eco/tb.patch`` covers every bench that reads the register port:
-       the main bench, the reset-write bench and the four-state check.
-     - The ECO configuration's bench, extra bench and mutant checks, and
-       the four-state check on the ECO netlist.
+     - The change covers every bench that reads the register port: the
+       main bench, the reset-write bench and the four-state check.
+     - Sign-off's bench, extra bench and mutant checks, and the four-state
+       check on the final netlist.
    * - Q4
      - Sign-off's DRC draws a fifth of the 10 um windows, and the ECO's
        wires cross about 20 or more of them, so one run is unlikely to
@@ -520,8 +520,8 @@ design's documents, scripts and sign-off reports (Q1 to Q5).
      - Sign-off's DRC is run again with further seeds, each with its own
        output folder, at most 12, and the windows drawn and not drawn are
        recorded. Those never drawn are covered only by the router's check.
-     - ``make eco-drc-draws`` and the DRC-window table of the ECO's run
-       record.
+     - ``make eco-drc-draws`` at ``f7a0568`` and the DRC-window table of
+       the ECO's run record (run 32).
    * - Q5
      - The credit comes back at the edge after the last output beat moves,
        so a read whose access edge is that edge reads ``idle`` 0 while the
@@ -533,6 +533,43 @@ design's documents, scripts and sign-off reports (Q1 to Q5).
      - The ``registers`` run's reads of ``idle`` at access edges ``L-2`` to
        ``L+3`` and ``L+8`` around a header held by output backpressure
        (also ``+test=pause``).
+
+Release 1.6 findings
+--------------------
+
+Row V1 is the failing case that started release 1.6. The change that mends
+it, a core reset that keeps a done level until the request falls, was then
+reviewed by one reviewer who had only the documents and the RTL, and who
+worked the cases listed under V2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``clk`` at 1,000 ps, no traffic. The host writes 0x12345678 to
+       0x4002 and reads it. At the read's access edge ``X`` the core loads
+       its read data and raises done. A 4-cycle core reset acts at ``X+1``
+       to ``X+4`` and clears done after one cycle, which the management
+       side has already sampled. The core leaves reset with the request
+       still high, reads the cleared counter again and reloads the read
+       data at ``X+8``, 0.1 to 0.9 ns before the management edge that
+       loads ``reg_rdata``. The host reads 0 (2 for 0x4006 after a write
+       of 1), and in silicon the 32 flops can catch a changing word.
+     - high
+     - The core's request synchronizer has no reset, and the core reset
+       keeps the done level and the done state while the request is high,
+       so a finished access is never served again and the read data hold
+       (specification, "Resets"). A write that meets a core reset then has
+       one outcome, set by the reset's first acting edge.
+     - The reset-write bench's 32 read cases and its strict write cases
+       (verification, "Resets during counter writes"), and its damaged
+       copy with the old register port, on which every run fails.
 
 Suspected, not shown
 --------------------
