@@ -239,8 +239,9 @@ picosecond, where the single pin that run 21 used gave 41 figures 1.0 to
 Scan
 ----
 
-The block has 32 chains, 28 of 349 flops and 4 of 350, stitched by location
-in the layout. ``scan_in[i]`` and ``scan_out[i]`` belong to chain *i*.
+The block has 32 chains, stitched by location in the layout: 26 of 353
+elements, 5 of 352 and chain 0 of 354, which counts the lockup latch
+(release 1.6, ``build/flow/scan_chains.txt``). ``scan_in[i]`` and ``scan_out[i]`` belong to chain *i*.
 Chain 0 starts with the 87 management flops and enters the core domain
 through the lockup latch ``scan_lockup`` (a DLLx1), which the last
 management flop's clock opens. Every chain flop is an SDFH, whose output is
@@ -298,18 +299,45 @@ release  commit       what it is
                       metal-only changes
 1.5      ``f7a0568``  the intake pause and idle status at 0x4006, as a metal-only
                       ECO of the 1.4 layout with 21 of its spare cells
+1.6      current      the 1.5 function with the core reset's register handshake
+                      mended, laid out afresh from synthesis with the spare groups
 =======  ===========  ===============================================================
 
 Each release is rebuilt from its commit in a clean clone whose ``build/``
 is empty: ``make signoff`` builds it from synthesis to GDS and the views and
 signs it off, and ``signoff run signoff/mansoura_ae.toml --release --out
-build/signoff/release`` is the release run. From release 1.5 on, ``make
+build/signoff/release`` is the release run. At ``f7a0568`` ``make
 signoff`` builds release 1.4 and then the 1.5 ECO on its database, and the
 1.5 release run is ``signoff run signoff/mansoura_ae_eco.toml --release
 --out build/signoff/release_eco``. At ``676d575`` the first
 command builds release 1.0 and then the 1.1 ECO on it (views in
 ``build/eco/views/``), and the release run is ``signoff run
 signoff/mansoura_ae_eco.toml --release --out build/signoff/release_eco``.
+
+What changes for the chip team in release 1.6, against release 1.5:
+
+* A new layout. Release 1.6 is synthesized, placed and routed afresh, so
+  every mask layer differs from release 1.5's and the chip takes a full
+  mask set. Outline, pins, pin order, supply pins and the LEF outline and
+  pin shapes are release 1.0's as before (``make lef-compare``).
+* Register port. A core reset now keeps a register access's done level
+  until the management side drops its request, so an access whose done
+  level has risen is never done again and a read returns the word of its
+  access edge. In release 1.5 and earlier a core reset whose first acting
+  edge came soon after such an access could make the core do it again, and
+  a read could return a word that changed under the management side's
+  capture edge. A counter or 0x4006 write that meets a core reset now has
+  one outcome, set by the reset's first acting edge (:doc:`interface`,
+  "Status counters"). Software rewrites the counters and 0x4006 after a
+  core reset, as before. The revision word stays 0x00000102.
+* The minimum reset lengths, the reset order and the start-up write of
+  0x4006 are unchanged.
+* New views from ``make views`` in ``build/views/``: the netlist, SPEF and
+  Liberty at SS, TT and FF, the SDC of each mode, the GDS and the spare
+  list. The spare groups follow the same plan (59 groups, 1,652 cells), all
+  free, at places that the new placement gives them.
+* Scan. The chains are stitched anew, so the chip's scan patterns must be
+  generated again.
 
 What changes for the chip team in release 1.5, against release 1.4:
 

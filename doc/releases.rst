@@ -20,10 +20,50 @@ release  commit       what it is                                               s
                       groups for metal-only changes
 1.5      ``f7a0568``  the intake pause and idle status at 0x4006, a            run 34
                       metal-only ECO of the 1.4 layout with 21 spare cells
+1.6      see README   the 1.5 function with the core reset's register          run 36
+                      handshake mended, laid out afresh
 =======  ===========  =======================================================  =============
 
 The figures of the present release stand in the README against the
 specification's targets. This page keeps the earlier ones.
+
+Release 1.5
+-----------
+
+Release 1.5 added the intake pause and idle status word at 0x4006 and the
+revision word 0x00000102 to release 1.4's routed database in metal and vias
+alone, with 21 of its spare cells (floorplan document, "Release 1.5 ECO
+plan"). No cell was added, removed, moved or resized, the clock tree and the
+base layers are 1.4's, and 12 mask layers (M2 to M7, V1 to V6) change. Run
+34 signed it off in a clean clone of ``f7a0568``: ``make signoff`` gave
+SIGNOFF PASS for release 1.4 and for the ECO with every own check passing,
+and both release runs gave SIGNOFF PASS. Its figures (run 34):
+
+=============================================  ==============================
+figure                                         release 1.5 (run 34)
+=============================================  ==============================
+setup, SS, both modes                          +64.3 ps (the input ready
+                                               register; +68.3 ps in 1.4)
+hold, every corner, both modes                 +6.7 ps (FF)
+power over the traffic window                  73.03 mW
+IR drop, VDD / VSS                             1.30 / 1.04%
+throughput, latency                            166.67 Mpps, 13 cycles
+synthesized cells, placed cells (sign-off)     49,364, 68,282
+clock insertion, flops / macro pins, latest    287.5 / 308.2 ps
+skew, flops / all sinks (SS), all sinks (FF)   46.6 / 63.2 ps, 45.9 ps
+SLVT share, hold-buffer share                  20.74%, 4.50%
+ECO: cells added, removed, moved, resized      0
+ECO: nets rerouted                             44 of the plan's 44
+DRC, LVS                                       pass; DRC on 13 draws, 6
+                                               windows of new metal never
+                                               drawn
+=============================================  ==============================
+
+Its core reset could make the core serve a finished register access again
+(releases 1.0 to 1.5 share that register port), which release 1.6 mends.
+Its open weaknesses were those that the README lists for 1.6, with two more:
+six DRC windows that held the ECO's new metal were drawn by none of
+sign-off's 13 draws, and the SLVT share needed the base layers to change.
 
 Release 1.4
 -----------
@@ -320,17 +360,19 @@ threshold voltages each offered under 1% of the total.
 Rebuilding a release
 --------------------
 
-Release 1.5 is rebuilt in a clone of its commit whose ``build/`` is empty,
+Release 1.6 is rebuilt in a clone of its commit whose ``build/`` is empty,
 beside the folder of locked files so that the lock check compares them.
-``make signoff`` builds release 1.4 from synthesis to GDS and then the 1.5
-ECO on its database, and signs off both; the release runs follow::
+``make signoff`` builds it from synthesis to GDS and signs it off, and the
+release run follows::
 
     make signoff
-    signoff run signoff/mansoura_ae_eco.toml --release --out build/signoff/release_eco
     signoff run signoff/mansoura_ae.toml --release --out build/signoff/release
 
-Release 1.4 alone is rebuilt the same way from ``ef5368a``, with the first
-and last commands.
+Release 1.5 is rebuilt the same way from ``f7a0568``, where ``make
+signoff`` builds release 1.4 and then the 1.5 ECO on its database and signs
+off both, and ``signoff run signoff/mansoura_ae_eco.toml --release --out
+build/signoff/release_eco`` comes before the last command. Release 1.4
+alone is rebuilt from ``ef5368a`` with the two commands above.
 
 An older release is rebuilt from its commit in a clone made in an empty
 directory (not beside a folder of locked files), whose ``build/`` is empty.
@@ -368,10 +410,10 @@ A release is signed off with two commands in a clean clone of its commit,
 at the flow's fixed thread counts. ``make signoff`` runs every stage from
 synthesis to GDS, the views and pictures, the sign-off command and every own
 check. ``signoff run signoff/mansoura_ae.toml --release --out
-build/signoff/release`` is the release run. From release 1.5,
-``make signoff`` also builds the ECO and runs its configuration, and
+build/signoff/release`` is the release run. At release 1.5
+``make signoff`` also built the ECO and ran its configuration, and
 ``signoff run signoff/mansoura_ae_eco.toml --release --out
-build/signoff/release_eco`` is the ECO's release run; run 34 ran the three
+build/signoff/release_eco`` was the ECO's release run; run 34 ran the three
 commands on ``f7a0568`` in 7,073 s, 2,496 s and 1,991 s. Run 30 ran release
 1.4's two on ``ef5368a`` in 3,686 s and 1,798 s, run 24 on ``34384d3`` in 7,035 s and 3,864 s, and
 runs 17, 13 and 10 did so for releases 1.2, 1.1 and 1.0.
@@ -381,9 +423,10 @@ on a bad input that it must fail:
 
 * the bench in both simulators with the bound unit checks and the macro
   clock-gate check, and their planted faults
-* the bench of resets during counter writes at 1,000 and 1,111 ps, its
-  period sweep from 800 to 1,200 ps, its damaged copy and its two clock
-  faults
+* the bench of resets during register accesses at 1,000 and 1,111 ps, its
+  period sweep from 800 to 1,200 ps, its two damaged RTL copies (the lower
+  counter gates without reset, and the register port of releases 1.0 to
+  1.5) and its two clock faults
 * the sequential proofs of the SRAM wrappers against release 1.1 and of the
   macro-model copies against the locked models, each with its damaged case
 * the scan shift simulation of every chain
@@ -397,9 +440,9 @@ on a bad input that it must fail:
 * the Liberty views against the port budgets, and the abstract against
   release 1.0's
 * the spare groups against the plan and the 20 um reach (from release 1.4)
-* from release 1.5, on the patched copies and the ECO layout: both benches,
-  the reset-write bench, the four-state reset check on the RTL, its
-  synthesis and the ECO netlist, the scan shift simulation, the clock
+* at release 1.5 only, on the patched copies and the ECO layout: both
+  benches, the reset-write bench, the four-state reset check on the RTL,
+  its synthesis and the ECO netlist, the scan shift simulation, the clock
   report, the SLVT share, the spare check with the used cells named (and
   two damaged lists), the LEF and pin order against 1.4's, the mask layers
   that differ, the touched ends before and after, and the picture
