@@ -539,8 +539,17 @@ Release 1.6 findings
 
 Row V1 is the failing case that started release 1.6. The change that mends
 it, a core reset that keeps a done level until the request falls, was then
-reviewed by one reviewer who had only the documents and the RTL, and who
-worked the cases listed under V2.
+reviewed by one reviewer who had only the documents and the RTL. The
+reviewer simulated the register port alone, as RTL and as a synthesized
+netlist in four states, at 1,000 and 1,112 ps with the management clock's
+phase swept: a core reset alone against status reads, counter writes,
+memory reads, commits and 0x4006 (3,168 runs, first acting edge from 4
+edges before the access edge to 14 after, resets of 1, 4 and 20 edges),
+both resets together in either order (3,360 runs), a long core reset with a
+new request inside it (612 runs) and the request falling within 20 ps of the
+edges around the core reset's release (1,056 runs). No read data changed
+after done rose, every access got one acknowledge, and the outcomes matched
+the documents. The reviewer found V2 and V3.
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +579,35 @@ worked the cases listed under V2.
      - The reset-write bench's 32 read cases and its strict write cases
        (verification, "Resets during counter writes"), and its damaged
        copy with the old register port, on which every run fails.
+   * - V2
+     - Four-state netlist, everything unknown at the start. ``mgmt_rst_n``
+       acts from 12.3 ns, ``rst_n`` acts at 10.5 to 13.5 ns. At the core
+       reset's last acting edge the request synchronizer, which has no
+       reset, still holds the unknown power-up request, so ``done_held`` is
+       unknown and the state flops take DONE or IDLE as ``xx``. Their enable
+       loop holds them unknown, and the first access after both resets
+       gives unknown macro enables and ``reg_ack``. The netlist before the
+       change stays known there.
+     - medium
+     - None in the RTL. In silicon the state is DONE or IDLE, a DONE falls
+       to IDLE once the core sees the cleared request, and no access
+       starts, so the order of the resets stays free. The specification
+       ("Memories") and the integration notes ("Resets") give the window
+       and tell a chip-level four-state simulation to let the core reset
+       act until three ``clk`` cycles after the management reset starts.
+     - The reviewer's netlist runs. The project's four-state check applies
+       a second core reset after the management reset and does not run
+       this order (a weakness in the README).
+   * - V3
+     - A commit whose access edge is the core reset's first acting edge
+       writes its row at that edge and again after the reset, while the
+       specification said that such an access is dropped.
+     - low
+     - The specification ("Resets") says that an access at the first
+       acting edge takes effect there and again after the reset, which is
+       harmless.
+     - The reviewer's runs. The reset-write bench's cases at that edge check
+       the outcome, not the number of macro writes.
 
 Suspected, not shown
 --------------------

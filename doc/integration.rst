@@ -129,7 +129,15 @@ match stage and the deparser must share ``rst_n``, because a core reset
 abandons every header inside the block and on both links, and the
 neighbours must forget the same headers. After power-up both resets must
 act before the host loads the memories, which have no reset. Their order is
-free.
+free. In a four-state gate-level simulation of the chip, a core reset whose
+last acting edge falls from two ``clk`` edges before to one edge after the
+management reset's first acting edge leaves the register port's state
+unknown, because the core's request synchronizer has no reset and still
+holds the power-up request level. The silicon then holds at most a spurious
+done level for a few cycles. Such a simulation should let the core reset
+act until at least three ``clk`` cycles after the management reset starts to
+act, or apply a core reset after the management reset, as the project's
+four-state check does.
 
 Port budgets, drivers and loads
 -------------------------------

@@ -327,7 +327,13 @@ are harmless, because the macro ignores them then. At power-up the
 management request registers are unknown until the management reset has
 acted, so a core that leaves reset earlier may take one spurious access from
 their power-up values. It lands before the host loads the memories, and that
-load writes every row that a list can reach.
+load writes every row that a list can reach. A core reset whose last
+acting edge comes before the core has seen the cleared request level (up to
+one ``clk`` edge after the management reset's first acting edge) can also
+leave a spurious done level instead. That starts no access and falls once
+the core sees the cleared request. A four-state netlist simulation shows the
+register port's state unknown in that case until the next core reset (see
+:doc:`integration`).
 
 Register port
 -------------
@@ -477,9 +483,11 @@ logic in reset. The match stage and the deparser share ``rst_n`` with the
 block. The memories and the staging buffer keep their contents.
 
 An access on the register port whose done level has not risen before the
-reset's first acting edge is dropped, and done again when the core leaves
-reset and sees the request still high. Repeating a staged write, a commit or
-a read is harmless. An access whose done level has risen keeps that level
+reset's first acting edge is done again when the core leaves reset and sees
+the request still high. An access whose access edge is the reset's first
+acting edge takes effect at that edge too (a commit then writes its row
+twice), and any later one is dropped at the reset. Repeating a staged write,
+a commit or a read is harmless. An access whose done level has risen keeps that level
 through the reset until the request falls, because the management side may
 already have seen it and be about to take the read data. Such an access is
 never done again, and the read-data register keeps the word loaded with the
