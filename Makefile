@@ -25,6 +25,28 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_COMMON)
 
 include tools/tools.mk
 
+# Bench copies. The release 1.4 model and bench are locked, so release 1.5's
+# intake tests stay the patches in eco/, and every bench run reads copies of
+# the locked files with those patches applied. The two patches also hold the
+# other benches' changes, which tb/ already has, so only the locked files'
+# sections are applied.
+BENCH_COPY := $(BUILD)/bench
+BENCH_LOCKED := model/mae_model.sv tb/mae_tb_pkg.sv tb/mansoura_ae_tb.sv
+BENCH_FILES := $(addprefix $(BENCH_COPY)/,$(BENCH_LOCKED))
+
+.PHONY: bench-src
+
+bench-src: $(BENCH_FILES)
+
+$(BENCH_FILES) &: $(BENCH_LOCKED) eco/model.patch eco/tb.patch scripts/select_patch.py
+	@rm -rf $(BENCH_COPY) && mkdir -p $(BENCH_COPY)/model $(BENCH_COPY)/tb
+	@cp model/mae_model.sv $(BENCH_COPY)/model/
+	@cp tb/mae_tb_pkg.sv tb/mansoura_ae_tb.sv $(BENCH_COPY)/tb/
+	@python3 scripts/select_patch.py eco/model.patch model/mae_model.sv | patch -s -p1 -d $(BENCH_COPY) \
+	  && python3 scripts/select_patch.py eco/tb.patch tb/mae_tb_pkg.sv tb/mansoura_ae_tb.sv | patch -s -p1 -d $(BENCH_COPY) \
+	  || { rm -rf $(BENCH_COPY); echo "bench copies: the patches do not apply"; exit 1; }
+	@echo "bench copies: $(BENCH_LOCKED) patched in $(BENCH_COPY)"
+
 .PHONY: check-period check-period-case lef-compare lef-compare-case synth floorplan scan place cts route final gds views clock-report clock-report-case routed-picture unit-picture signoff ci-flow picture check-floorplan check-floorplan-case bump-sources clean
 
 synth: $(NETLIST)
@@ -55,7 +77,7 @@ OWN_CHECKS := check-period check-period-case bench bench-4state check-floorplan 
   check-spares check-spares-case bench-reset-write-handshake-fault
 
 signoff:
-	$(MAKE) synth
+	$(MAKE) synth bench-src
 	$(MAKE) final gds views routed-picture unit-picture
 	@status=0; \
 	  signoff run signoff/mansoura_ae.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \

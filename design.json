@@ -49,9 +49,9 @@
   "bench": {
     "top": "mansoura_ae_tb",
     "files": [
-      "model/mae_model.sv",
-      "tb/mae_tb_pkg.sv",
-      "tb/mansoura_ae_tb.sv"
+      "build/bench/model/mae_model.sv",
+      "build/bench/tb/mae_tb_pkg.sv",
+      "build/bench/tb/mansoura_ae_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -72,7 +72,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/mae_model.sv",
+  "model": "build/bench/model/mae_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",

@@ -26,7 +26,8 @@ step() {
 # Two lanes run side by side. The second owns synthesis and the flow, and
 # every step that reads their results; the first needs neither.
 function_lane() {
-    # lock, design, bench, mutants and coverage
+    # lock, design, bench, mutants and coverage, on the bench copies
+    step bench-copies make bench-src
     step function signoff run signoff/mansoura_ae.toml --only lock,design,bench,mutants,coverage \
         --out build/ci/function -j 8
 

@@ -58,9 +58,8 @@ package mae_tb_pkg;
         bit          length_error;
         bit          check_interval;
         int          first_edge;
-        int          last_edge = -1;
+        int          last_edge;
         int          out_edge;
-        int          out_last_edge = -1;
         int          id;
 
         function void add_beat(bit [511:0] beat_data, bit [63:0] beat_keep, bit [19:0] beat_user,

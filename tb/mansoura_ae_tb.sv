@@ -234,14 +234,6 @@ module mansoura_ae_tb;
     int        event_kind [$];
     int        event_edge [$];
 
-    // packets whose first beat moved since the last core reset, until their credit is back
-    mae_packet inside_q [$];
-
-    // first cycles in which reg_ack and hdr_in_tready are judged for unknowns, moved by the
-    // power-up start (see late_mgmt_reset)
-    int mgmt_judged_from = 2;
-    int ready_judged_from = 2;
-
     // edges from which the source may offer a new packet and the sink may take beats
     int src_open_edge = 0;
     int out_open_edge = 0;
@@ -335,11 +327,6 @@ module mansoura_ae_tb;
         if (src_beat == 0) begin
             p.first_edge = cycle;
             headers_started++;
-            if (model != null && !model.first_beat_allowed(cycle))
-                fail($sformatf("packet %0d: a first beat moved at edge %0d while the intake was paused", p.id, cycle));
-            while (inside_q.size() != 0 && inside_q[0].out_last_edge >= 0 && inside_q[0].out_last_edge < cycle - 500)
-                void'(inside_q.pop_front());
-            inside_q.push_back(p);
         end
         if (src_beat == p.data.size() - 1) begin
             p.last_edge = cycle;
@@ -398,8 +385,6 @@ module mansoura_ae_tb;
             end
         end
         if (out_beat == 1) begin
-            if (out_cur != null)
-                out_cur.out_last_edge = cycle;
             exp_sent++;
             log_event(0);
             headers_finished++;
@@ -412,7 +397,6 @@ module mansoura_ae_tb;
     // a core reset abandons every header inside the block and on either link
     function automatic void abandon();
         exp_q.delete();
-        inside_q.delete();
         src_cur = null;
         out_cur = null;
         out_beat = 0;
@@ -483,12 +467,8 @@ module mansoura_ae_tb;
                 if (s_out_valid !== 1'b0)
                     fail($sformatf("hdr_out_tvalid is %b in cycle %0d while the core reset acts", s_out_valid, cycle));
             end else if (cycle >= 2) begin
-                if (cycle >= ready_judged_from && $isunknown(s_in_ready))
+                if ($isunknown(s_in_ready))
                     fail("hdr_in_tready is unknown");
-                // paused, the ready register opens only for the rest of a packet
-                if (model != null && model.ready_shut(cycle) && s_in_ready === 1'b1
-                        && !(src_cur != null && src_beat > 0))
-                    fail($sformatf("hdr_in_tready is high after edge %0d with the intake paused and no packet begun", cycle));
                 if ($isunknown(s_out_valid))
                     fail("hdr_out_tvalid is unknown");
                 if (s_out_valid === 1'b1 && $isunknown({s_out_last, s_out_keep}))
@@ -509,8 +489,6 @@ module mansoura_ae_tb;
             @(posedge clk);
             cycle++;
             edge_time[cycle % EDGE_RING] = $realtime;
-            if (model != null && core_acting(cycle - 1))
-                model.core_reset(cycle);
 
             // moves at this edge
             in_moved = hdr_in_tvalid && s_in_ready === 1'b1 && src_cur != null && src_idle == 0
@@ -595,13 +573,6 @@ module mansoura_ae_tb;
     int  bundle_waits = 0;
     bit  traffic_busy = 1'b0;
 
-    // a write of 0x4006 seen by reg_access
-    event      intake_request_raised;
-    event      intake_request_done;
-    event      intake_request_aborted;
-    bit [31:0] intake_data;
-    realtime   intake_begun;
-
     function automatic bit mgmt_acting(int k);
         return k >= mgmt_fall_edge + 2 && k <= mgmt_rise_edge + 1;
     endfunction
@@ -614,7 +585,7 @@ module mansoura_ae_tb;
             if (mgmt_acting(mcycle)) begin
                 if (m_ack !== 1'b0)
                     fail($sformatf("reg_ack is %b in mgmt cycle %0d while the management reset acts", m_ack, mcycle));
-            end else if (mcycle >= mgmt_judged_from) begin
+            end else if (mcycle >= 2) begin
                 if ($isunknown(m_ack))
                     fail("reg_ack is unknown");
                 if (mgmt_rst_n && mcycle > mgmt_rise_edge + 1) begin
@@ -674,10 +645,6 @@ module mansoura_ae_tb;
             start = mcycle;
             begun = $realtime;
             aborted = 1'b0;
-            if (we && addr == ADDR_INTAKE) begin
-                intake_data = wdata;
-                ->intake_request_raised;
-            end
             forever begin
                 host_step();
                 if (!mgmt_rst_n) begin
@@ -694,8 +661,6 @@ module mansoura_ae_tb;
                 end
             end
             if (aborted) begin
-                if (we && addr == ADDR_INTAKE)
-                    ->intake_request_aborted;
                 reg_req = 1'b0;
                 reg_we = mgmt_rng.next();
                 reg_addr = mgmt_rng.next();
@@ -710,10 +675,6 @@ module mansoura_ae_tb;
             if (bundle_busy && traffic_busy && waited > ACK_LIMIT)
                 bundle_waits++;
             rdata = m_rdata;
-            if (we && addr == ADDR_INTAKE) begin
-                intake_begun = begun;
-                ->intake_request_done;
-            end
             reg_req = 1'b0;
             reg_we = mgmt_rng.next();
             reg_addr = mgmt_rng.next();
@@ -1404,7 +1365,7 @@ module mansoura_ae_tb;
         check_counters();
     endtask
 
-    bit [15:0] reserved_addresses [8] = '{16'h4007, 16'h4008, 16'h40FF, 16'h4800, 16'h5000, 16'h7FFF, 16'h8000, 16'hFFFF};
+    bit [15:0] reserved_addresses [8] = '{16'h4007, 16'h4006, 16'h40FF, 16'h4800, 16'h5000, 16'h7FFF, 16'h8000, 16'hFFFF};
 
     task automatic run_registers();
         bit [31:0] value;
@@ -2081,24 +2042,16 @@ module mansoura_ae_tb;
         if (data !== MAE_REVISION)
             fail($sformatf("revision register read %h after a write, not %h", data, MAE_REVISION));
         check_all("after a write to the revision register");
-        address = 16'h4007;
-        reg_read(address, data);
-        if (data !== 32'd0)
-            fail($sformatf("reserved register %h read %h, not 0", address, data));
-        reg_write(address, test_rng.next() | 32'h8000_0001);
-        reg_read(address, data);
-        if (data !== 32'd0)
-            fail($sformatf("reserved register %h read %h after a write, not 0", address, data));
-
-        // only pause takes a write of all ones, and idle is 1 with the block empty
-        intake_op(OP_WRITE, 1, '1);
-        pause_read("after a write of ffffffff", data);
-        if (data !== 32'h3)
-            fail($sformatf("intake register read %h after a write of ffffffff to an empty block, not 00000003", data));
-        intake_op(OP_WRITE, 1, 32'hFFFF_FFFE);
-        pause_read("after a write of fffffffe", data);
-        if (data !== 32'h2)
-            fail($sformatf("intake register read %h after a write of fffffffe to an empty block, not 00000002", data));
+        for (int k = 0; k < 2; k++) begin
+            address = 16'h4006 + 16'(k);
+            reg_read(address, data);
+            if (data !== 32'd0)
+                fail($sformatf("reserved register %h read %h, not 0", address, data));
+            reg_write(address, test_rng.next() | 32'h8000_0001);
+            reg_read(address, data);
+            if (data !== 32'd0)
+                fail($sformatf("reserved register %h read %h after a write, not 0", address, data));
+        end
         check_all("after writes to 0x4006 and 0x4007");
         reg_read(ADDR_REVISION, data);
         if (data !== MAE_REVISION)
@@ -2297,656 +2250,6 @@ module mansoura_ae_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // intake control and status of release 1.5
-    // ------------------------------------------------------------------
-
-    // The bookkeeping of a write of 0x4006 runs in processes of its own, which reg_access
-    // only triggers, because Verilator inlines reg_access at every call.
-    always @(intake_request_raised)
-        intake_requested(intake_data);
-
-    always @(intake_request_done)
-        intake_acknowledged(intake_data, intake_begun);
-
-    always @(intake_request_aborted)
-        intake_aborted();
-
-    int intake_exact_writes = 0;
-    int intake_exact_reads = 0;
-    int intake_loose_reads = 0;
-    int list_six = -1;
-
-    // The malformed counter counts a packet at the edge of its last beat, so its calibrated
-    // event edge is the access edge of a request.
-    function automatic int access_edge_at(realtime raised, realtime launch);
-        return access_event_edge(1, raised, launch);
-    endfunction
-
-    // A write of 0x4006 is put in the model when its request rises: at its access edge where
-    // that is clear, else from the request until reg_ack.
-    function automatic void intake_requested(bit [31:0] data);
-        int access;
-        if (model == null)
-            return;
-        if (calibrated && access_clear(req_time, req_edge)) begin
-            access = access_edge_at(req_time, req_edge);
-            model.pause_written(data, access, access);
-            intake_exact_writes++;
-        end else
-            model.pause_written(data, req_cycle, OPEN_EDGE);
-    endfunction
-
-    // A reset during the write leaves pause unknown until the next write, because the core
-    // may have done the write before the reset or again after it.
-    function automatic void intake_acknowledged(bit [31:0] data, realtime begun);
-        if (model == null)
-            return;
-        model.pause_done(ack_cycle);
-        if (core_reset_seen >= begun || mgmt_reset_seen >= begun)
-            model.pause_state(2, req_cycle);
-        model.forget_pauses(cycle - 1000);
-    endfunction
-
-    function automatic void intake_aborted();
-        if (model == null)
-            return;
-        model.pause_done(cycle);
-        model.pause_state(2, req_cycle);
-    endfunction
-
-    // idle at an access edge, from the state before it: no packet begun and not yet whole, and
-    // every credit back, a header's at the edge after its second output beat
-    function automatic bit idle_at(int access);
-        int credits;
-        bit waits;
-        credits = CREDITS;
-        waits = 1'b1;
-        foreach (inside_q[i]) begin
-            if (inside_q[i].first_edge >= access)
-                continue;
-            if (inside_q[i].last_edge < 0 || inside_q[i].last_edge >= access)
-                waits = 1'b0;
-            else if (inside_q[i].out_last_edge < 0 || inside_q[i].out_last_edge > access - 2)
-                credits--;
-        end
-        return model.idle_from(waits, credits);
-    endfunction
-
-    // A read of 0x4006 is checked to the bit where its access edge is clear and no reset came
-    // near it, and otherwise only for bits 31:2 and a pause that cannot have changed.
-    task automatic intake_read(string what, output bit [31:0] data);
-        int access, pause_before, pause_first, pause_last;
-        bit [31:0] expected;
-        reg_read(ADDR_INTAKE, data);
-        if (data[31:2] !== 30'd0)
-            fail($sformatf("intake register read %h %s: bits 31:2 are not 0", data, what));
-        if (calibrated && access_clear(req_time, req_edge) && core_reset_seen < req_time
-                && mgmt_reset_seen < req_time) begin
-            access = access_edge_at(req_time, req_edge);
-            pause_before = model.pause_after(access - 1);
-            expected = model.intake_word(idle_at(access));
-            if (pause_before != 2)
-                expected[INTAKE_PAUSE] = pause_before[0];
-            else
-                expected[INTAKE_PAUSE] = data[INTAKE_PAUSE];
-            intake_exact_reads++;
-            if (data !== expected) begin
-                fail($sformatf("intake register read %h %s, not %h (access edge %0d)", data, what, expected, access));
-                $display("  request at edge %0d, reg_ack at %0d, last core reset pin rise at %0d, %0d packets inside",
-                         req_cycle, ack_cycle, core_rise_edge, inside_q.size());
-                foreach (inside_q[i])
-                    $display("  packet %0d: first beat %0d, last beat %0d, second output beat %0d", inside_q[i].id,
-                             inside_q[i].first_edge, inside_q[i].last_edge, inside_q[i].out_last_edge);
-            end
-        end else begin
-            intake_loose_reads++;
-            pause_first = model.pause_after(req_cycle);
-            pause_last = model.pause_after(ack_cycle);
-            if (pause_first == pause_last && pause_first != 2 && data[INTAKE_PAUSE] !== pause_first[0])
-                fail($sformatf("intake register read %h %s, with pause at %0d throughout", data, what, pause_first));
-        end
-    endtask
-
-    function automatic string edge_name(string base, int offset);
-        if (offset == 0)
-            return base;
-        return $sformatf("%s%s%0d", base, offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
-    endfunction
-
-    // The accesses to 0x4006 and their placement go through one process, so that Verilator,
-    // which inlines every call of a task, builds the access-edge arithmetic once.
-    localparam int OP_WRITE = 0;
-    localparam int OP_READ = 1;
-    localparam int OP_PLAN = 2;
-    localparam int OP_CORE_RESET = 3;
-    localparam int OP_MGMT_RESET = 4;
-
-    int        op_kind;
-    int        op_align;
-    bit [31:0] op_value;
-    string     op_what;
-    bit [31:0] op_data;
-    int        op_lead;
-    realtime   op_launch;
-    int        op_access;
-    int        op_at;
-    event      op_start;
-    event      op_done;
-
-    task automatic intake_op(int kind, int align = 0, bit [31:0] value = 0, string what = "");
-        op_kind = kind;
-        op_align = align;
-        op_value = value;
-        op_what = what;
-        ->op_start;
-        @(op_done);
-    endtask
-
-    initial
-        forever begin
-            @(op_start);
-            if (op_align > 0)
-                align_access(op_align);
-            case (op_kind)
-                OP_WRITE: reg_write(ADDR_INTAKE, op_value);
-                OP_READ:  intake_read(op_what, op_data);
-                OP_PLAN:  plan_access(op_lead, op_launch, op_access);
-                OP_CORE_RESET: place_core_reset(op_at, op_launch);
-                default:  place_mgmt_reset(op_launch, op_access);
-            endcase
-            ->op_done;
-        end
-
-    // a core reset from edge at, whose first mgmt_clk edge after it ends gives a clear access edge
-    task automatic place_core_reset(output int at, output realtime launch);
-        realtime ends;
-        at = cycle + 12;
-        forever begin
-            ends = clk_edge(at + 5);
-            launch = mgmt_edge_after(ends);
-            if (launch - ends > EDGE_MARGIN_NS && access_clear(launch + HOST_NS, launch))
-                break;
-            at++;
-        end
-    endtask
-
-    // a management reset that starts at the next mgmt_clk edge, after which the first access
-    // has a clear access edge
-    task automatic place_mgmt_reset(output realtime launch, output int access);
-        align_access();
-        launch = mgmt_edge_from(mgmt_edge_time, 11);
-        while (!access_clear(launch + HOST_NS, launch)) begin
-            host_step();
-            launch = mgmt_edge_from(mgmt_edge_time, 11);
-        end
-        access = access_edge_at(launch + HOST_NS, launch);
-    endtask
-
-    // a request lead mgmt_clk edges from now, at launch, whose access edge is clear
-    task automatic plan_access(output int lead, output realtime launch, output int access);
-        align_access();
-        lead = 3;
-        launch = mgmt_edge_from(mgmt_edge_time, lead);
-        while (!access_clear(launch + HOST_NS, launch)) begin
-            lead++;
-            launch = mgmt_edge_from(mgmt_edge_time, lead);
-        end
-        access = access_edge_at(launch + HOST_NS, launch);
-    endtask
-
-    task automatic placed_intake(bit we, int lead, realtime launch, bit [31:0] value, string what,
-                                 output bit [31:0] data);
-        repeat (lead) host_step();
-        intake_op(we ? OP_WRITE : OP_READ, 0, value, what);
-        data = op_data;
-        if (req_edge - launch > 0.001 || launch - req_edge > 0.001)
-            fail("the bench raised a placed request at another mgmt_clk edge");
-    endtask
-
-    task automatic pause_write(bit value, int align = 1);
-        intake_op(OP_WRITE, align, 32'(value));
-    endtask
-
-    task automatic pause_read(string what, output bit [31:0] data);
-        intake_op(OP_READ, 1, 0, what);
-        data = op_data;
-    endtask
-
-    task automatic plan(output int lead, output realtime launch, output int access);
-        intake_op(OP_PLAN);
-        lead = op_lead;
-        launch = op_launch;
-        access = op_access;
-    endtask
-
-    // a write of 0 placed ahead, after which the first beat offered moves exactly two edges
-    // after its access edge, since the block is empty
-    task automatic reopen(mae_packet waiting, string what);
-        int lead, access;
-        realtime launch;
-        bit [31:0] unused;
-        plan(lead, launch, access);
-        placed_intake(1'b1, lead, launch, 32'd0, "", unused);
-        wait_clk(10);
-        if (waiting != null && waiting.first_edge != access + 2)
-            fail($sformatf("%s: the first beat held by pause moved at edge %0d, not at %0d after a write of 0 at access edge %0d",
-                           what, waiting.first_edge, access + 2, access));
-    endtask
-
-    function automatic mae_packet one_beat(int list);
-        mae_packet p;
-        p = new();
-        p.id = packet_ids++;
-        p.add_beat(test_rng.wide(), '1, {10'(action_rows[0]), 10'(list_ptr[list])}, 1'b1);
-        p.classify();
-        return p;
-    endfunction
-
-    // A write of 1 with a first beat placed from two edges before its access edge to three
-    // after: beats at A and A+1 still move, later ones wait for the write of 0.
-    task automatic pause_at_first_beat();
-        mae_packet p;
-        int lead, access;
-        realtime launch;
-        bit [31:0] unused;
-        for (int shift = -2; shift <= 3; shift++) begin
-            drain();
-            plan(lead, launch, access);
-            p = make_header(random_length(), list_one + test_rng.below(3), action_rows[0]);
-            src_open_edge = access + shift;
-            send(p);
-            placed_intake(1'b1, lead, launch, 32'd1, "", unused);
-            wait_clk(40);
-            src_open_edge = 0;
-            if (shift <= 1 && p.first_edge != access + shift)
-                fail($sformatf("a first beat offered for edge %0d moved at edge %0d, with pause written at access edge %0d",
-                               access + shift, p.first_edge, access));
-            reopen(shift <= 1 ? null : p, $sformatf("first beat at access edge %s", edge_name("A", shift)));
-        end
-        drain();
-    endtask
-
-    // A write of 1 while a header waits for its second beat, a drop run goes on, or a one-beat
-    // packet is held: the packet runs to its end and leaves, and the one behind it waits.
-    task automatic pause_inside_packets();
-        mae_packet p, lone, behind;
-        int lead, access, first;
-        realtime launch;
-        bit [31:0] unused;
-        string what;
-        for (int phase = 0; phase < 3; phase++)
-            for (int shift = -3; shift <= (phase == 2 ? 2 : 1); shift++) begin
-                drain();
-                plan(lead, launch, access);
-                first = access + shift;
-                case (phase)
-                    0: begin
-                        p = make_header(random_length(), list_six, action_rows[1], 0, 5);
-                        what = "between the two beats of a header";
-                    end
-                    1: begin
-                        p = new();
-                        p.id = packet_ids++;
-                        for (int k = 0; k < 5; k++)
-                            p.add_beat(test_rng.wide(), k == 0 ? 64'hFFFF : test_rng.next(),
-                                       {10'(action_rows[0]), 10'(list_ptr[list_one])}, k == 4, k == 0 ? 0 : 1);
-                        p.classify();
-                        what = "during a drop run";
-                    end
-                    default: begin
-                        // the one-beat packet comes at the earliest edge after a six-bundle
-                        // header and waits one edge for its list to start
-                        p = make_header(random_length(), list_six, action_rows[1]);
-                        lone = one_beat(list_one);
-                        first -= 6;
-                        what = "with a one-beat packet held";
-                    end
-                endcase
-                // behind the one-beat packet, the header waits four cycles so that it meets
-                // the pause in every case
-                behind = make_header(random_length(), list_one, action_rows[0], phase == 2 ? 4 : 0);
-                src_open_edge = first;
-                send(p);
-                if (phase == 2)
-                    send(lone);
-                send(behind);
-                placed_intake(1'b1, lead, launch, 32'd1, "", unused);
-                wait_clk(60);
-                src_open_edge = 0;
-                if (p.first_edge != first || p.last_edge < 0)
-                    fail($sformatf("pause %s: the packet offered at edge %0d moved from %0d to %0d",
-                                   what, first, p.first_edge, p.last_edge));
-                if (phase == 2 && shift <= 1 && lone.first_edge != access + shift)
-                    fail($sformatf("pause %s: the one-beat packet moved at edge %0d, not %0d", what,
-                                   lone.first_edge, access + shift));
-                if (behind.first_edge != 0)
-                    fail($sformatf("pause %s: the header behind moved at edge %0d, with pause written at access edge %0d",
-                                   what, behind.first_edge, access));
-                reopen(phase == 2 && shift == 2 ? lone : behind, what);
-            end
-        drain();
-    endtask
-
-    // idle around the edge L of the last second output beat, with the header held at a
-    // closed output, paused (reads of 3 from L+2) and not paused (reads of 2)
-    task automatic idle_at_exit();
-        int offsets [7] = '{-2, -1, 0, 1, 2, 3, 8};
-        mae_packet p, late;
-        int lead, access, exit_edge;
-        realtime launch;
-        bit [31:0] data;
-        for (int paused = 1; paused >= 0; paused--)
-            foreach (offsets[i]) begin
-                drain();
-                out_open_edge = 1 << 30;
-                p = make_header(random_length(), list_one + test_rng.below(3), action_rows[0]);
-                send(p);
-                wait_clk(40);
-                pause_read("with a header held at the closed output", data);
-                if (data[INTAKE_IDLE] !== 1'b0)
-                    fail("idle read 1 with a header held at the closed output");
-                if (paused)
-                    pause_write(1'b1);
-                plan(lead, launch, access);
-                exit_edge = access - offsets[i];
-                out_open_edge = exit_edge - 1;
-                placed_intake(1'b0, lead, launch, 0, $sformatf("at access edge %s", edge_name("L", offsets[i])), data);
-                wait_clk(10);
-                out_open_edge = 0;
-                if (p.out_last_edge != exit_edge)
-                    fail($sformatf("the bench could not place the second output beat on edge %0d (%0d)", exit_edge,
-                                   p.out_last_edge));
-                else if (data !== {30'd0, offsets[i] >= 2, paused[0]})
-                    fail($sformatf("intake register read %h at access edge %s, not %h", data, edge_name("L", offsets[i]),
-                                   {30'd0, offsets[i] >= 2, paused[0]}));
-                if (paused && offsets[i] == 8) begin
-                    // idle stays 1 while paused, with a header offered
-                    late = make_header(random_length(), list_one, action_rows[0]);
-                    send(late);
-                    wait_clk(50);
-                    pause_read("with a header offered while paused and idle", data);
-                    if (data !== 32'h3)
-                        fail($sformatf("intake register read %h with a header offered while paused and idle, not 00000003", data));
-                    reopen(late, "after the idle reads");
-                end else if (paused)
-                    pause_write(1'b0);
-            end
-        drain();
-    endtask
-
-    // idle reads 0 while the receiver is inside a packet, even with every credit back
-    task automatic idle_inside_packet();
-        mae_packet p;
-        int lead, access;
-        realtime launch;
-        bit [31:0] data;
-        string what;
-        for (int phase = 0; phase < 2; phase++) begin
-            drain();
-            plan(lead, launch, access);
-            if (phase == 0) begin
-                p = make_header(random_length(), list_one, action_rows[0], 0, 12);
-                what = "while a header waits for its second beat";
-            end else begin
-                p = new();
-                p.id = packet_ids++;
-                for (int k = 0; k < 4; k++)
-                    p.add_beat(test_rng.wide(), k == 0 ? 64'hFF : test_rng.next(),
-                               {10'(action_rows[0]), 10'(list_ptr[list_one])}, k == 3, k == 0 ? 0 : 4);
-                p.classify();
-                what = "during a drop run";
-            end
-            src_open_edge = access - 3;
-            send(p);
-            placed_intake(1'b0, lead, launch, 0, what, data);
-            src_open_edge = 0;
-            if (p.first_edge != access - 3)
-                fail($sformatf("the bench could not place a first beat on edge %0d (%0d)", access - 3, p.first_edge));
-            else if (data[INTAKE_IDLE] !== 1'b0)
-                fail($sformatf("intake register read %h %s", data, what));
-        end
-        drain();
-    endtask
-
-    function automatic mae_packet any_packet();
-        int pick;
-        pick = test_rng.below(10);
-        if (pick < 5)
-            return random_header(test_rng.chance(20) ? test_rng.below(3) : 0, test_rng.chance(20) ? test_rng.range(1, 3) : 0);
-        if (pick < 7)
-            return make_header(random_length(), list_six, action_rows[test_rng.below(2)]);
-        if (pick < 8)
-            return one_beat(list_one);
-        return malformed_packet(test_rng.below(3), list_one);
-    endfunction
-
-    // pause and resume at random in mixed traffic with random output backpressure
-    task automatic pause_in_traffic();
-        bit [31:0] data;
-        out_ready_percent = 70;
-        for (int n = 0; n < 16; n++) begin
-            while (src_q.size() < 20)
-                send(any_packet());
-            pause_write(1'b1, test_rng.range(1, 6));
-            wait_clk(test_rng.range(5, 80));
-            pause_read("paused in traffic", data);
-            pause_write(1'b0);
-        end
-        drain();
-    endtask
-
-    // A six-bundle list rewritten in place: pause, poll until idle, rewrite, open. Bundle k
-    // XORs its own tag into word k, so a header that mixed old and new bundles would show.
-    function automatic bit [191:0] tagged_bundle(int k, int version);
-        bit [52:0] slots [6];
-        foreach (slots[i])
-            slots[i] = random_slot(32);
-        slots[n_slots - 1] = imm_slot(OP_XOR, k, k, 37'(16'hA000 + 16 * version + k));
-        return make_bundle(n_slots, control_field(k == 0 ? 6 : test_rng.below(8), 0, 0, 0, 0), slots);
-    endfunction
-
-    task automatic rewrite_while_paused();
-        mae_packet waiting;
-        int row, polls, lead, access;
-        realtime launch;
-        bit [31:0] data;
-        row = list_ptr[list_six];
-        for (int version = 1; version <= 3; version++) begin
-            for (int k = 0; k < 40; k++)
-                send(make_header(64, list_six, action_rows[test_rng.below(2)]));
-            wait_clk(test_rng.range(30, 90));
-            pause_write(1'b1);
-            polls = 0;
-            do begin
-                pause_read("while polling for idle", data);
-                polls++;
-            end while (data !== 32'h3 && polls < 40);
-            if (data !== 32'h3)
-                fail($sformatf("intake register read %h after %0d polls, never 00000003", data, polls));
-            for (int k = 0; k < 6; k++)
-                load_row(0, row + k, {320'd0, tagged_bundle(k, version)});
-            waiting = src_cur != null && src_beat == 0 ? src_cur : null;
-            if (waiting == null)
-                fail("no header waited at the paused intake");
-            reopen(waiting, "after a list was rewritten");
-            drain();
-        end
-    endtask
-
-    // Each reset alone while paused in mid-traffic, with an access to 0x4006 in the first
-    // cycle after it ends: the core reset clears pause, the management reset keeps it.
-    task automatic resets_while_paused();
-        mae_packet next;
-        bit [31:0] data;
-        realtime launch;
-        int access;
-        for (int write = 0; write < 2; write++) begin
-            drain();
-            repeat (30) send(any_packet());
-            out_ready_percent = 50;
-            wait_clk(40);
-            pause_write(1'b1);
-            wait_clk(20);
-            intake_op(OP_CORE_RESET);
-            launch = op_launch;
-            core_reset_length = 4;
-            core_reset_at = op_at;
-            wait (rst_n == 1'b0);
-            wait (rst_n == 1'b1);
-            next = src_q.size() != 0 ? src_q[0] : null;
-            wait (cycle >= core_rise_edge + 1);
-            host_step();
-            intake_op(write ? OP_WRITE : OP_READ, 0, 32'd1, "in the first cycle after a core reset while paused");
-            data = op_data;
-            if (req_edge - launch > 0.001 || launch - req_edge > 0.001)
-                fail("the bench raised the access after a core reset at another mgmt_clk edge");
-            if (!write && data[INTAKE_PAUSE] !== 1'b0)
-                fail("pause read 1 after a core reset");
-            // offered from the first cycle after the reset ends, after its own idle cycles
-            if (next == null)
-                fail("no packet waited to follow a core reset while paused");
-            else if (next.first_edge != core_rise_edge + (next.gap[0] < 1 ? 4 : 3 + next.gap[0]))
-                fail($sformatf("the first beat after a core reset while paused moved at edge %0d, not %0d",
-                               next.first_edge, core_rise_edge + (next.gap[0] < 1 ? 4 : 3 + next.gap[0])));
-            wait_clk(60);
-            if (write)
-                pause_write(1'b0);
-            drain();
-            check_counters();
-        end
-        for (int write = 0; write < 2; write++) begin
-            drain();
-            repeat (30) send(any_packet());
-            out_ready_percent = 50;
-            wait_clk(40);
-            pause_write(1'b1);
-            out_ready_percent = 100;
-            intake_op(OP_MGMT_RESET);
-            launch = op_launch;
-            access = op_access;
-            next = src_cur != null && src_beat == 0 ? src_cur : null;
-            mgmt_reset_pulse(8);
-            intake_op(write ? OP_WRITE : OP_READ, 0, 32'd0, "in the first cycle after a management reset while paused");
-            data = op_data;
-            if (req_edge - launch > 0.001 || launch - req_edge > 0.001)
-                fail("the bench raised the access after a management reset at another mgmt_clk edge");
-            if (!write && data[INTAKE_PAUSE] !== 1'b1)
-                fail("pause read 0 after a management reset");
-            if (next == null)
-                fail("no header waited at the paused intake during the management reset");
-            else if (write && next.first_edge != access + 2)
-                fail($sformatf("after a management reset the first beat moved at edge %0d, not %0d after a write of 0 at access edge %0d",
-                               next.first_edge, access + 2, access));
-            if (!write)
-                reopen(next, "after a management reset while paused");
-            drain();
-            check_counters();
-        end
-    endtask
-
-    task automatic run_pause();
-        if (!calibrated) begin
-            setup(0, 1, 1, 2, 2);
-            list_one = list_ptr.size();
-            add_random_list(1);
-            add_random_list(2);
-            add_random_list(3);
-            list_three = list_one + 2;
-            list_zero = list_ptr.size();
-            add_random_list(0);
-            pad_rows();
-            calibrate();
-            if (!calibrated)
-                return;
-        end
-        list_six = list_ptr.size();
-        add_random_list(6);
-        pad_rows();
-        check_read(ADDR_REVISION, MAE_REVISION);
-
-        pause_at_first_beat();
-        pause_inside_packets();
-        idle_at_exit();
-        idle_inside_packet();
-        pause_in_traffic();
-        rewrite_while_paused();
-        resets_while_paused();
-        drain();
-        check_counters();
-        $display("intake: %0d writes and %0d reads of 0x4006 at exact access edges, %0d reads judged loosely",
-                 intake_exact_writes, intake_exact_reads, intake_loose_reads);
-        if (intake_exact_writes == 0 || intake_exact_reads == 0)
-            fail("no access to 0x4006 had an exact access edge");
-    endtask
-
-    // ------------------------------------------------------------------
-    // power-up with the management reset late
-    // ------------------------------------------------------------------
-
-    // The request registers have no reset and the management reset comes after the core's:
-    // the port holds a write of all ones to 0x4006 from time 0, which the core may take and
-    // so set pause. reg_ack and hdr_in_tready are judged only from the management reset and
-    // from the host's write of 0x4006 on.
-    task automatic late_mgmt_reset();
-        mgmt_rst_n = 1'b1;
-        mgmt_fall_edge = 1 << 29;
-        mgmt_judged_from = 1 << 30;
-        ready_judged_from = 1 << 30;
-        reg_we = 1'b1;
-        reg_addr = ADDR_INTAKE;
-        reg_wdata = '1;
-        reg_req = 1'b1;
-        repeat (24) @(posedge mgmt_clk);
-        #(DRIVE_NS);
-        mgmt_rst_n = 1'b0;
-        reg_req = 1'b0;
-        mgmt_fall_edge = mcycle;
-        mgmt_rise_edge = 1 << 30;
-        mgmt_judged_from = mcycle + 2;
-        repeat (8) @(posedge mgmt_clk);
-        #(DRIVE_NS);
-        mgmt_rst_n = 1'b1;
-        mgmt_rise_edge = mcycle;
-    endtask
-
-    task automatic power_up_intake();
-        mae_packet p;
-        bit [31:0] data;
-        for (int k = 0; k < 3; k++)
-            reg_write(16'(ADDR_SENT + k), 32'd0);
-        add_action_rows(1);
-        add_random_list(1);
-        pad_rows();
-        reg_read(ADDR_INTAKE, data);
-        if (data[31:2] !== 30'd0 || data[INTAKE_IDLE] !== 1'b1)
-            fail($sformatf("intake register read %h after both resets, with the block empty", data));
-        if ($isunknown(data[INTAKE_PAUSE]))
-            $display("power-up: pause unknown after both resets");
-        else begin
-            $display("power-up: pause %0d after both resets", data[INTAKE_PAUSE]);
-            model.pause_state(int'(data[INTAKE_PAUSE]), req_cycle);
-        end
-        p = make_header(random_length(), list_ptr.size() - 1, action_rows[action_rows.size() - 1]);
-        send(p);
-        wait_clk(100);
-        if (data[INTAKE_PAUSE] === 1'b0 && p.first_edge == 0)
-            fail("the intake stayed shut after power-up with pause read 0");
-        intake_op(OP_WRITE, 0, 32'd0);
-        ready_judged_from = cycle;
-        drain();
-        if (p.first_edge == 0)
-            fail("the intake stayed shut after the host's write of 0 to 0x4006");
-    endtask
-
-    task automatic run_power_up();
-        setup(4, 1, 6, 4, 2);
-        for (int k = 0; k < 60; k++)
-            send(random_header());
-        drain();
-        check_counters();
-    endtask
-
-    // ------------------------------------------------------------------
 
     // Where the unit checks are compiled in, both must be bound and must have seen loads.
     function automatic void report_unit_checks();
@@ -2966,7 +2269,6 @@ module mansoura_ae_tb;
     initial begin
         bit [31:0] data;
         bit minimum_resets;
-        bit power_up;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         core_rng = new(64'(seed) * 3 + 1);
@@ -2980,18 +2282,13 @@ module mansoura_ae_tb;
         // both resets from time 0, released after their minimum lengths and more; the reset runs
         // use exactly the minimum lengths, so that a gate-level run from a random start tests them
         minimum_resets = test_name == "core_reset" || test_name == "mgmt_reset";
-        power_up = test_name == "mgmt_reset" || test_name == "power_up";
         core_reset_length = minimum_resets ? 4 : 6;
         core_fall_edge = 0;
-        if (power_up)
-            late_mgmt_reset();
-        else begin
-            mgmt_fall_edge = 0;
-            repeat (minimum_resets ? 8 : 10) @(posedge mgmt_clk);
-            #(DRIVE_NS);
-            mgmt_rst_n = 1'b1;
-            mgmt_rise_edge = mcycle;
-        end
+        mgmt_fall_edge = 0;
+        repeat (minimum_resets ? 8 : 10) @(posedge mgmt_clk);
+        #(DRIVE_NS);
+        mgmt_rst_n = 1'b1;
+        mgmt_rise_edge = mcycle;
         wait (rst_n == 1'b1);
         wait_clk(4);
 
@@ -3007,14 +2304,6 @@ module mansoura_ae_tb;
         model = new(n_slots);
         $display("test %s seed %0d N_SLOTS %0d period %0.3f ns", test_name, seed, n_slots, period_ns);
 
-        // The spurious access before the management reset may have set pause, so the host
-        // writes 0x4006 after both resets.
-        model.pause_state(2, 0);
-        if (power_up)
-            power_up_intake();
-        else
-            intake_op(OP_WRITE, 0, 32'd0);
-
         case (test_name)
             "workload":   run_workload();
             "random":     run_random();
@@ -3026,13 +2315,10 @@ module mansoura_ae_tb;
             "registers":  begin
                 run_registers();
                 run_counters();
-                run_pause();
             end
             "core_reset": run_core_reset();
             "mgmt_reset": run_mgmt_reset();
             "counters":   run_counters();
-            "pause":      run_pause();
-            "power_up":   run_power_up();
             default:      fail({"unknown test ", test_name});
         endcase
 
