@@ -559,8 +559,8 @@ Release 1.5 ECO plan
 
 Release 1.5 adds the intake pause and idle status of :doc:`specification`
 ("Intake pause") to the routed 1.4 database in metal and vias alone.
-Release 1.6 lays the merged RTL out afresh, so this plan, ``eco/`` and
-``tools/eco.mk`` serve only to rebuild release 1.5 at ``f7a0568``. The
+Release 1.6 lays the merged RTL out afresh, so this plan, ``eco/pause.tcl``
+and ``tools/eco.mk`` serve only to rebuild release 1.5 at ``f7a0568``. The
 patched RTL needs one register bit and 20 gates. Each gate is mapped to a
 spare cell of the group nearest the nets that it taps, and the script
 ``eco/pause.tcl`` finds those nets by what they compute from their

@@ -960,11 +960,14 @@ its four-state reading is Yosys's encoding, not the simulator's.
 Release 1.5: intake pause
 -------------------------
 
-Release 1.5 adds the intake control and status word at 0x4006 and the
-revision word 0x00000102, as a metal-only ECO of the 1.4 layout. The 1.4
-model and benches stay as they are. Their release 1.5 forms are two patches,
-``eco/model.patch`` and ``eco/tb.patch``, which ``make eco-src`` applies to
-copies beside the patched RTL. Both were written from the specification
+Release 1.5 added the intake control and status word at 0x4006 and the
+revision word 0x00000102, as a metal-only ECO of the 1.4 layout, and release
+1.6 keeps them. The locked 1.4 model and bench stay as they are. Their
+changes are two patches, ``eco/model.patch`` and ``eco/tb.patch``, which
+``make bench-src`` applies to copies of the locked files in
+``build/bench/``, and every bench run and sign-off read those copies. The
+patches' sections for the other benches (the reset-write bench and the
+four-state check) are in ``tb/`` itself. Both patches were written from the specification
 ("Intake pause", "Resets") and the interface document ("Intake control and
 status", "Requests that meet") by someone other than the author of the RTL
 change, without reading that change.
@@ -1072,8 +1075,9 @@ Results
 ~~~~~~~
 
 The figures come from the simulation rules (``make bench``,
-``bench-4state``, ``bench-reset-write`` and ``xcheck``), run on copies of
-``rtl/``, ``model/`` and ``tb/`` patched as ``make eco-src`` patches them.
+``bench-4state``, ``bench-reset-write`` and ``xcheck``), run in release 1.5
+on copies of ``rtl/``, ``model/`` and ``tb/`` patched as ``make eco-src``
+patched them at ``f7a0568``.
 
 ===================================  ==========================================================
 run                                  result
