@@ -432,3 +432,15 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
        configurations, every own check passes; ``--release`` of the ECO
        (exit 0, 2,496 s) and of 1.4 (exit 0, 1,991 s) SIGNOFF PASS; 1.4
        DEF byte-identical to run 30's, ECO DEF to run 33's
+   * - 35
+     - the 1.5 function with the mended core reset (``fe3432a``), laid
+       out afresh from synthesis; whole sign-off with ``--record``
+     - +45.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 10,278.6
+     - SIGNOFF PASS, 29 checks (4,648 s); 74.67 mW, IR 1.72/1.32%; mutants
+       100%, coverage 388 of 390 lines; the reset-write bench fails on the
+       old register port in every run
