@@ -410,7 +410,10 @@ A release is signed off with two commands in a clean clone of its commit,
 at the flow's fixed thread counts. ``make signoff`` runs every stage from
 synthesis to GDS, the views and pictures, the sign-off command and every own
 check. ``signoff run signoff/mansoura_ae.toml --release --out
-build/signoff/release`` is the release run. At release 1.5
+build/signoff/release`` is the release run. Release 1.6 was signed off with
+``make signoff SIGNOFF_FLAGS=--release`` (run 36), which applies the release
+bars in the sign-off run of ``make signoff`` and so does both in one run.
+At release 1.5
 ``make signoff`` also built the ECO and ran its configuration, and
 ``signoff run signoff/mansoura_ae_eco.toml --release --out
 build/signoff/release_eco`` was the ECO's release run; run 34 ran the three
