@@ -346,6 +346,11 @@ What changes for the chip team in release 1.6, against release 1.5:
   free, at places that the new placement gives them.
 * Scan. The chains are stitched anew, so the chip's scan patterns must be
   generated again.
+* Timing views. In the Liberty views the payload output
+  ``pay_out_data[201]`` changes 14.2 ps (SS), 33.1 ps (TT) and 44.6 ps (FF)
+  before the mean clock arrival, which the payload output budget does not
+  allow. The deparser's flop on that bit needs that much hold margin until a
+  later release repairs it (run 36). Every other port meets its budget.
 
 What changes for the chip team in release 1.5, against release 1.4:
 

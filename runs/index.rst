@@ -444,3 +444,17 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
      - SIGNOFF PASS, 29 checks (4,648 s); 74.67 mW, IR 1.72/1.32%; mutants
        100%, coverage 388 of 390 lines; the reset-write bench fails on the
        old register port in every run
+   * - 36
+     - release 1.6 from a clean clone: ``make signoff
+       SIGNOFF_FLAGS=--release``, first on ``529bac4`` (lock failed, the
+       bench had been folded into locked files), then on ``2fc6c16``
+     - +45.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 10,278.6
+     - SIGNOFF PASS with the release bars (31 checks); every own check
+       passes but ``lib-budgets``: ``pay_out_data[201]`` 14.2 ps before
+       the mean clock arrival at SS, so not signed off; DEF equal to run
+       35's
