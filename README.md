@@ -9,117 +9,142 @@ the pipeline crosses the block in two register stages. It is one flat ASAP7
 block with 18 fakeram macros, and the chip places four copies. The block is
 flat, so sign-off's timing is its flat timing.
 
-<img src="runs/units-1-5.png" width="480" alt="Release 1.5 layout coloured by unit, with the 59 spare groups in green and the four groups whose spare cells the ECO uses (g28, g29, g40, g49) framed in magenta: bundle memory along the north edge, action-data and template memories along the south edge, execute (west) and realign (east) in the corridor between them">
+<img src="runs/units.png" width="480" alt="Release 1.6 layout coloured by unit, with the 59 spare groups in green: bundle memory along the north edge, action-data and template memories along the south edge, execute (west) and realign (east) in the corridor between them">
 
-**Release 1.5 is commit `f7a0568`.** It adds an intake pause and idle
-status word at register address 0x4006 and the revision word 0x00000102
-(specification, "Intake pause"), made in metal and vias alone on release
-1.4's routed database with 21 of its spare cells: no cell was added,
-removed, moved or resized, the clock tree and the base layers are 1.4's,
-and 12 mask layers (M2 to M7, V1 to V6) change. With `pause` at 0 the
-block behaves exactly as release 1.4. `make signoff` builds release 1.4 and
-then the ECO on its database, and signs off both. Run 34 did so in a clean
-clone beside the folder of locked files: `make signoff` gave SIGNOFF PASS
-for both configurations with every own check passing, and both release
-runs gave SIGNOFF PASS, with `tb/pending` empty
-([run 34](runs/34-release-1-5.rst)). The 1.4 DEF it rebuilt is
-byte-identical to run 30's. Later commits add only records, documents and
-this README.
+**Release 1.6 is commit `2fc6c16`** (later commits add only records, documents, the open item and this README). It is release 1.5's function (the
+intake pause and idle word at 0x4006, revision 0x00000102) with the
+register port's core reset mended, laid out afresh from synthesis with the
+same floorplan, flow and spare groups. A core reset now keeps a register
+access's done level until the management side drops its request, so an
+access whose done level has risen is never done again and a read returns
+the word of its access edge (specification, "Resets"). In release 1.5 a
+core reset of the minimum length that first acted one edge after a status
+read's access edge made the core read again and reload its read data under
+the management side's capture edge. `make signoff` builds the block from
+synthesis to GDS and signs it off. Run 36 did so in a clean clone beside the
+folder of locked files: `make signoff SIGNOFF_FLAGS=--release`, which applies the release bars in its own sign-off run, gave SIGNOFF PASS (31 checks, lock and record among them), and every own check passed but one. The Liberty views' check against the port budgets (`make lib-budgets`) finds one payload output, `pay_out_data[201]`, changing 14.2 ps (SS) to 44.6 ps (FF) before the mean clock arrival, where the budget wants none, so **release 1.6 is not signed off**. The miss stands in `tb/pending` ([run 36](runs/36-release-1-6.rst)).
 
-Release 1.4 (`ef5368a`), whose database the ECO starts from, and the
-earlier releases, their figures and how each is rebuilt are in
-[doc/releases.rst](doc/releases.rst).
+Release 1.5 (`f7a0568`), a metal-only ECO of release 1.4, and the earlier
+releases, their figures and how each is rebuilt are in
+[doc/releases.rst](doc/releases.rst). The ECO's script and files (`eco/pause.tcl`,
+`eco/rtl.patch`, `eco/design.json`, `tools/eco.mk`,
+`signoff/mansoura_ae_eco.toml`) stay in the tree for rebuilding 1.5 at
+`f7a0568`, outside the build and CI. `eco/model.patch` and `eco/tb.patch`
+also serve release 1.6's bench copies.
 
 ## Targets and results
 
-The figures come from run 34 on commit `f7a0568`. Power is sign-off's
+The figures come from run 36 on commit `2fc6c16`. Power is sign-off's
 figure over the workload's traffic window (600 headers of six-bundle lists
-at full rate, with new payload data every cycle, from 11,087 to 14,738 ns of
-the workload run at 1,000 ps; the host's start-up write of 0x4006 moved the
-window 28 ns against release 1.4).
+at full rate, with new payload data every cycle, from 11,087 to 14,738 ns of the
+workload run at 1,000 ps).
 
-| target | specification | release 1.5 |
+| target | specification | release 1.6 |
 |---|---|---|
-| Setup at 1,000 ps, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 20 ps | +64.3 ps (the input ready register) |
-| Hold at every corner, both modes, 10 ps uncertainty | slack >= 5 ps | +6.7 ps |
-| Power over the traffic window | <= 94.29 mW (90% of run 14) | 73.03 mW (estimate) |
+| Setup at 1,000 ps, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 20 ps | +45.6 ps |
+| Hold at every corner, both modes, 10 ps uncertainty | slack >= 5 ps | +7.0 ps |
+| Power over the traffic window | <= 94.29 mW (90% of run 14) | 74.67 mW (estimate) |
 | Throughput, six-bundle lists | >= 166.6 Mpps | 166.67 Mpps |
 | Latency, first beat in to first beat out | <= 15 cycles | 13 cycles |
-| Size | about 50,000 cells (estimate) | 49,134 synthesized; 68,282 placed by sign-off, 21 of the 1,652 spare cells used |
-| Outline | 285.12 by 190.08 um, frozen at RTL freeze | equal; pins, pin order and LEF equal to 1.4's |
-| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | from the mean clock arrival | met in the SDC and the Liberty views at every corner |
+| Size | about 50,000 cells (estimate) | 48,961 synthesized; 68,578 placed by sign-off, 1,652 of them spare cells |
+| Outline | 285.12 by 190.08 um, frozen at RTL freeze | equal; pins, pin order and LEF equal to 1.0's |
+| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | from the mean clock arrival | met in the SDC at every corner (sign-off); in the Liberty views payload out misses hold by 14.2 / 33.1 / 44.6 ps at SS / TT / FF (`pay_out_data[201]`), the rest are met |
 | Modes | functional and scan shift | both timed at SS, TT and FF |
-| Scan | 32 chains within 10% | 1.4's chains, 26 of 353 and 6 of 352 flops; shift simulation passes |
-| SLVT share | <= 25% of cells | 20.74% |
-| Clock insertion, flops, SS | <= 350 ps at the latest late arrival | nominal 221.2 to 267.8 ps, latest 287.5 ps |
-| Clock insertion, macro pins, SS | <= 350 ps | nominal 222.8 to 284.4 ps, latest 308.2 ps |
-| Clock skew, flops / all sinks, SS | <= 80 ps | 46.6 / 63.2 ps |
-| Clock skew, all sinks, FF | <= 80 ps | 45.9 ps |
-| Hold buffers | < 10% of cell area | 4.50% (5,536 cells, flow), none added by the ECO |
-| Static IR drop per rail at the traffic-window power | <= 3% | 1.30% VDD, 1.04% VSS (estimate) |
+| Scan | 32 chains within 10% | 26 of 353 elements, 5 of 352, chain 0 of 354 with the lockup latch; shift simulation passes |
+| SLVT share | <= 25% of cells | 18.31% |
+| Clock insertion, flops, SS | <= 350 ps at the latest late arrival | nominal 243.8 to 279.3 ps, latest 300.2 ps |
+| Clock insertion, macro pins, SS | <= 350 ps | nominal 226.3 to 279.0 ps, latest 300.7 ps |
+| Clock skew, flops / all sinks, SS | <= 80 ps | 35.5 / 53.0 ps |
+| Clock skew, all sinks, FF | <= 80 ps | 37.0 ps |
+| Hold buffers | < 10% of cell area | 5.16% (6,347 cells, flow) |
+| Static IR drop per rail at the traffic-window power | <= 3% | 1.72% VDD, 1.32% VSS (estimate) |
 | Routing layers | signals M1 to M7, power M8 and M9 | as specified |
-| DRC, LVS | no error beyond a stock block's | pass; DRC on 13 draws, 6 windows of new metal never drawn |
-| ECO: cells added, removed, moved, resized | 0 | 0 |
-| ECO: nets rerouted | <= 44 (the plan's count) | 44 |
-| ECO: frozen base layers, ports, pins, pin order, outline, clock tree, placement | unchanged from 1.4 | unchanged |
+| DRC, LVS | no error beyond a stock block's | pass |
 
-Setup, hold, power, IR drop, throughput, latency, the synthesized and placed
-counts and the ECO rows are the sign-off command's figures. The clock,
-hold-buffer share, scan and SLVT rows come from the project's own checks in
-`make signoff` on the ECO layout. Skew is the spread of the sinks' nominal
-arrivals (the midpoint of early and late arrival with 5% OCV), as sign-off
-takes it, and the insertion limit is held against the latest late arrival.
-The size of about 50,000 cells is an estimate, judged by the synthesized
-count. The `cells` entry of the sign-off limits (100,000) is a ceiling.
+Setup, hold, power, IR drop, throughput, latency and the synthesized and
+placed counts are the sign-off command's figures. The clock, hold-buffer
+share, scan and SLVT rows come from the project's own checks in `make
+signoff`. Skew is the spread of the sinks' nominal arrivals (the midpoint of
+early and late arrival with 5% OCV), as sign-off takes it, and the insertion
+limit is held against the latest late arrival. The size of about 50,000
+cells is an estimate, judged by the synthesized count. The `cells` entry of
+the sign-off limits (100,000) is a ceiling.
 
 ## Closed and open
 
-The figures of this section come from commit `f7a0568` (runs 32 to 34). Closed in
-release 1.5:
+The figures of this section come from commit `2fc6c16` (runs 35 and 36). Closed in
+release 1.6:
 
-* The specification and the interface document give the intake word's
-  behaviour, the exact edges of `pause` and `idle`, the resets' effect and
-  the host's start-up write; review rows Q1 to Q5 are answered
-  (design review).
-* The RTL, model and bench changes are patches in `eco/` that `make
-  eco-src` applies to copies; the frozen 1.4 sources build the 1.4
-  database byte for byte. The bench patches were written from the
-  specification by another author than the RTL patch's, and six damaged
-  RTL copies fail them (verification document).
-* `eco/pause.tcl` maps 20 gates and the `pause` flop to spare cells of
-  groups g28, g29, g40 and g49, finds the nets it taps by function, routes
-  the 44 touched nets with every other net held, and needed no hold repair
-  (floorplan document, "Release 1.5 ECO plan"; [run 32](runs/32-eco-layout.rst)).
-* `signoff/mansoura_ae_eco.toml` holds the ECO to the frozen 1.4 layout and
-  to every 1.4 goal; bench, coverage, mutants, gate-level simulation,
-  equivalence, timing, power, IR, DRC and LVS pass ([run 33](runs/33-eco-signoff.rst),
-  [run 34](runs/34-release-1-5.rst)).
-* The SLVT rise of release 1.4 is traced by stage and path class
-  ([run 31](runs/31-slvt-trace.rst)), and sign-off's own Verilator builds
-  were read for the two dropped null tests (verification document).
+* The register port's core side keeps a done level through a core reset
+  until the request falls, and its request synchronizer runs through the
+  reset. A finished access is never served again, the read data hold while
+  the management side may take them, and a reset that acts at one edge
+  leaves the core as a longer one does. The specification, the interface
+  document (status counters, requests that meet), the constraints
+  document's crossing argument and both sign-off configurations' crossing
+  reason are true of it. A counter or 0x4006 write that meets a core reset
+  now has one outcome, set by the reset's first acting edge (design review
+  V1).
+* The reset-write bench reads 0x4002 and 0x4006 through a 4-cycle core reset
+  in 32 cases a run, first acting from 3 edges before the access edge to 12
+  after it, and checks the one outcome of every write that meets a core
+  reset. On the register port of releases 1.0 to 1.5 every run fails; that
+  port is a damaged copy that `make signoff`, CI and a sign-off fault require
+  the bench to fail on (verification document).
+* The specification and the interface document state a reset's acting
+  edges, the counters' event edges, reserved bundle reads, when the receiver
+  takes a first beat, which waiting header holds off accesses, the
+  16-cycle acknowledge bound, `hdr_in_tready` within a packet, the MSET
+  example and the counters' rates and wrap times at 1.0 GHz.
+* The 1.5 RTL patch and the other benches' changes are folded into `rtl/`
+  and `tb/`, and the block is laid out once from them
+  ([run 35](runs/35-new-layout.rst)). The release 1.4 model and bench stay
+  as locked, and every bench run reads copies that `make bench-src` patches
+  with the locked files' sections of `eco/model.patch` and `eco/tb.patch`.
 
-`tb/pending` is empty. The open weaknesses are described in the documents:
+`tb/pending` holds one row. Open:
 
-* Six DRC windows that hold the ECO's new metal (column 14 of the die,
-  around g29 and the `pause` wire) were drawn by none of sign-off's 13
-  draws, whose choice follows the cells' density; there only the router's
-  check covers the new wires ([run 32](runs/32-eco-layout.rst)).
-* The SLVT share of 20.74% comes from the repair on global-route estimates
-  in release 1.4 (6,497 cells swapped, 2,098 added, 93% on the realign,
-  decode-to-execute and forwarding paths), which leak 0.19 mW more at TT
-  than LVT would. A timer what-if returns 12,584 of them to LVT with 25 ps
-  of setup kept; that needs the base layers and waits for a later release.
+* `make lib-budgets` fails on the release 1.6 layout: in the Liberty views
+  the payload output `pay_out_data[201]` changes before the mean clock
+  arrival (minimum clock-to-output 242.7 ps against 256.9 ps at SS, 14.2 ps
+  short; 33.1 ps at TT, 44.6 ps at FF), so the deparser's flop, clocked at
+  the mean arrival with no hold allowance, could take the next word. Its
+  flop sits on an early clock leaf of the new tree. Sign-off's own port
+  checks pass, and why they disagree with this check was not traced. No
+  repair was tried before landing (run 36).
+
+The open weaknesses are described in the documents:
+
+* A core reset whose last acting edge falls from two `clk` edges before to
+  one after the management reset's first acting edge leaves the register
+  port's state unknown in a four-state netlist simulation, because the
+  core's request synchronizer has no reset (silicon holds at most a
+  spurious done level). The integration notes tell a chip-level simulation
+  how to avoid it. The project's four-state check applies a second core
+  reset after the management reset and does not run this order (design
+  review V2).
+* Two branches of the register port, a request that falls while an access
+  waits for its memory or reads it, are reached by no bench run: coverage is
+  388 of 390 lines and 229 of 231 branches (run 35).
+* The main bench and its model still accept either value of `pause` after
+  a core reset meets a write of 0x4006. Only the reset-write bench checks
+  the one outcome that the documents now give.
+* A core reset whose first acting edge is the access edge itself still lets
+  that edge load the read-data register and, for a commit, write the macro,
+  and the core does the access again after the reset. The documents allow
+  it (repeating is harmless), and no check finds it wrong.
+* The SLVT share comes from the repair on global-route estimates (run 31
+  traced it on release 1.4: a timer what-if returned 12,584 cells to LVT
+  with 25 ps of setup kept). This layout was not used to try that.
 * Sign-off's own Verilator builds of the bench lack
   `-fno-const-bit-op-tree` and so drop the two null tests (drain, and the
   core reset after the second input beat); its bench check passes without
   them. The project's own builds keep them.
 * The pause tests run at the end of the `registers` run with seed 1 only,
-  since sign-off takes twelve runs; seeds 2 and 3 of `+test=pause` were run
-  by hand. The main bench's damaged RTL copies ran in the four-state
-  simulator only.
-* Sign-off compares the unused spare flops with their D held; `make
-  eco-check-spares` checks that they reach only their hold inverter and
-  the scan path.
+  since sign-off takes twelve runs, and the main bench's damaged RTL copies
+  for the pause ran in the four-state simulator only.
+* Sign-off compares the spare flops with their D held; `make check-spares`
+  checks that they reach only their hold inverter and the scan path.
 * The register port's input hold depends on which clock pin the port
   constraints take as the mean arrival, and the routed repair keeps 5 ps
   in hand for it.
@@ -149,14 +174,12 @@ when the content of its inputs changes.
 |---|---|
 | `make synth` | netlist (`build/synth/mansoura_ae.v`) |
 | `make place` | floorplan, macros, pins, power grid, scan insertion, spares, placement, chain stitching |
-| `make final gds` | release 1.4: clock tree, routing, ECO stage, final DEF and GDS (`build/flow/mansoura_ae.{def,gds}`) |
-| `make views` | release 1.4's hand-off views in `build/views/` |
-| `make eco-src eco-synth` | release 1.5's patched RTL, model and benches in `build/eco/`, and the patched RTL's netlist |
-| `make eco eco-views` | the 1.5 ECO on the 1.4 database (`build/eco/mansoura_ae.{def,gds}`) and its views in `build/eco/views/` |
-| `make eco-bench eco-bench-reset-write eco-xcheck` | the patched benches and the four-state reset check |
-| `make eco-end-slack-signoff eco-gds-layers eco-drc-draws` | the touched ends before and after, the mask layers that differ, and sign-off's DRC with further seeds against the touched nets' windows |
-| `make bench` | release 1.4's bench, twelve runs (two-state), with the bound unit checks |
-| `make signoff` | release 1.4 from synthesis to GDS, views and pictures, then the 1.5 ECO and its views; both configurations of the sign-off command and the project's own checks |
+| `make final gds` | clock tree, routing, ECO stage, final DEF and GDS (`build/flow/mansoura_ae.{def,gds}`) |
+| `make views` | hand-off views in `build/views/` |
+| `make bench-src` | the patched copies of the locked model and bench in `build/bench/` |
+| `make bench` | the bench, twelve runs (two-state), with the bound unit checks |
+| `make bench-reset-write` | the bench of resets during register accesses, both simulators, 1,000 and 1,111 ps |
+| `make signoff` | everything from synthesis to GDS, views and pictures, the sign-off command and the project's own checks |
 | `bash scripts/ci.sh` | the test command that CI runs (`.ci/run`) |
 
 Studies outside sign-off are described where they were first run: the
@@ -164,23 +187,18 @@ power breakdown `scripts/power_breakdown.py` (run 14), `make path-classes`
 (runs 18 and 19), `make bench-period-sweep` (verification document),
 `make exact-checks` (run 22) and the SLVT trace (run 31).
 
-Release 1.5 is signed off in a clean clone of its commit with `make
-signoff` and then `signoff run signoff/mansoura_ae_eco.toml --release --out
-build/signoff/release_eco` and `signoff run signoff/mansoura_ae.toml
---release --out build/signoff/release`. Run 34 ran them on `f7a0568` in
-7,073 s, 2,496 s and 1,991 s. CI runs the function checks
-of both configurations with mutants (coverage for 1.4's), the flow through
-global placement with its gate, the spare check on the legalized
-placement, equivalence, early sign-off and the own checks with their bad
-inputs, in three lanes. Timed alone from a fresh clone of `9c7c010`
-(release 1.5's sources with its records), `.ci/run` passed 31 steps in
-766 s.
+Release 1.6 is signed off in a clean clone of its commit with `make
+signoff SIGNOFF_FLAGS=--release`, which applies the release bars in the
+sign-off run of `make signoff` (or with `make signoff` and then `signoff run
+signoff/mansoura_ae.toml --release --out build/signoff/release`). Run 36 ran the first on `2fc6c16` in 8,173 s, reusing the netlist and layout that its first attempt had built from synthesis in the same clone. CI runs the function checks with
+mutants and coverage, the flow through global placement with its gate, the
+spare check on the legalized placement, equivalence, early sign-off and the
+own checks with their bad inputs, in two lanes. From a fresh clone of `2fc6c16`, `.ci/run` passed 31 steps in 2,373 s while the release run of run 36 ran beside it at a higher priority; alone, release 1.5's CI took 766 s.
 
 The sign-off command `signoff` (installed on the machine, version 1.6d) is a
-tool the project needs. `signoff/mansoura_ae.toml` configures it for
-release 1.4 and `signoff/mansoura_ae_eco.toml` for the 1.5 ECO,
+tool the project needs. `signoff/mansoura_ae.toml` configures it,
 `signoff/mansoura_ae.limits.toml` holds the locked limits, and `tb/pending`
-lists open items (empty at release 1.5). The team's synthesis, layout,
+lists open items (one, `lib-budgets`, at release 1.6). The team's synthesis, layout,
 simulation and equivalence tools, their versions and the step each runs are
 listed in [tools/README.rst](tools/README.rst).
 
@@ -192,7 +210,7 @@ listed in [tools/README.rst](tools/README.rst).
 | [doc/interface.rst](doc/interface.rst) | ports, register map, outcome where requests meet, releases |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, macro rows, pins, power grid, scan, spares, clock tree, routing, the 1.5 ECO plan |
 | [doc/constraints.rst](doc/constraints.rst) | clocks, port budgets, drivers and loads, exceptions |
-| [doc/verification.rst](doc/verification.rst) | test plan, mutants, coverage, scan shift simulation, proofs, the 1.5 benches |
+| [doc/verification.rst](doc/verification.rst) | test plan, mutants, coverage, scan shift simulation, proofs, the reset-write bench |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [doc/integration.rst](doc/integration.rst) | slot, pins, supplies, clocks, resets, budgets, scan and releases for the chip team |
 | [doc/releases.rst](doc/releases.rst) | releases and their commits, older figures, power by release, rebuild steps, hand-off views |
