@@ -20,8 +20,8 @@ release  commit       what it is                                               s
                       groups for metal-only changes
 1.5      ``f7a0568``  the intake pause and idle status at 0x4006, a            run 34
                       metal-only ECO of the 1.4 layout with 21 spare cells
-1.6      see README   the 1.5 function with the core reset's register          run 36
-                      handshake mended, laid out afresh
+1.6      see README   the 1.5 function with the core reset's register          run 36, with one
+                      handshake mended, laid out afresh                        own check open
 =======  ===========  =======================================================  =============
 
 The figures of the present release stand in the README against the
