@@ -108,9 +108,15 @@ def numbers(text):
     return [float(value) for value in text.split(",")]
 
 
+class OutOfRange(Exception):
+    """A lookup outside the points a table holds: the check fails instead of
+    extrapolating."""
+
+
 class Table:
-    def __init__(self, group, templates):
+    def __init__(self, group, templates, where=""):
         template = templates.get(group.args[0] if group.args else "", {})
+        self.where = where or group.kind
         self.variables = [template.get(f"variable_{n}") for n in (1, 2)]
         self.indices = []
         for n in (1, 2):
@@ -119,26 +125,54 @@ class Table:
             if source:
                 self.indices.append(numbers(source[0]))
         self.values = [numbers(row) for row in group.complex["values"]]
+        if not self.indices or len(self.values) != (len(self.indices[0]) if len(self.indices) == 2 else 1) \
+                or any(len(row) != len(self.indices[-1]) for row in self.values):
+            raise OutOfRange(f"{self.where}: table of {len(self.values)} rows does not match its indices")
+
+    def span(self, variable):
+        index = self.indices[self.variables.index(variable)]
+        return index[0], index[-1]
 
     def at(self, **point):
-        def locate(index, value):
+        def locate(variable, index, value):
+            # Within the table's first and last point only; the check never
+            # extrapolates (a value a rounding step outside is taken at the end).
+            slack = 1e-6 * max(1.0, abs(index[-1]))
+            if not index[0] - slack <= value <= index[-1] + slack:
+                raise OutOfRange(f"{self.where}: {variable} {value:.4g} outside the table's "
+                                 f"{index[0]:g} .. {index[-1]:g}")
             if len(index) == 1:
                 return 0, 0, 0.0
-            low = min(max(bisect_right(index, value) - 1, 0), len(index) - 2)
+            value = min(max(value, index[0]), index[-1])
+            low = min(bisect_right(index, value) - 1, len(index) - 2)
             return low, low + 1, (value - index[low]) / (index[low + 1] - index[low])
 
         if len(self.indices) == 1:
-            low, high, share = locate(self.indices[0], point[self.variables[0]])
+            low, high, share = locate(self.variables[0], self.indices[0], point[self.variables[0]])
             row = self.values[0]
             return row[low] + share * (row[high] - row[low])
-        row_low, row_high, row_share = locate(self.indices[0], point[self.variables[0]])
-        column_low, column_high, column_share = locate(self.indices[1], point[self.variables[1]])
+        row_low, row_high, row_share = locate(self.variables[0], self.indices[0], point[self.variables[0]])
+        column_low, column_high, column_share = locate(self.variables[1], self.indices[1], point[self.variables[1]])
 
         def along(row):
             return self.values[row][column_low] + column_share * (
                 self.values[row][column_high] - self.values[row][column_low])
 
         return along(row_low) + row_share * (along(row_high) - along(row_low))
+
+    def extreme(self, pick, **spans):
+        """The largest (pick=max) or smallest (pick=min) value over a box of
+        points, each variable a value or a (low, high) span. Between its
+        points the table is bilinear, so the extremes lie at the box's corners
+        or on the table's own points inside it."""
+        axes = []
+        for variable, index in zip(self.variables, self.indices):
+            value = spans[variable]
+            low, high = value if isinstance(value, tuple) else (value, value)
+            axes.append([low, high] + [point for point in index if low < point < high])
+        if len(axes) == 1:
+            return pick(self.at(**{self.variables[0]: x}) for x in axes[0])
+        return pick(self.at(**{self.variables[0]: x, self.variables[1]: y}) for x in axes[0] for y in axes[1])
 
 
 def templates_of(library):
@@ -160,12 +194,68 @@ def pins_of(cell):
 
 
 def driver_slews(library, cell_name, load):
+    """The driving cell's output slew, rise and fall, as a (low, high) span.
+
+    The constraints give each driving cell an ideal input edge (0 ps), which
+    the kit's tables do not hold: they start at 5 ps. The check reads the
+    driver at 5 ps, the sharpest edge the kit describes, and does not
+    extrapolate to 0 ps. Some ports load their driver less than the kit's
+    smallest load (0.72 fF for BUFx2 and BUFx4): the slew grows with the load
+    (checked on the table, or the check fails), so it lies between 0 and the
+    slew at the smallest load, and the check takes the worst over that span.
+    A load above the table fails the check.
+    """
     templates = templates_of(library)
     cell = next(cell for cell in library.find("cell") if cell.args[0] == cell_name)
     pin = next(group for name, group in pins_of(cell) if name == "Y")
     timing = pin.find("timing")[0]
-    return {edge: Table(timing.find(f"{edge}_transition")[0], templates).at(
-        input_net_transition=0.0, total_output_net_capacitance=load) for edge in ("rise", "fall")}
+    slews = {}
+    for edge in ("rise", "fall"):
+        table = Table(timing.find(f"{edge}_transition")[0], templates, f"{cell_name} {edge}_transition")
+        edge_in = table.span("input_net_transition")[0]
+        if table.variables != ["input_net_transition", "total_output_net_capacitance"]:
+            raise OutOfRange(f"{table.where}: axes {table.variables}, not input slew and load")
+        if any(b <= a for a, b in zip(table.values[0], table.values[0][1:])):
+            raise OutOfRange(f"{table.where}: the slew does not grow with the load")
+        smallest = table.span("total_output_net_capacitance")[0]
+        high = table.at(input_net_transition=edge_in, total_output_net_capacitance=max(load, smallest))
+        slews[edge] = (high, high) if load >= smallest else (0.0, high)
+    return slews
+
+
+def worst_of(members, clock, corner, load, driver, kit, templates, clock_slew, worst):
+    """The worst setup and hold requirement, or latest and earliest
+    clock-to-output, of a port group, with the port that has it."""
+    for pin_name, pin in members:
+        data_slews = (driver_slews(kit, driver, float(pin.attrs["capacitance"]))
+                      if driver else None)
+        for timing in pin.find("timing"):
+            if unquote(timing.attrs.get("related_pin", "")) != clock:
+                continue
+            kind = timing.attrs["timing_type"]
+            early = "sdf_cond" in timing.attrs
+            for table_group in timing.groups:
+                edge = table_group.kind.split("_")[0]
+                where = f"{corner} {pin_name} {kind} {table_group.kind}"
+                if kind in ("setup_rising", "hold_rising") and table_group.kind.endswith("_constraint"):
+                    # The largest requirement over the clock's and the
+                    # data's slew spans.
+                    value = Table(table_group, templates, where).extreme(
+                        max, related_pin_transition=clock_slew,
+                        constrained_pin_transition=data_slews[edge])
+                    key = kind.split("_")[0]
+                elif kind == "rising_edge" and table_group.kind.startswith("cell_"):
+                    # A timer loads the output with the port's own net,
+                    # the pin's capacitance, plus the constraints' load.
+                    key = "min clock-to-output" if early else "clock-to-output"
+                    value = Table(table_group, templates, where).extreme(
+                        min if early else max, input_net_transition=clock_slew,
+                        total_output_net_capacitance=float(pin.attrs["capacitance"]) + load)
+                else:
+                    continue
+                smallest = key == "min clock-to-output"
+                if key not in worst or (value < worst[key][0] if smallest else value > worst[key][0]):
+                    worst[key] = (value, pin_name)
 
 
 def main():
@@ -196,8 +286,12 @@ def main():
         cell = library.find("cell")[0]
         pins = dict(pins_of(cell))
 
-        clock_slews = {name: driver_slews(kit, CLOCK_DRIVER, float(pins[name].attrs["capacitance"]))["rise"]
-                       for name in ("clk", "mgmt_clk")}
+        try:
+            clock_slews = {name: driver_slews(kit, CLOCK_DRIVER, float(pins[name].attrs["capacitance"]))["rise"]
+                           for name in ("clk", "mgmt_clk")}
+        except OutOfRange as error:
+            misses.append(f"{corner} clock drivers: {error}")
+            continue
         for name, direction, pattern, clock, budget, driver, load in GROUPS:
             period = periods[clock]
             members = [(pin_name, pin) for pin_name, pin in pins.items()
@@ -207,29 +301,15 @@ def main():
                 continue
             clock_slew = clock_slews[clock]
             worst = {}
-            for pin_name, pin in members:
-                data_slews = (driver_slews(kit, driver, float(pin.attrs["capacitance"]))
-                              if driver else None)
-                for timing in pin.find("timing"):
-                    if unquote(timing.attrs.get("related_pin", "")) != clock:
-                        continue
-                    kind = timing.attrs["timing_type"]
-                    early = "sdf_cond" in timing.attrs
-                    for table_group in timing.groups:
-                        edge = table_group.kind.split("_")[0]
-                        table = Table(table_group, templates)
-                        if kind in ("setup_rising", "hold_rising") and table_group.kind.endswith("_constraint"):
-                            value = table.at(related_pin_transition=clock_slew,
-                                             constrained_pin_transition=data_slews[edge])
-                            key = kind.split("_")[0]
-                        elif kind == "rising_edge" and table_group.kind.startswith("cell_"):
-                            value = table.at(input_net_transition=clock_slew, total_output_net_capacitance=load)
-                            key = "min clock-to-output" if early else "clock-to-output"
-                        else:
-                            continue
-                        smallest = key == "min clock-to-output"
-                        if key not in worst or (value < worst[key][0] if smallest else value > worst[key][0]):
-                            worst[key] = (value, pin_name)
+            try:
+                worst_of(members, clock, corner, load, driver, kit, templates, clock_slew, worst)
+            except OutOfRange as error:
+                misses.append(f"{corner} {name}: lookup outside a table: {error}")
+                continue
+            needed = ("setup", "hold") if direction == "input" else ("clock-to-output", "min clock-to-output")
+            if any(key not in worst for key in needed):
+                misses.append(f"{corner} {name}: no {' or '.join(k for k in needed if k not in worst)} arc to {clock}")
+                continue
             if (clock, corner) not in arrivals:
                 misses.append(f"{corner} {name}: no mean arrival of {clock} in {args.arrivals}")
                 continue
@@ -264,7 +344,7 @@ def main():
     for miss in misses:
         print(f"miss {miss}")
     if misses:
-        print(f"lib budgets: FAIL, {len(misses)} of {len(rows)} groups short of their budget")
+        print(f"lib budgets: FAIL, {len(misses)} misses, {len(rows)} groups read")
         return 1
     print(f"lib budgets: PASS, {len(rows)} groups within their budgets")
     return 0
