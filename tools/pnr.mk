@@ -220,21 +220,38 @@ sdc-compare-case: $(addprefix $(VIEW_TIMING)/project/,$(addsuffix .log,$(VIEW_RU
 	    || { echo "sdc compare case: $$name failed, but not on a $$reason"; exit 1; }; \
 	  echo "sdc compare case: $$name fails ($$reason)"; done
 
-# Liberty views against the port budgets, and a hand-made view whose
-# header input leaves the match stage short, which must fail
+# Liberty views against the port budgets, and three hand-made views: a header
+# input that leaves the match stage short must fail; a payload output whose
+# port net starts its tables at 30 fF must pass with the tables read at that
+# net plus the constraints' load; an output load beyond its table must fail
 LIB_BUDGETS = python3 scripts/lib_budgets.py --design $(DESIGN_JSON) --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_CASES = tests/cases/lib_budgets
 
 lib-budgets: $(VIEW_LIBS) $(VIEW_DIR)/mansoura_ae_func.sdc
 	@$(LIB_BUDGETS) --arrivals $(VIEW_DIR)/mansoura_ae_func_arrivals.txt $(VIEW_LIBS)
 
 lib-budgets-case:
 	@mkdir -p $(VIEW_DIR)/logs
-	@! $(LIB_BUDGETS) --arrivals tests/cases/lib_budgets/arrivals.txt tests/cases/lib_budgets/mansoura_ae_SS.lib \
+	@! $(LIB_BUDGETS) --arrivals $(LIB_CASES)/arrivals.txt $(LIB_CASES)/mansoura_ae_SS.lib \
 	  > $(VIEW_DIR)/logs/lib_budgets_case.log 2>&1 \
 	  || { echo "lib budgets case: the short header input passed"; exit 1; }
 	@grep -q '^miss SS header in: hdr_in_tdata\[0\] leaves 69.9 ps' $(VIEW_DIR)/logs/lib_budgets_case.log \
 	  || { echo "lib budgets case: failed, but not on the header input"; exit 1; }
 	@echo "lib budgets case: the short header input fails"
+	@$(LIB_BUDGETS) --arrivals $(LIB_CASES)/arrivals.txt $(LIB_CASES)/port_net/mansoura_ae_SS.lib \
+	  > $(VIEW_DIR)/logs/lib_budgets_port_net.log 2>&1 \
+	  || { echo "lib budgets case: the output with a 30 fF port net failed"; exit 1; }
+	@grep -q '^SS  *payload out .* 82\.7  ok .*min clock-to-output   312\.9 at pay_out_data\[0\]$$' \
+	  $(VIEW_DIR)/logs/lib_budgets_port_net.log \
+	  || { echo "lib budgets case: the output with a 30 fF port net not read at 34 fF"; exit 1; }
+	@echo "lib budgets case: the output with a 30 fF port net passes, read at 34 fF"
+	@! $(LIB_BUDGETS) --arrivals $(LIB_CASES)/arrivals.txt $(LIB_CASES)/beyond_table/mansoura_ae_SS.lib \
+	  > $(VIEW_DIR)/logs/lib_budgets_beyond_table.log 2>&1 \
+	  || { echo "lib budgets case: the load beyond its table passed"; exit 1; }
+	@grep -q '^miss SS payload out: lookup outside a table: .*total_output_net_capacitance 99 outside' \
+	  $(VIEW_DIR)/logs/lib_budgets_beyond_table.log \
+	  || { echo "lib budgets case: failed, but not on the load beyond its table"; exit 1; }
+	@echo "lib budgets case: the load beyond its table fails"
 
 .PHONY: sdc-compare sdc-compare-case lib-budgets lib-budgets-case
 
