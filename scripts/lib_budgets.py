@@ -200,7 +200,7 @@ def driver_slews(library, cell_name, load):
     the kit's tables do not hold: they start at 5 ps. The check reads the
     driver at 5 ps, the sharpest edge the kit describes, and does not
     extrapolate to 0 ps. Some ports load their driver less than the kit's
-    smallest load (0.72 fF for BUFx2 and BUFx4): the slew grows with the load
+    smallest load (1.44 fF for BUFx2, 2.88 fF for BUFx4): the slew grows with the load
     (checked on the table, or the check fails), so it lies between 0 and the
     slew at the smallest load, and the check takes the worst over that span.
     A load above the table fails the check.
