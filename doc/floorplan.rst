@@ -102,8 +102,8 @@ Second stage (528)  34        86         217          26          165
 ==================  ========  =========  ===========  ==========  ========
 
 Both stages still meet their budgets; the worst payload output leaves the
-deparser 705.1 ps of the Liberty view at SS against a budget of 500 ps (see
-:doc:`integration`). Run 15 tried regions for the stages, 20 um strips by
+deparser 698.4 ps of the Liberty view at SS against a budget of 500 ps in
+release 1.6 (run 37, see :doc:`integration`). Run 15 tried regions for the stages, 20 um strips by
 the pins, and neither form routed: with both strips, hold repair added
 1,680 cells and the router left shorts in the gap between the template
 macros; with the second stage's strip alone, global routing overflowed in

@@ -171,24 +171,47 @@ Timing views against the budgets
 
 ``make lib-budgets`` reads each corner's Liberty view at the drivers and
 loads above and counts its setup requirements and clock-to-output times from
-the mean clock arrival. The table gives, for the worst port of each group,
-what the view leaves the neighbour at 1,000 ps (run 24, ps). Every group
-meets its budget at every corner, with hold met at the mean arrival as well.
+the mean clock arrival. Like a timer, it reads each output's tables at the
+pin's capacitance, which is the port net inside the block, plus the load
+above. It reads the drivers' tables at a 5 ps input edge, the sharpest edge
+that the kit's tables hold, since the constraints' ideal edge lies outside
+them. Where a port loads its driver less than the kit's smallest load, the
+check takes the worst case over the driver's slew from 0 up to its slew at
+that load. A lookup outside any table fails the check. It does not
+extrapolate.
+
+The first table gives what the view leaves the neighbour at 1,000 ps for
+the worst port of each group. The second gives the hold margin at the mean
+arrival: for inputs, the mean arrival less the largest hold requirement;
+for outputs, the earliest clock-to-output less the mean arrival. Both come
+from release 1.6 (run 37, ps). Every group meets its budget at every
+corner, and hold is met at the mean arrival as well.
 
 ==============  ======  ======  ======  ======
 ports           SS      TT      FF      budget
 ==============  ======  ======  ======  ======
-header in       527.4   667.9   729.8   445
-header out      689.6   790.2   836.8   500
-payload in      732.6   828.9   864.6   610
-payload out     716.8   794.7   839.3   500
-register in     3740.8  3822.3  3866.3  1,600
-register out    3541.1  3687.2  3768.9  1,600
+header in       536.7   656.1   714.2   445
+header out      691.2   797.9   834.5   500
+payload in      723.9   814.9   847.3   610
+payload out     698.4   773.7   804.3   500
+register in     3786.7  3857.7  3892.9  1,600
+register out    3481.4  3658.3  3750.4  1,600
 ==============  ======  ======  ======  ======
 
+==============  ======  ======  ======
+hold margin     SS      TT      FF
+==============  ======  ======  ======
+header in       66.6    46.8    34.6
+header out      105.5   70.0    47.6
+payload in      58.4    47.3    35.4
+payload out     100.2   67.2    47.3
+register in     75.0    44.9    32.1
+register out    161.4   110.4   81.2
+==============  ======  ======  ======
+
 The views count from the ``clk`` pin, so their raw figures carry the
-block's clock insertion: the worst payload output shows 523.9 ps of
-clock-to-output at SS, which leaves only 476.1 ps of the period if the
+block's clock insertion: the worst payload output shows 558.5 ps of
+clock-to-output at SS, which would leave only 441.5 ps of the period if the
 deparser's registers were clocked at our ``clk`` pin. A top that clocks the
 neighbours in step with our registers, as the budgets assume, leaves them
 the figures above. The views carry no derate and no uncertainty.
@@ -346,11 +369,10 @@ What changes for the chip team in release 1.6, against release 1.5:
   free, at places that the new placement gives them.
 * Scan. The chains are stitched anew, so the chip's scan patterns must be
   generated again.
-* Timing views. In the Liberty views the payload output
-  ``pay_out_data[201]`` changes 14.2 ps (SS), 33.1 ps (TT) and 44.6 ps (FF)
-  before the mean clock arrival, which the payload output budget does not
-  allow. The deparser's flop on that bit needs that much hold margin until a
-  later release repairs it (run 36). Every other port meets its budget.
+* Timing views. Every port group meets its budget in the Liberty views at
+  SS, TT and FF, with hold met at the mean clock arrival. The payload
+  outputs change at least 100.2 ps (SS), 67.2 ps (TT) and 47.3 ps (FF)
+  after it (run 37, "Timing views against the budgets").
 
 What changes for the chip team in release 1.5, against release 1.4:
 

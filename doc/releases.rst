@@ -20,8 +20,8 @@ release  commit       what it is                                               s
                       groups for metal-only changes
 1.5      ``f7a0568``  the intake pause and idle status at 0x4006, a            run 34
                       metal-only ECO of the 1.4 layout with 21 spare cells
-1.6      see README   the 1.5 function with the core reset's register          run 36, with one
-                      handshake mended, laid out afresh                        own check open
+1.6      ``761298a``  the 1.5 function with the core reset's register          run 37
+                      handshake mended, laid out afresh
 =======  ===========  =======================================================  =============
 
 The figures of the present release stand in the README against the
@@ -411,7 +411,7 @@ at the flow's fixed thread counts. ``make signoff`` runs every stage from
 synthesis to GDS, the views and pictures, the sign-off command and every own
 check. ``signoff run signoff/mansoura_ae.toml --release --out
 build/signoff/release`` is the release run. Release 1.6 was signed off with
-``make signoff SIGNOFF_FLAGS=--release`` (run 36), which applies the release
+``make signoff SIGNOFF_FLAGS=--release`` (run 37), which applies the release
 bars in the sign-off run of ``make signoff`` and so does both in one run.
 At release 1.5
 ``make signoff`` also built the ECO and ran its configuration, and

@@ -62,5 +62,11 @@ and this check disagree here was not traced. We had no time left in this session
 a repair, so the miss stands in ``tb/pending`` and release 1.6 is not signed
 off. Releases 1.4 and 1.5 passed this check.
 
+Later finding (run 37): the miss was a fault of the check, not of the
+layout. The check read each output table at the external load alone, below
+the table's first index (the pin's own port net), and extrapolated. Read at
+the pin's capacitance plus the external load, ``pay_out_data[201]`` changes
+212 ps (SS) and 168 ps (FF) after the mean arrival.
+
 The pictures that the run made are byte-identical to those committed from
 run 35's layout, and the final DEF equals run 35's (sha1 ``f4d98a77``).

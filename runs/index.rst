@@ -456,5 +456,19 @@ first placement at ``N_SLOTS`` 4, has no file of its own.
      - 10,278.6
      - SIGNOFF PASS with the release bars (31 checks); every own check
        passes but ``lib-budgets``: ``pay_out_data[201]`` 14.2 ps before
-       the mean clock arrival at SS, so not signed off; DEF equal to run
-       35's
+       the mean clock arrival at SS, so not signed off (a fault of that
+       check, mended in run 37); DEF equal to run 35's
+   * - 37
+     - release 1.6 from a clean clone of ``761298a`` (the budget check of
+       the Liberty views mended): ``make signoff SIGNOFF_FLAGS=--release``
+       from synthesis
+     - +45.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 10,278.6
+     - SIGNOFF PASS with the release bars (31 checks), every own check
+       passes (lib-budgets 18 of 18 groups, payload out hold +100.2 ps
+       SS, +47.3 ps FF), so release 1.6 is signed off; exit 0 in
+       10,155 s; DEF equal to run 35's

@@ -11,7 +11,7 @@ flat, so sign-off's timing is its flat timing.
 
 <img src="runs/units.png" width="480" alt="Release 1.6 layout coloured by unit, with the 59 spare groups in green: bundle memory along the north edge, action-data and template memories along the south edge, execute (west) and realign (east) in the corridor between them">
 
-**Release 1.6 is commit `2fc6c16`** (later commits add only records, documents, the open item and this README). It is release 1.5's function (the
+**Release 1.6 is commit `761298a`** (later commits add only records, documents and this README). It is release 1.5's function (the
 intake pause and idle word at 0x4006, revision 0x00000102) with the
 register port's core reset mended, laid out afresh from synthesis with the
 same floorplan, flow and spare groups. A core reset now keeps a register
@@ -21,8 +21,12 @@ the word of its access edge (specification, "Resets"). In release 1.5 a
 core reset of the minimum length that first acted one edge after a status
 read's access edge made the core read again and reload its read data under
 the management side's capture edge. `make signoff` builds the block from
-synthesis to GDS and signs it off. Run 36 did so in a clean clone beside the
-folder of locked files: `make signoff SIGNOFF_FLAGS=--release`, which applies the release bars in its own sign-off run, gave SIGNOFF PASS (31 checks, lock and record among them), and every own check passed but one. The Liberty views' check against the port budgets (`make lib-budgets`) finds one payload output, `pay_out_data[201]`, changing 14.2 ps (SS) to 44.6 ps (FF) before the mean clock arrival, where the budget wants none, so **release 1.6 is not signed off**. The miss stands in `tb/pending` ([run 36](runs/36-release-1-6.rst)).
+synthesis to GDS and signs it off. Run 37 did so in a clean clone of
+`761298a` beside the folder of locked files: `make signoff
+SIGNOFF_FLAGS=--release`, which applies the release bars in its own sign-off
+run, gave SIGNOFF PASS (31 checks, lock and record among them), and every
+own check passed, so **release 1.6 is signed off**
+([run 37](runs/37-release-1-6.rst)).
 
 Release 1.5 (`f7a0568`), a metal-only ECO of release 1.4, and the earlier
 releases, their figures and how each is rebuilt are in
@@ -34,7 +38,7 @@ also serve release 1.6's bench copies.
 
 ## Targets and results
 
-The figures come from run 36 on commit `2fc6c16`. Power is sign-off's
+The figures come from run 37 on commit `761298a`. Power is sign-off's
 figure over the workload's traffic window (600 headers of six-bundle lists
 at full rate, with new payload data every cycle, from 11,087 to 14,738 ns of the
 workload run at 1,000 ps).
@@ -48,7 +52,7 @@ workload run at 1,000 ps).
 | Latency, first beat in to first beat out | <= 15 cycles | 13 cycles |
 | Size | about 50,000 cells (estimate) | 48,961 synthesized; 68,578 placed by sign-off, 1,652 of them spare cells |
 | Outline | 285.12 by 190.08 um, frozen at RTL freeze | equal; pins, pin order and LEF equal to 1.0's |
-| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | from the mean clock arrival | met in the SDC at every corner (sign-off); in the Liberty views payload out misses hold by 14.2 / 33.1 / 44.6 ps at SS / TT / FF (`pay_out_data[201]`), the rest are met |
+| Port budgets (header 445/500 ps, payload 610/500 ps, register port 1.6 ns) | from the mean clock arrival | met in the SDC at every corner (sign-off) and in the Liberty views at SS, TT and FF, hold at the mean arrival too (`make lib-budgets`) |
 | Modes | functional and scan shift | both timed at SS, TT and FF |
 | Scan | 32 chains within 10% | 26 of 353 elements, 5 of 352, chain 0 of 354 with the lockup latch; shift simulation passes |
 | SLVT share | <= 25% of cells | 18.31% |
@@ -72,7 +76,7 @@ the sign-off limits (100,000) is a ceiling.
 
 ## Closed and open
 
-The figures of this section come from commit `2fc6c16` (runs 35 and 36). Closed in
+The figures of this section come from commit `761298a` (runs 35 and 37). Closed in
 release 1.6:
 
 * The register port's core side keeps a done level through a core reset
@@ -101,17 +105,15 @@ release 1.6:
   ([run 35](runs/35-new-layout.rst)). The release 1.4 model and bench stay
   as locked, and every bench run reads copies that `make bench-src` patches
   with the locked files' sections of `eco/model.patch` and `eco/tb.patch`.
+* The check of the Liberty views against the port budgets (`make
+  lib-budgets`) reads each output's tables at the pin's capacitance, its
+  port net inside the block, plus the constraints' load, as a timer does,
+  and fails on any lookup outside a table. Every port group of release 1.6
+  meets its budget at SS, TT and FF with hold met at the mean clock arrival
+  (integration notes, "Timing views against the budgets"). Three hand-made
+  views are its bad and good inputs (`make lib-budgets-case`).
 
-`tb/pending` holds one row. Open:
-
-* `make lib-budgets` fails on the release 1.6 layout: in the Liberty views
-  the payload output `pay_out_data[201]` changes before the mean clock
-  arrival (minimum clock-to-output 242.7 ps against 256.9 ps at SS, 14.2 ps
-  short; 33.1 ps at TT, 44.6 ps at FF), so the deparser's flop, clocked at
-  the mean arrival with no hold allowance, could take the next word. Its
-  flop sits on an early clock leaf of the new tree. Sign-off's own port
-  checks pass, and why they disagree with this check was not traced. No
-  repair was tried before landing (run 36).
+`tb/pending` holds no row.
 
 The open weaknesses are described in the documents:
 
@@ -143,6 +145,16 @@ The open weaknesses are described in the documents:
 * The pause tests run at the end of the `registers` run with seed 1 only,
   since sign-off takes twelve runs, and the main bench's damaged RTL copies
   for the pause ran in the four-state simulator only.
+* `make lib-budgets` reads the drivers of the inputs and clocks at a 5 ps
+  input edge, the sharpest in the kit's tables, where the constraints give
+  an ideal edge and a timer extrapolates to it (the kit's slews change by at
+  most 0.05 ps between its 5 and 10 ps rows at the loads used). Where a
+  port loads its driver below the kit's smallest load, the check takes the
+  worst case over a slew span from 0 instead of a timer's single figure.
+  OpenSTA, reading the SS view with the same driver, gives a 34.49 ps
+  slew at the `clk` pin where the kit's table gives 35.56 ps, and so a
+  setup requirement 0.2 ps larger at `hdr_in_tvalid`. We did not trace why
+  (run 37).
 * Sign-off compares the spare flops with their D held; `make check-spares`
   checks that they reach only their hold inverter and the scan path.
 * The register port's input hold depends on which clock pin the port
@@ -190,15 +202,15 @@ power breakdown `scripts/power_breakdown.py` (run 14), `make path-classes`
 Release 1.6 is signed off in a clean clone of its commit with `make
 signoff SIGNOFF_FLAGS=--release`, which applies the release bars in the
 sign-off run of `make signoff` (or with `make signoff` and then `signoff run
-signoff/mansoura_ae.toml --release --out build/signoff/release`). Run 36 ran the first on `2fc6c16` in 8,173 s, reusing the netlist and layout that its first attempt had built from synthesis in the same clone. CI runs the function checks with
+signoff/mansoura_ae.toml --release --out build/signoff/release`). Run 37 ran the first on `761298a` in 10,155 s, from an empty `build/`. CI runs the function checks with
 mutants and coverage, the flow through global placement with its gate, the
 spare check on the legalized placement, equivalence, early sign-off and the
-own checks with their bad inputs, in two lanes. From a fresh clone of `2fc6c16`, `.ci/run` passed 31 steps in 2,373 s while the release run of run 36 ran beside it at a higher priority; alone, release 1.5's CI took 766 s.
+own checks with their bad inputs, in two lanes. From a fresh clone of `761298a`, `.ci/run` passed 31 steps in 3,719 s while the release run of run 37 ran beside it at a higher priority; alone, release 1.5's CI took 766 s.
 
 The sign-off command `signoff` (installed on the machine, version 1.6d) is a
 tool the project needs. `signoff/mansoura_ae.toml` configures it,
 `signoff/mansoura_ae.limits.toml` holds the locked limits, and `tb/pending`
-lists open items (one, `lib-budgets`, at release 1.6). The team's synthesis, layout,
+lists open items (none at release 1.6). The team's synthesis, layout,
 simulation and equivalence tools, their versions and the step each runs are
 listed in [tools/README.rst](tools/README.rst).
 
